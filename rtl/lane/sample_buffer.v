@@ -1,0 +1,114 @@
+// Elastic buffer between the lane's sample port and the window.
+module sample_buffer #(
+    parameter EB_DEPTH = 8
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [127:0] smp_in_data,
+    input  wire         smp_in_valid,
+    input  wire         burst_end,
+    input  wire         read_take,
+    output reg  [127:0] read_word,
+    output wire         read_ready,
+    output wire         status_overflow,
+    output wire         status_draining
+);
+
+    localparam LEVEL_WIDTH = 4;    // holds EB_DEPTH up to 15
+    localparam [LEVEL_WIDTH-1:0] FULL_LEVEL = EB_DEPTH[LEVEL_WIDTH-1:0];
+
+    integer i;
+
+    // PORT REGISTERS
+    // These have no reset, so that nothing stands between a port and its flop. A word that was
+    // at the port while rst_n was low is dropped through port_live instead.
+    reg [127:0] port_data;
+    reg         port_valid;
+    reg         port_end;
+    reg         port_live;         // rst_n in the cycle the word was at the port
+
+    always @(posedge clk) begin
+        port_data <= smp_in_data;
+        port_valid <= smp_in_valid;
+        port_end <= burst_end;
+        port_live <= rst_n;
+    end
+
+    // STATE
+    reg [EB_DEPTH*128-1:0] entry_data;
+    reg [EB_DEPTH-1:0]     entry_tag;
+    reg [EB_DEPTH-1:0]     write_pointer;    // one-hot
+    reg [EB_DEPTH-1:0]     read_pointer;     // one-hot
+    reg [LEVEL_WIDTH-1:0]  level;
+    reg                    overflow;
+    reg                    draining;
+
+    // READ SIDE
+    // While draining, the entry after the read pointer is given and the one at it is skipped.
+    wire [EB_DEPTH-1:0] read_next = {read_pointer[EB_DEPTH-2:0], read_pointer[EB_DEPTH-1]};
+    wire [EB_DEPTH-1:0] read_after = {read_pointer[EB_DEPTH-3:0], read_pointer[EB_DEPTH-1:EB_DEPTH-2]};
+    wire [EB_DEPTH-1:0] read_select = draining ? read_next : read_pointer;
+    reg                 read_tag;
+
+    always @(*) begin
+        read_word = 128'd0;
+        read_tag = 1'b0;
+        for (i = 0; i < EB_DEPTH; i = i + 1) begin
+            read_word = read_word | (entry_data[i*128 +: 128] & {128{read_select[i]}});
+            read_tag = read_tag | (entry_tag[i] & read_select[i]);
+        end
+    end
+
+    assign read_ready = (level != {LEVEL_WIDTH{1'b0}});
+
+    wire [LEVEL_WIDTH-1:0] read_count = {{(LEVEL_WIDTH-2){1'b0}}, read_take & draining, read_take & ~draining};
+
+    // WRITE SIDE
+    // A word may go into a full buffer only in a cycle that frees the entry under the write pointer.
+    wire full = (level == FULL_LEVEL);
+    wire write_request = port_valid & port_live;
+    wire write_accept = write_request & (~full | read_take);
+
+    // LEVEL AND DRAIN
+    wire [LEVEL_WIDTH-1:0] level_next = level + {{(LEVEL_WIDTH-1){1'b0}}, write_accept} - read_count;
+    wire drain_more = (level_next > {{(LEVEL_WIDTH-2){1'b0}}, 2'd1});
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= {{(EB_DEPTH-1){1'b0}}, 1'b1};
+            read_pointer <= {{(EB_DEPTH-1){1'b0}}, 1'b1};
+            level <= {LEVEL_WIDTH{1'b0}};
+            overflow <= 1'b0;
+            draining <= 1'b0;
+        end else begin
+            if (write_accept)
+                write_pointer <= {write_pointer[EB_DEPTH-2:0], write_pointer[EB_DEPTH-1]};
+            if (read_take & draining)
+                read_pointer <= read_after;
+            else if (read_take)
+                read_pointer <= read_next;
+            level <= level_next;
+            if (write_request & full & ~read_take)
+                overflow <= 1'b1;
+            draining <= (draining | (read_take & read_tag)) & drain_more;
+        end
+    end
+
+    // ENTRIES
+    // Data and tags have no reset, because only written entries are ever selected.
+    genvar e;
+    generate
+        for (e = 0; e < EB_DEPTH; e = e + 1) begin : entry
+            always @(posedge clk) begin
+                if (write_accept & write_pointer[e]) begin
+                    entry_data[e*128 +: 128] <= port_data;
+                    entry_tag[e] <= port_end;
+                end
+            end
+        end
+    endgenerate
+
+    assign status_overflow = overflow;
+    assign status_draining = draining;
+
+endmodule
