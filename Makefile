@@ -1,0 +1,189 @@
+include tools/tools.mk
+
+PROJECT_DIR := $(CURDIR)
+BUILD := $(PROJECT_DIR)/build
+THREADS ?= 8
+export PROJECT_DIR PLATFORM_DIR
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+LEVELS := tr_lane tr_top
+
+.PHONY: all
+all: $(foreach level,$(LEVELS),$(level)-finish) tr_lane-views
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_FLAVORS := LVT RVT SLVT
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+kit_libs = $(foreach vt,$(VT_FLAVORS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+SRAMS := fakeram_32x46 fakeram_256x128 fakeram_256x64
+
+# SOURCES
+# Wrappers that need particular kit cells have their own version for synthesis in rtl/common/asap7.
+kit_wrappers := $(wildcard rtl/common/asap7/*.v)
+common_rtl := $(filter-out $(patsubst rtl/common/asap7/%,rtl/common/%,$(kit_wrappers)),$(wildcard rtl/common/*.v)) \
+    $(kit_wrappers)
+RTL.tr_lane := $(wildcard rtl/lane/*.v) $(common_rtl)
+RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(common_rtl)
+BLACKBOXES.tr_lane :=
+BLACKBOXES.tr_top := tr_lane
+MACRO_LIBS.tr_lane :=
+MACRO_LIBS.tr_top := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+# The equivalence check compares with the RTL as simulated, wrappers included.
+REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
+REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
+# Scripts that only report or draw are left out of the stage keys.
+REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl
+FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
+FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
+
+# STAGE KEYS
+# A stage is redone when the content of its inputs changes: its stamp is named by a hash of the files and
+# settings that it reads, and of the key of the stage before it.
+key = $(shell { cat $(sort $(1)) /dev/null 2>/dev/null; printf '%s' '$(2)'; } | sha256sum | cut -c1-16)
+
+define level_keys
+KEY.$(1).synth := $$(call key,$$(RTL.$(1)) $$(MACRO_LIBS.$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk,\
+    $$(SYNTH_EFFORT) $$(DONT_USE) $$(VT_FLAVORS) $$(BLACKBOXES.$(1)))
+KEY.$(1).floorplan := $$(call key,flow/$(1)/config.mk $$(FLOW_SCRIPTS.$(1)) $$(wildcard constraints/$(1).*.sdc),\
+    $$(KEY.$(1).synth) $$(DONT_USE) $$(DEPENDS.$(1)))
+KEY.$(1).place := $$(call key,,$$(KEY.$(1).floorplan) place)
+KEY.$(1).cts := $$(call key,,$$(KEY.$(1).place) cts)
+KEY.$(1).route := $$(call key,,$$(KEY.$(1).cts) route)
+KEY.$(1).finish := $$(call key,,$$(KEY.$(1).route) finish)
+KEY.$(1).equiv := $$(call key,$$(REF_RTL.$(1)) tools/tools.mk,$$(KEY.$(1).place) equiv)
+KEY.$(1).views := $$(call key,flow/scripts/write_views.tcl,$$(KEY.$(1).finish) views)
+endef
+DEPENDS.tr_top = $(KEY.tr_lane.views)
+$(foreach level,$(LEVELS),$(eval $(call level_keys,$(level))))
+
+stamp = $(BUILD)/$(1)/stamps/$(2).$(KEY.$(1).$(2))
+
+# $(call mark,LEVEL,STAGE): the recipe's last line
+mark = rm -f $(BUILD)/$(1)/stamps/$(2).* && touch $(call stamp,$(1),$(2))
+
+# FLOW
+RESULTS.tr_lane := $(BUILD)/tr_lane/orfs/results/asap7/tr_lane/base
+RESULTS.tr_top := $(BUILD)/tr_top/orfs/results/asap7/tr_top/base
+
+# $(call orfs,LEVEL,TARGETS)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+    WORK_HOME=$(BUILD)/$(1)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOLS) $(2)
+
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish
+$(1)-synth: $(call stamp,$(1),synth)
+$(1)-floorplan: $(call stamp,$(1),floorplan)
+$(1)-place: $(call stamp,$(1),place)
+$(1)-cts: $(call stamp,$(1),cts)
+$(1)-route: $(call stamp,$(1),route)
+$(1)-finish: $(call stamp,$(1),finish)
+
+$(call stamp,$(1),synth):
+	@mkdir -p $(BUILD)/$(1)/stamps
+	$$(call synthesize,$(1),$(BUILD)/synth/$(1),$(RTL.$(1)),constraints/$(1).func.sdc,\
+	    $(call kit_libs,SS) $(MACRO_LIBS.$(1)),$(BLACKBOXES.$(1)))
+	$$(call mark,$(1),synth)
+
+$(call stamp,$(1),floorplan): | $(call stamp,$(1),synth)
+	rm -rf $(BUILD)/$(1)/orfs
+	mkdir -p $(RESULTS.$(1))
+	cp $(BUILD)/synth/$(1)/$(1).v $(RESULTS.$(1))/1_2_yosys.v
+	cp constraints/$(1).func.sdc $(RESULTS.$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1),do-1_synth do-floorplan)
+	$$(call mark,$(1),floorplan)
+
+$(call stamp,$(1),place): | $(call stamp,$(1),floorplan)
+	$$(call orfs,$(1),do-place)
+	ODB=$(RESULTS.$(1))/3_place.odb DEF=$(BUILD)/$(1)/$(1).placed.def NETLIST=$(BUILD)/$(1)/$(1).placed.v \
+	    $$(call pnr_script,flow/scripts/export_layout.tcl,$(BUILD)/$(1)/export_place.log)
+	$$(call mark,$(1),place)
+
+$(call stamp,$(1),cts): | $(call stamp,$(1),place)
+	$$(call orfs,$(1),do-cts)
+	$$(call mark,$(1),cts)
+
+$(call stamp,$(1),route): | $(call stamp,$(1),cts)
+	$$(call orfs,$(1),do-route)
+	$$(call mark,$(1),route)
+
+$(call stamp,$(1),finish): | $(call stamp,$(1),route)
+	$$(call orfs,$(1),do-finish do-gds)
+	ODB=$(RESULTS.$(1))/6_final.odb DEF=$(BUILD)/$(1)/$(1).final.def NETLIST=$(BUILD)/$(1)/$(1).final.v \
+	    $$(call pnr_script,flow/scripts/export_layout.tcl,$(BUILD)/$(1)/export_finish.log)
+	$$(call mark,$(1),finish)
+
+# CHECKS
+.PHONY: $(1)-check $(1)-report $(1)-picture $(1)-early $(1)-equiv
+$(1)-check: $(call stamp,$(1),place)
+	ODB=$(RESULTS.$(1))/3_place.odb LEVEL=$(1) CONFIG=flow/$(1)/config.mk \
+	    $$(call pnr_script,flow/check_floorplan.tcl,$(BUILD)/$(1)/check_floorplan.log)
+	@tail -3 $(BUILD)/$(1)/check_floorplan.log
+
+$(1)-report: $(call stamp,$(1),place)
+	ODB=$(RESULTS.$(1))/3_place.odb SDC=constraints/$(1).func.sdc LIBS="$(call kit_libs,SS) $(MACRO_LIBS.$(1))" \
+	    CONFIG=flow/$(1)/config.mk OUT_DIR=$(BUILD)/$(1) \
+	    $$(call pnr_script,flow/scripts/report_timing.tcl,$(BUILD)/$(1)/place_timing.rpt)
+	@grep "^clock \|stages" $(BUILD)/$(1)/place_timing.rpt
+
+$(1)-picture: $(call stamp,$(1),place)
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS)" DEF=$(BUILD)/$(1)/$(1).placed.def \
+	    IMAGE=$(BUILD)/$(1)/$(1).placed.png openroad -exit -no_init flow/scripts/save_picture.tcl \
+	    > $(BUILD)/$(1)/picture.log 2>&1
+
+$(1)-early: $(call stamp,$(1),place)
+	signoff run signoff/$(1).toml --early build/$(1)/$(1).placed.def
+
+$(1)-equiv: $(call stamp,$(1),equiv)
+
+$(call stamp,$(1),equiv): | $(call stamp,$(1),place)
+	rm -rf $(BUILD)/$(1)/equiv
+	mkdir -p $(BUILD)/$(1)/equiv/ref $(BUILD)/$(1)/equiv/net
+	cp -r $(BUILD)/synth/$(1)/stages $(BUILD)/$(1)/equiv/stages
+	$$(call reference,$(1),$(BUILD)/$(1)/equiv/ref/ref.v,$(REF_RTL.$(1)),$(call kit_libs,SS) $(MACRO_LIBS.$(1)),\
+	    $(BLACKBOXES.$(1)),scan_out)
+	ODB=$(RESULTS.$(1))/3_place.odb NETLIST=$(BUILD)/$(1)/equiv/net/net.v REMOVE_PORTS=scan_out \
+	    $$(call pnr_script,flow/scripts/export_layout.tcl,$(BUILD)/$(1)/equiv/export.log)
+	$$(call equivalence,$(BUILD)/$(1)/equiv,$(1),$(call kit_libs,SS) $(MACRO_LIBS.$(1)),clk_smp,\
+	    scan_en=0 scan_mode=0)
+	$$(call mark,$(1),equiv)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# LANE VIEWS
+# The top reads the lane through its abstract and one Liberty view per corner, each written in a session of
+# its own, since a session with several corners gives every view the slow clock-to-output.
+VIEW_CORNERS := SS TT FF
+LANE_VIEWS := $(BUILD)/tr_lane/views
+
+.PHONY: tr_lane-views
+tr_lane-views: $(call stamp,tr_lane,views)
+
+$(call stamp,tr_lane,views): | $(call stamp,tr_lane,finish)
+	rm -rf $(LANE_VIEWS)
+	mkdir -p $(LANE_VIEWS)
+	grep -v "^set_driving_cell" constraints/tr_lane.func.sdc > $(LANE_VIEWS)/tr_lane.views.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	    ODB=$(RESULTS.tr_lane)/6_final.odb SPEF=$(RESULTS.tr_lane)/6_final.spef SDC=$(LANE_VIEWS)/tr_lane.views.sdc \
+	    LIBS="$(call kit_libs,$(corner))" CORNER=$(corner) OUT=$(LANE_VIEWS) \
+	    $(call pnr_script,flow/scripts/write_views.tcl,$(LANE_VIEWS)/$(corner).log) &&) true
+	$(call mark,tr_lane,views)
+
+# The top places the lane by its abstract and times it by its views.
+$(call stamp,tr_top,floorplan): | $(call stamp,tr_lane,views)
+
+# CI
+# The flow through placement at both levels, the floorplan checks, the early sign-off runs and the equivalence
+# of the placed lane with its RTL.
+.PHONY: ci
+ci: tr_lane-check tr_lane-early tr_lane-equiv tr_top-check tr_top-early
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,39 @@
+# DESIGN
+export DESIGN_NAME = tr_lane
+export DESIGN_NICKNAME = tr_lane
+export PLATFORM = asap7
+export VERILOG_FILES = $(PROJECT_DIR)/build/synth/tr_lane/tr_lane.v
+export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/tr_lane.func.sdc
+export SDC_SOURCE = $(SDC_FILE)
+
+# LIBRARIES
+# Flops and clock buffers take the first threshold named. Repair is done at both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
+
+# FLOORPLAN
+# The scan netlist takes 4,663 um2, so 54% needs 8,635 um2 of core: 73.44 x 117.72 um is 1,360 sites by 436
+# rows, 1.6 tall to 1 wide. The 467 north pins need 67.2 um of the 74.52 um edge.
+export DIE_AREA = 0 0 74.52 118.8
+export CORE_AREA = 0.54 0.54 73.98 118.26
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/lane_pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/lane_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/check_supplies.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/check_constraints.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 6
