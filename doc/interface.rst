@@ -35,7 +35,7 @@ Top ports
      - in
      - clk_smp
      - 450 ps
-     - 48 beats a block, then at least one low cycle
+     - 48 beats a block, then exactly 16 low cycles
    * - ``smp_out_data[1023:0]``
      - out
      - clk_smp
@@ -150,7 +150,7 @@ lane returns on ``div_phase``.
      - eight chains
    * - ``state_data[63:0]``
      - out
-     - loop state returned at a burst end
+     - loop state returned at a burst end, held until the next burst end
    * - ``state_valid``
      - out
      - one-cycle pulse
@@ -230,3 +230,101 @@ adds wait states. While the core is in reset they answer ERROR.
 
 ``TIMEBASE`` keeps its value through ``rst_n`` or ``hresetn`` alone. It
 returns to zero only when both resets are asserted together, as at power-on.
+
+Register access details
+-----------------------
+
+The slave decodes ``ahb_haddr[11:2]``, so the map repeats every 4 KiB.
+IDLE and BUSY transfers get a zero-wait OKAY. Reads of write-only
+registers and of holes return zero, and writes to read-only registers, to
+``ID`` and to holes are ignored with OKAY. A staging read right after a
+write to the same word returns the new value. A core-register read takes
+three wait states and a write four (up to five and six when a synchronizer
+resolves late).
+
+A ``COMMIT`` write completes with OKAY once the clk_smp side has raised the
+request. While a commit is in flight, staging, ``COMMIT`` and ``CONTROL``
+accesses wait, so a restart never cuts a commit, and other core registers
+are served normally. A read commit loads ``COEF_STAGE0`` to ``7`` or
+``STATE_STAGE0`` and ``1`` when the scheduler answers. ``RESTART`` completes
+with OKAY and then holds the core in reset for 25 clk_smp cycles. Core
+registers answer ERROR until the hclk side sees the core out of reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two burst-map entries for one lane
+     - processed in order from the queue head; an entry acts after one full
+       cycle at the head
+   * - burst-map entry while any lane queue holds three entries
+     - ``bmap_ready`` is low, so it waits; ``bmap_ready`` is a register
+       that counts the entry in the port register, so a queue never
+       overflows
+   * - a start whose block B has passed, or that reaches the head after
+       cycle 16 of block B - 1
+     - it waits until the 12-bit counter wraps; the MAC must send entries
+       at least two blocks ahead
+   * - context reads of several lanes in one block
+     - granted from cycle 17 of block B - 1, one every five cycles, lowest
+       lane first; the last beat of eight reads reaches its lane at cycle 61
+   * - context read and write-back on one ONU
+     - write-backs of the ends at a block boundary are written by cycle 14,
+       before the first read at cycle 17, so a read always sees them; a
+       start after an end of the same ONU needs ``B >= E + 1``
+   * - context read and AHB commit on one ONU
+     - the SRAM port serves context reads first, then write-backs, then
+       commits; a read sees every commit written before its cycle and
+       none after, and a coefficient commit writes all 256 bits in one
+       cycle, so a burst uses all old or all new coefficients
+   * - AHB state commit and a burst of that ONU
+     - the commit cancels the write-back of every lane whose context for
+       that ONU was read before the commit, so the committed state stands
+   * - AHB commit and pending write-backs
+     - the commit waits for them
+   * - lane ends and restarts one ONU
+     - the end's write-back precedes the start's read, so the lane resumes
+       from its own state
+   * - bin write and bin read
+     - never on one bank in one cycle, by the ping-pong schedule
+   * - bins of a block before a lane's start block
+     - not sent to that lane; the decision is taken once per block, so a
+       lane gets all 12 bins of a block or none
+   * - ``TIMEBASE`` write during traffic
+     - takes effect at the next beat 0 and can drop or repeat a block;
+       it must be written only with no burst scheduled
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` asserted
+     - core reset within two clk_smp cycles; queues, contexts in flight,
+       data path and ``ERRORS`` cleared; ``TIMEBASE``, staging and SRAM
+       contents kept; ``bmap_ready`` and ``smp_out_valid`` low; core
+       registers answer ERROR
+   * - ``rst_n`` released
+     - the start pulses at the first clk_smp edge after the synchronized
+       release (S); every divider count is 0 at S+4; the core reset ends at
+       S+20 and the lanes' at S+22; the first burst-map transfer is taken
+       in the second cycle after the core reset ends; bins are taken from
+       the first beat after a low cycle seen out of reset
+   * - ``hresetn`` alone
+     - the slave returns to ready; a request that had crossed may take
+       effect; the core runs on its configuration; a commit in flight
+       finishes; ``hresetn`` must be low for at least two hclk cycles
+   * - both resets together
+     - as ``rst_n``, and ``TIMEBASE`` and staging return to zero
+   * - ``rst_n`` during an AHB wait state
+     - the access answers ERROR, or OKAY if it executed first
+   * - lane ``rst_n`` port
+     - context beats, ``burst_start`` and ``burst_end`` are not taken while
+       it is low; a transfer in the first cycle with it high is taken

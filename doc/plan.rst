@@ -111,8 +111,10 @@ The read side gives the window one word per cycle. It starts when the first
 word has been written, so in steady state the level (words written and not
 yet read, counted at the start of a cycle) is one. A repeat that wraps the
 window offset takes no word in that cycle, so the level rises by one every
-four repeats. At -50 ppm over 125 us it reaches 7 of 8 entries. A drop never
-changes the level. When no word is available the window holds and the
+four repeats. At -50 ppm over 125 us there are 25 repeats, of which six or
+seven wrap the offset, depending on its value at the start. The level then
+reaches 7 or 8, so 8 entries are the least that hold such a burst. A drop
+never changes the level. When no word is available the window holds and the
 output is not valid in that cycle.
 
 When the window has taken the tagged word, the read side drains: in each
@@ -305,7 +307,11 @@ Loop latency
 ------------
 
 The requirement bounds the time from the last bin of a block at the lane
-port to the first output at the new phase at 52 ns. The plan budget is:
+port to the first output at the new phase at 52 ns. The rotator and the
+detector each have one complex multiplier, which takes the X part of a bin
+in one clk_det cycle and the Y part in the next. This is possible because a
+lane receives a bin at most every other clk_det cycle, and it saves about
+2,000 cells against one multiplier per polarization.
 
 .. list-table::
    :header-rows: 1
@@ -316,33 +322,104 @@ port to the first output at the new phase at 52 ns. The plan budget is:
    * - bin port register
      - clk_det
      - 2
-   * - rotation, two stages
+   * - rotation of X, then of Y
+     - clk_det
+     - 6
+   * - correlation products and block sum
      - clk_det
      - 4
-   * - correlation product and final sum
-     - clk_det
-     - 4
-   * - CORDIC, 12 iterations in four stages
+   * - CORDIC, 12 iterations in three stages, estimate register
      - clk_det
      - 8
-   * - wait for the next clk_loop edge
-     -
-     - 2
-   * - phase error and filter, then NCO
+   * - wait for the clk_loop edge, phase error and filter
      - clk_loop
-     - 8
-   * - mu and slip into clk_smp, window select
+     - 2 or 4
+   * - NCO
+     - clk_loop
+     - 4
+   * - mu and slip into clk_smp, window
      - clk_smp
-     - 3
-   * - Farrow pipeline and output register
+     - 2
+   * - tap select, Farrow pipeline and output register
      - clk_smp
      - 5
    * - total
      -
-     - 36
+     - 33 or 35
 
-The new mu takes effect in the first clk_smp cycle after it leaves the NCO.
-The cycle-exact schedule is in the lane's reference model.
+The wait depends on whether the last bin lands where the divider count
+becomes 0 or 2, which alternates between even and odd lanes. A new phase
+whose first word falls on the empty cycle after a wrapping drop appears one
+cycle later, so the longest latency is 36 ns. The new mu takes effect in the
+first clk_smp cycle after it leaves the NCO and never waits for a block
+boundary.
+
+Lane cycle schedule
+-------------------
+
+Edge n is the clk_smp edge that samples the port values of cycle n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - schedule
+   * - sample word at the port
+     - port register at n, buffer entry at n+1, window at n+2, tap select
+       at n+5, output register at n+9 when the level is one (one cycle more
+       for each further word in the buffer)
+   * - last bin taken at clk_det edge T
+     - estimate registered at T+18, filter at the first clk_loop edge
+       after it (T+20 or T+22), NCO 4 ns later at L
+   * - NCO result at L
+     - mu and slip registered in clk_smp at L+1, applied by the window at
+       L+2, first output word at the new phase at L+7
+   * - ``burst_start`` registered at S
+     - at S+1 the active context takes the shadow, the window loads offset
+       and mu, status bit 0 rises, and an NCO result handed over at S+1 or
+       S+2 is dropped; the detector flushes at the first clk_det edge after
+       S+1 and counts only bins taken from S+2; the loop loads phase and
+       freq at the first clk_loop edge after S+1
+   * - ``burst_end`` registered at E
+     - the word arriving with it is tagged; at E+1 ``state_data`` holds
+       ``{0, freq, phase}`` with ``state_valid`` high for one cycle and
+       status bit 0 falls
+   * - tagged word taken by the window
+     - if the level is two or more, draining starts at the next edge and
+       lasts level - 1 cycles, two words a cycle with the first skipped;
+       the tagged word itself is never skipped
+   * - drop that wraps the offset at edge n
+     - the window takes a word at n and n+1, and the output word due at
+       n+5 is not valid
+   * - repeat that wraps the offset at edge n
+     - the window takes no word at n and the level rises by one
+   * - ``div_start`` registered at D
+     - the count is 0 at D+1
+   * - ``rst_n`` low in cycle n
+     - the lane's reset register follows at n; the clk_det and clk_loop
+       logic follows 0 or 1 cycle later; the first valid output comes 10
+       cycles after the first cycle with ``rst_n`` high and after four
+       words have been taken
+
+After ``burst_end`` the loop keeps running until the next start, so the
+returned state can carry a frequency update whose phase step is still one
+clk_loop cycle away. Each input cycle without a valid word costs one output
+word seven cycles later. A write into a full buffer drops the word and sets
+the sticky overflow bit.
+
+Synchronous crossings
+---------------------
+
+Every path among clk_smp, clk_det and clk_loop is a single-cycle path
+between registers. In zero-delay simulation a flop-divided clock rises
+after the clk_smp registers of the same edge have taken their new values,
+while in the cells the divided flops take the old ones. We therefore keep
+one rule: a clk_smp register that clk_det or clk_loop logic reads changes
+only on clk_smp edges at which that clock does not rise. Such registers
+are enabled by the divider count. The same holds for the resets, which the
+divided logic takes from its own copies of the lane reset. Paths from a
+divided clock into clk_smp need no rule, because clk_smp logic samples
+before the divided registers change in both cases.
 
 
 Top
@@ -437,6 +514,43 @@ core is out of reset. The ready is therefore not decoded from the entry's
 lane field, which keeps the burst-map ports free of a combinational path.
 
 
+Top cycle schedule
+------------------
+
+The block cycle bc counts 0 to 63, with bc 0 the cycle in which the first
+word of a block is at the top's sample pins. ``block_count`` takes the new
+block's number in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - schedule
+   * - beat 0 at the bin pins in cycle c
+     - the block cycle is reloaded so that bc 0 falls at c + BLOCK_OFFSET;
+       the bins are labelled with block ``block_count - FFT_DELAY`` of cycle c
+   * - bin pairs
+     - written into the bank one clk_det cycle after their second beat;
+       the read of the bank starts on the clk_det edge that writes pair 23
+   * - context read for a start at block B
+     - requested at bc 16 of block B - 1, granted from bc 17, one every
+       five cycles with the lowest lane first; SRAM data two cycles after
+       the grant and beats 0 to 4 at the lane port four to eight cycles
+       after it
+   * - start and end of block B
+     - decided at bc 63 of block B - 1, at the lane port with the first
+       word of block B (bc 1 at the lane, one register stage after the pins)
+   * - write-back
+     - ``state_valid`` at bc 3, written from bc 5 in lane order, all eight
+       by bc 14
+
+Each burst-map entry acts after one full cycle at its queue head. A start
+reads its context only if it is at the head at bc 16 of block B - 1, so
+that all eight reads finish before the boundary. A lane's ``state_data``
+holds from ``state_valid`` until its next ``burst_end``, and the top reads
+it at write-back time rather than copying it.
+
+
 Clocks, resets and modes
 ========================
 
@@ -499,3 +613,57 @@ In ``shift``, ``scan_mode`` selects ``scan_clk`` at the top's clk_smp and
 hclk roots, the lane muxes pass the lane's clock port, and the dividers
 hold. Each level has 8 chains. At the top, chain c runs through the top's
 own segment and then chain c of u_lane0 to u_lane7.
+
+
+Floorplan
+=========
+
+Lane
+----
+
+At an average of 0.13 um2 a cell, 27,000 cells and 15% for scan, clock tree
+and repair take about 4,040 um2. At 54% utilization that needs 7,480 um2 of
+core, so the core is near 68 x 110 um (1.6:1). The outline is set again from
+the first synthesis after scan replacement.
+
+All 467 ports sit on the north edge in the order of the interface note, on
+M5 at three tracks (0.144 um), which takes 67.2 um, with M3 for overflow.
+Samples come down from the west half of the edge through the buffer and
+window into the Farrow array in the south, and results return to the east
+half. The detector and loop sit under the bin and context pins in the
+middle. The lane routes on M1 to M6.
+
+Top
+---
+
+The eight lanes stand at R0 in one row along the south edge, 10 um apart,
+which is 8 x 68 + 7 x 10 = 614 um. West of ``u_lane0`` a 60 um column holds
+both 256x128 SRAMs and the 256x64 upright (84 and 42 um tall), beside the
+burst-map and AHB pins on the west edge. A north strip about 80 um tall
+holds the bin SRAMs and the reorder logic at its middle under the bins-in
+pins, the sample registers above each lane, and the top's divider and start
+logic. The die is then about 690 x 195 um (3.5:1).
+
+North pins follow the lane word layout, lane-major from west to east, with
+each lane's input and output words directly above it and the bins in the
+middle. The buses cross the strip on M5 and M7 over the SRAMs, which block
+only M1 to M4. The top routes to M7.
+
+Power grid
+----------
+
+The lane has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6.
+The top adds an M7 to M9 mesh over the whole die, joins the lanes' M6 and
+the SRAMs' M4, and is fed at bump points on M9, which sign-off takes as
+sources. The static IR-drop limit of 3% is shared out as 2.0% for the top
+and 1.0% for a lane, because their drops add. SRAM power for the drop is
+1.5 mW (32x46), 3 mW (256x128) and 2 mW (256x64). At the top, each lane
+draws the power measured in its own sign-off run.
+
+Scan
+----
+
+Each level has 8 chains, stitched by location after the first global
+placement. Flops are swapped for scan flops after the floorplan. At the top,
+chain c runs through the top's own segment and then through chain c of
+``u_lane0`` to ``u_lane7``. No chain ends on a synchronizer's first stage.

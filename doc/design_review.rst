@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below is a concrete case that broke
+the plan, with the fix that the plan now carries and the test or run that
+covers it. A second reading of the plan added the cases S1 to S6. The
+"covered by" column names bench runs by their plusargs; a result column is
+filled in once the run has passed on the RTL.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lane 2 queues start(ONU 5, block 100), end(110), start(ONU 9, 112).
+       Loading a context whenever a start is queued puts ONU 9's beats over
+       ONU 5's shadow, so ONU 5 runs on ONU 9's coefficients and its state
+       is written to ONU 9's address.
+     - high
+     - One context in flight per lane. A start is read only at the queue
+       head, after the previous swap, in the block before its start block.
+     - top bench, two queued starts on every lane
+   * - R2
+     - An ONU bursting once a frame on one lane gets its next context read
+       before the last state is written back, so every burst starts stale.
+     - high
+     - Write-back at burst end, forwarding of a pending write-back to a read
+       of the same ONU, read no earlier than the block before the start,
+       and a state commit cancels the write-back of that ONU.
+     - top bench, repeated bursts of one ONU, ONU moving lanes, state commit
+       during a burst
+   * - R3
+     - ONU A ends at block 199 and B starts at 200. Bins of blocks 198 and
+       199 arrive after the swap and move B's NCO by A's error.
+     - medium
+     - The top sends a lane only bins of blocks at or after its active
+       burst's start block, and the lane flushes its detector at the start
+       (S3).
+     - top bench, back-to-back bursts with a large timing difference
+   * - R4
+     - At -50 ppm over 125 us the buffer holds the burst's last 25 samples
+       at burst end, and skipping back to the start level discards them.
+       With output invalid in every guard, throughput drops to 62.95
+       samples a cycle.
+     - high
+     - Tag the burst-end word, run the window until it is read, then drain
+       while the output stays valid.
+     - lane bench, -50 ppm run (500,025 samples out for 500,000 in); top
+       workload figure samples_per_cycle
+   * - R5
+     - fakeram_32x46 ORs each write into the old word and reads X when not
+       enabled, so from the third block the lanes receive ORed bins.
+     - medium
+     - The project's own SRAM models with a plain write in every simulation;
+       bin registers load only on read cycles.
+     - every bench run spans at least three blocks of bins, on RTL and
+       netlists
+   * - R6
+     - rst_n alone while the FFT streams: the first valid beat after release
+       is mid-block in 47 of 48 cases, and the block numbering moves against
+       the MAC's map.
+     - high
+     - Beat 0 is the first valid beat after a low cycle, and after reset the
+       top waits for a low cycle. The block counter restarts with the first
+       aligned block and can be read. The MAC re-sends its map.
+     - top bench, rst_n in mid-traffic released at several bin phases
+   * - R7
+     - With the dividers started after reset, divided-clock flops see no
+       edge in reset and leave it at X. An AHB restart that loads the ÷4
+       count can make one clk_loop period 3 ns.
+     - high
+     - The start pulses inside the core reset, which is held 16 more
+       clk_smp cycles. A restart is a core reset with a start inside it.
+     - four-state simulation after reset and after restart; lane bench
+       restart run
+   * - R8
+     - The 450 ps output budget taken from the port's clock edge leaves
+       250 ps missing at 600 ps insertion.
+     - none
+     - Budgets count from the mean clock arrival at the port registers,
+       which the clock plan holds within 50 ps of their mean.
+     - sign-off clocks check at both levels
+   * - R9
+     - A lane's divided branch is about 300 ps longer than its clk_smp
+       latency in the timing view, so a top divider balanced like any sink
+       is 300 ps late on the bins crossing.
+     - medium
+     - Dividers and muxes at the clk_smp entry of each level, every tree
+       built to a stated leaf latency, checked by flat timing.
+     - flat timing run; insertion and skew scripts at both levels
+   * - R10
+     - 27,000 x 0.13 um2 x 1.15 is 4,036 um2, which needs 7,475 um2 at 54%,
+       not the 6,996 um2 of 66 x 106 um. 467 pins at three M5 tracks need
+       67.2 um.
+     - medium
+     - Lane core near 68 x 110 um, set again from the first synthesis.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Burst A ends with phase 0.2 at window offset 0 and ONU B's stored
+       phase is 1.3. If only slips move the offset, B is sampled at 0.3,
+       half a symbol early, and the loop never corrects it because the
+       feedforward error is zero.
+     - high
+     - At burst start the window offset is loaded from the integer part of
+       the restored phase, so the offset always equals the NCO's integer
+       part modulo 4.
+     - lane bench, swaps between ONUs with odd and even integer parts
+   * - S2
+     - After a -50 ppm burst the level is 7 and draining back to one
+       consumes twelve words past the tagged word, so an eight-word guard
+       lets the drain eat the next burst's first words.
+     - high
+     - The guard is at least one whole block between an end and the next
+       start on a lane (``B >= E + 1``); burst edges are whole blocks.
+     - lane bench, minimum guard after a full-offset burst
+   * - S3
+     - Bins already inside the detector at burst start, or an estimate
+       still in the pipeline, update the new ONU's freshly loaded loop.
+     - high
+     - Burst start clears the correlation sum and bin count and invalidates
+       every bin and estimate in flight up to the NCO.
+     - lane bench, burst start swept over all 64 cycles of a block
+   * - S4
+     - The top's IR-drop run had no load for the eight lanes, which hold
+       most of the cells, so both levels could pass while the drop at lane
+       cells exceeds 3%.
+     - high
+     - The sign-off tool adds each hardened lane's own measured power at
+       its supply pins at the top. The mesh is sized from an estimate until
+       the lane's power is measured.
+     - top sign-off, ir check (to be run)
+   * - S5
+     - A start read at block 100 for block 1000 is held in the shadow while
+       the ONU bursts on another lane and is written back, so the start
+       swaps in stale state.
+     - high
+     - A start's context is read no earlier than cycle 16 of the block
+       before its start block. Commits and write-backs before that read
+       are seen and later ones are not.
+     - top bench, ONU moving between lanes with an early start entry
+   * - S6
+     - Twelve coefficients span two SRAM words written by two commits, so a
+       context read between them mixes old and new coefficients.
+     - medium
+     - The coefficient staging register holds all 240 bits and one commit
+       writes both SRAMs in one cycle.
+     - top bench, context read in every cycle around a commit
