@@ -39,7 +39,8 @@ MACRO_LIBS.tr_top := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).li
 REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
 REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
 # Scripts that only report or draw are left out of the stage keys.
-REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl
+REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
+    flow/scripts/lane_clock_report.tcl
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
@@ -175,6 +176,26 @@ $(call stamp,tr_lane,views): | $(call stamp,tr_lane,finish)
 	    $(call pnr_script,flow/scripts/write_views.tcl,$(LANE_VIEWS)/$(corner).log) &&) true
 	$(call mark,tr_lane,views)
 
+# LANE CLOCKS
+# Insertion delay, skew and port-register spread on the routed lane with its extracted parasitics, and its
+# utilization and threshold mix, held to the specification's targets.
+LANE_TARGETS := SMP_INSERTION_PS=600 DIVIDED_INSERTION_PS=710 DOMAIN_SKEW_PS=100 DIVIDED_SKEW_PS=80 PORT_BAND_PCT=5 \
+    UTILIZATION_MIN_PCT=50 UTILIZATION_MAX_PCT=58 SLVT_MAX_PCT=32
+
+.PHONY: tr_lane-clocks
+tr_lane-clocks: $(call stamp,tr_lane,finish)
+	ODB=$(RESULTS.tr_lane)/6_final.odb SPEF=$(RESULTS.tr_lane)/6_final.spef SDC=constraints/tr_lane.func.sdc \
+	    LIBS="$(call kit_libs,SS)" $(LANE_TARGETS) \
+	    $(call pnr_script,flow/scripts/lane_clock_report.tcl,$(BUILD)/tr_lane/clock_report.log)
+	@grep "^FIGURE\|^FAIL\|^CLOCK REPORT" $(BUILD)/tr_lane/clock_report.log
+
+# A small picture of the routed lane.
+.PHONY: tr_lane-layout-picture
+tr_lane-layout-picture: $(call stamp,tr_lane,finish)
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS)" DEF=$(BUILD)/tr_lane/tr_lane.final.def IMAGE_WIDTH=480 \
+	    IMAGE=$(BUILD)/tr_lane/tr_lane.routed.png openroad -exit -no_init flow/scripts/save_picture.tcl \
+	    > $(BUILD)/tr_lane/routed_picture.log 2>&1
+
 # The top places the lane by its abstract and times it by its views.
 $(call stamp,tr_top,floorplan): | $(call stamp,tr_lane,views)
 
@@ -187,3 +208,18 @@ ci: tr_lane-check tr_lane-early tr_lane-equiv tr_top-check tr_top-early
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# TOP LEVEL
+# The top's picture needs the SRAM and lane abstracts besides the kit's cells.
+TOP_REPORTS := $(BUILD)/tr_top/orfs/reports/asap7/tr_top/base
+TOP_IMAGE_LEFS := $(KIT_LEFS) $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(LANE_VIEWS)/tr_lane.lef
+
+.PHONY: tr_top-image tr_top-bumps
+tr_top-image: $(call stamp,tr_top,place)
+	QT_QPA_PLATFORM=offscreen TOP_IMAGE_LEFS="$(TOP_IMAGE_LEFS)" TOP_IMAGE_DEF=$(BUILD)/tr_top/tr_top.placed.def \
+	    TOP_IMAGE=$(BUILD)/tr_top/tr_top.placed.png openroad -gui -exit -no_splash flow/scripts/top_image.tcl \
+	    > $(BUILD)/tr_top/image.log 2>&1
+
+# The feed points in the sign-off configuration must be those that the grid step wrote for this die.
+tr_top-bumps: $(call stamp,tr_top,floorplan)
+	sed -n '/^sources\.V[DS][DS] = \[$$/,/^\]$$/p' signoff/tr_top.toml | diff -q - $(TOP_REPORTS)/bumps.toml

@@ -1,0 +1,56 @@
+# BUMPS
+# Supplies enter at 16 um bumps, each rail's 50 um apart, VDD and VSS columns alternating. The M9 straps under each
+# bump become pins of its net, and their centres are written out as the feed points that sign-off takes.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m9 [[ord::get_db_tech] findLayer M9]
+set die [$block getDieArea]
+set pad [expr {8 * $dbu}]
+set points {}
+foreach net_name {VDD VSS} first {25.0 50.0} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+    }
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire getTechLayer] eq $m9} {
+                lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
+    for {set x [expr {$first * $dbu}]} {$x < [$die xMax] - $pad} {set x [expr {$x + 50 * $dbu}]} {
+        for {set y [expr {25.0 * $dbu}]} {$y < [$die yMax] - $pad} {set y [expr {$y + 50 * $dbu}]} {
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                set centre [expr {($x0 + $x1) / 2}]
+                if {abs($centre - $x) > $pad || $y - $pad < $y0 || $y + $pad > $y1} continue
+                set pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $pin $m9 $x0 [expr {int($y - $pad)}] $x1 [expr {int($y + $pad)}]
+                $pin setPlacementStatus FIRM
+                set column [expr {$centre / double($dbu)}]
+                set row [expr {$y / double($dbu)}]
+                lappend points [list $net_name [lmap offset {-6 0 6} {
+                    format {["M9", %.3f, %.3f]} $column [expr {$row + $offset}]
+                }]]
+            }
+        }
+    }
+}
+set file [open $::env(REPORTS_DIR)/bumps.toml w]
+foreach net_name {VDD VSS} {
+    puts $file "sources.$net_name = \["
+    foreach point [lsearch -all -inline -exact -index 0 $points $net_name] {
+        puts $file "    [join [lindex $point 1] {, }],"
+    }
+    puts $file "\]"
+}
+close $file
+puts "Bumps: [llength $points] strap segments under bumps written to $::env(REPORTS_DIR)/bumps.toml"
+
+# SUPPLY CHECK
+source $::env(TOP_SCRIPTS)/check_supplies.tcl

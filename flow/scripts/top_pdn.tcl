@@ -1,0 +1,43 @@
+# LOOSE CELLS
+# The floorplan step puts each tie cell beside its load, some of them in the halos of macros, where the rows have
+# since been cut. They are unplaced again, so that the supply check sees only cells on rows; global placement
+# puts them back.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus NONE
+    }
+}
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, M5 and M6 straps for the top's own cells, and an M7 to M9 mesh over the whole die.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.16 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default V6 and V8 arrays break the cut spacing of the technology rules, so both pitches are set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# LANES
+# A lane brings its supplies out on M6 straps, which the top's M7 straps cross.
+define_pdn_grid -name lanes -macro -cells {tr_lane} -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAMS
+# An SRAM's supplies are M4 stripes across its width, joined by the core's M5 straps above it.
+define_pdn_grid -name srams -macro -cells {fakeram_.*} -voltage_domains CORE -halo 1.0
+add_pdn_connect -grid srams -layers {M4 M5}

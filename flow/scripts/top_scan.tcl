@@ -1,0 +1,143 @@
+# SCAN STITCH
+# Chain c enters at scan_in[c] on the west edge, runs through its share of the top's scan flops and then into
+# scan_in[c] of u_lane0, which the RTL already chains through u_lane7 to scan_out[c].
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 8
+
+# TRIAL PLACEMENT
+set placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        incr placed
+    }
+}
+if {$placed < [llength [$block getInsts]] / 2} {
+    global_placement -density [place_density_with_lb_addon]
+}
+
+# SCAN FLOPS
+# Each entry is a flop with its place and its weight. The second stage of a synchronizer rides behind its first
+# stage, which then weighs two, so that the first stage feeds nothing else. Flops on hclk form one group, all
+# others the second.
+set hclk_net [[[$block findInst u_clocks.u_hclk_mux.u_mux] findITerm Y] getNet]
+set smp_net [[[$block findInst u_clocks.u_smp_mux.u_mux] findITerm Y] getNet]
+set second_stages {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "SDFH*" [[$inst getMaster] getName]] && [string match "*.stage2*" $name]} {
+        dict set second_stages $name $inst
+    }
+}
+set bus_flops {}
+set core_flops {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "SDFH*" [[$inst getMaster] getName]] || [dict exists $second_stages $name]} continue
+    lassign [$inst getLocation] x y
+    set weight [expr {[dict exists $second_stages [string map {.stage1 .stage2} $name]] ? 2 : 1}]
+    if {[[$inst findITerm CLK] getNet] eq $hclk_net} {
+        lappend bus_flops [list $inst $x $y $weight]
+    } else {
+        lappend core_flops [list $inst $x $y $weight]
+    }
+}
+set total 0
+foreach flop [concat $bus_flops $core_flops] {
+    incr total [lindex $flop 3]
+}
+
+# ORDER
+# The hclk flops sit by the AHB-Lite pins in the south-west, so every chain starts there with an equal share of
+# them, taken from west to east. The other flops are dealt out from north to south so that every chain ends up
+# with the same number of stages, within one. Chain c runs east along the first half of its band and back west
+# along the second, which brings it home to u_lane0.
+proc take {flops weight} {
+    set taken 0
+    set count 0
+    foreach flop $flops {
+        if {$taken >= $weight} break
+        incr taken [lindex $flop 3]
+        incr count
+    }
+    list [lrange $flops 0 $count-1] [lrange $flops $count end] $taken
+}
+set bus_flops [lsort -integer -index 1 [lsort -integer -decreasing -index 2 $bus_flops]]
+set core_flops [lsort -integer -decreasing -index 2 $core_flops]
+set bus_total 0
+foreach flop $bus_flops {
+    incr bus_total [lindex $flop 3]
+}
+set bus_shares {}
+set core_shares {}
+set bus_done 0
+set done 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bus_end [expr {round(($chain + 1) * double($bus_total) / $chain_count)}]
+    lassign [take $bus_flops [expr {$bus_end - $bus_done}]] share bus_flops taken
+    lappend bus_shares $share
+    incr bus_done $taken
+    set chain_end [expr {round(($chain + 1) * double($total) / $chain_count)}]
+    lassign [take $core_flops [expr {$chain_end - $done - $taken}]] share core_flops core_taken
+    lappend core_shares $share
+    incr done [expr {$taken + $core_taken}]
+}
+
+# WIRING
+# Each chain crosses from hclk to the clk_smp tree once. A latch open while hclk is low holds the last hclk
+# stage for half a shift cycle there, since the two trees are balanced apart and shift hold is not repaired
+# across them in the functional flow. The stage after the latch is always on clk_smp itself, so that the
+# crossing stays within the hclk and clk_smp bounds of the constraints.
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lmap flop [lindex $bus_shares $chain] {lindex $flop 0}]
+    set bus_count [llength $order]
+    set band [lindex $core_shares $chain]
+    set half [expr {[llength $band] / 2}]
+    set core_order [concat \
+        [lmap flop [lsort -integer -index 1 [lrange $band 0 $half-1]] {lindex $flop 0}] \
+        [lmap flop [lsort -integer -decreasing -index 1 [lrange $band $half end]] {lindex $flop 0}]]
+    set first [lsearch -exact [lmap inst $core_order {[$inst findITerm CLK] getNet}] $smp_net]
+    if {$first > 0} {
+        set core_order [linsert [lreplace $core_order $first $first] 0 [lindex $core_order $first]]
+    }
+    lappend order {*}$core_order
+
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set lane_input [[$block findInst u_lane0] findITerm "scan_in\[$chain\]"]
+    set previous [$port getNet]
+    $lane_input disconnect
+    set index 0
+    set length 0
+    foreach inst $order {
+        if {$index == $bus_count && $bus_count > 0} {
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup$chain"]
+            [$latch findITerm CLK] connect $hclk_net
+            [$latch findITerm D] connect $previous
+            set previous [odb::dbNet_create $block "scan_lockup${chain}_q"]
+            [$latch findITerm Q] connect $previous
+        }
+        set stages [list $inst]
+        set second [string map {.stage1 .stage2} [$inst getName]]
+        if {$second ne [$inst getName] && [dict exists $second_stages $second]} {
+            lappend stages [dict get $second_stages $second]
+            dict unset second_stages $second
+        }
+        foreach stage $stages {
+            [$stage findITerm SI] connect $previous
+            set output [$stage findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain${chain}_[$stage getId]"]
+                $output connect $previous
+            }
+            incr length
+        }
+        incr index
+    }
+    $lane_input connect $previous
+    utl::info FLW 951 "Chain $chain: $length top stages ($bus_count on hclk), then u_lane0."
+}
+if {[dict size $second_stages]} {
+    utl::error FLW 952 "Second synchronizer stages without their first: [join [dict keys $second_stages] {, }]."
+}
