@@ -3,6 +3,7 @@ import copy
 LANES = 8
 BEATS = 48
 LAST_PAIR = 23
+FIRST_CYCLE = 31        # reads nothing, and the count wraps to 0
 LAST_READ = 29
 QUEUE_DEPTH = 4
 LAST_CYCLE = 63
@@ -102,14 +103,6 @@ class BinReorder:
             elif read:
                 ram_out[ram] = self.ram[ram][3 * lane + (step >> 3)]
 
-        # LANE REGISTERS
-        for lane in range(LANES):
-            if (self.lane_load >> lane) & 1:
-                word = self.ram_out[4 * self.data_bank + self.lane_source[lane]]
-                if word is None:
-                    raise AssertionError("lane %d loads an idle SRAM" % lane)
-                self.bin_data[lane] = word
-
         # SCHEDULE
         reads = 0
         sources = [0] * LANES
@@ -131,19 +124,14 @@ class BinReorder:
             read_active = self.read_active
         self.data_bank = self.read_bank
         if start:
-            self.read_cycle = 0
+            self.read_cycle = FIRST_CYCLE
             self.read_bank = self.pair_bank
             self.send = self.eligible
         elif self.read_active:
             self.read_cycle = (self.read_cycle + 1) & 31
         self.read_active = read_active
 
-        if not self.det_rst_n:
-            self.bin_valid = 0
-            self.lane_load = 0
-        else:
-            self.bin_valid = self.lane_load
-            self.lane_load = reads
+        self.lane_load = reads if self.det_rst_n else 0
         self.lane_source = sources
         self.ram_out = ram_out
 
@@ -190,6 +178,19 @@ class BinReorder:
             new["write_bank"] = 0
         elif slot and ready and number == LAST_PAIR:
             new["write_bank"] = 1 - self.write_bank
+
+        # LANE REGISTERS, on the quiet edge after a read
+        if slot:
+            new["bin_valid"] = self.lane_load if rst_n else 0
+        if slot and rst_n:
+            bin_data = list(self.bin_data)
+            for lane in range(LANES):
+                if (self.lane_load >> lane) & 1:
+                    word = self.ram_out[4 * self.data_bank + self.lane_source[lane]]
+                    if word is None:
+                        raise AssertionError("lane %d loads an idle SRAM" % lane)
+                    bin_data[lane] = word
+            new["bin_data"] = bin_data
 
         # REGISTERS SAMPLED ON CLK_DET
         if slot:
@@ -283,8 +284,6 @@ class BurstScheduler:
         self.data_commit = 0
         self.data_commit_read = 0
         self.data_lane = 0
-        self.data_forward = 0
-        self.data_forward_lane = 0
         self.ctx_word = 0
         self.commit_done = 0
         self.readback_coef = 0
@@ -347,15 +346,13 @@ class BurstScheduler:
                 ram_addr |= lane.wb_onu
                 state_wdata |= field(ins["state_data"], k, 64)
 
-        # FORWARDING, one cycle after the grant
-        hits = 0
-        for k, lane in enumerate(lanes):
-            if lane.wb_pending and lane.wb_onu == self.op_read_onu:
-                hits |= 1 << k
-        # the lane holds state_data from state_valid until its next burst_end
-        forward_data = 0
-        if self.data_forward:
-            forward_data = field(ins["state_data"], self.data_forward_lane, 64)
+        # WRITE-BACK ORDER
+        # Every write-back of a block's ends is written before its first context read, which takes the SRAM's word.
+        if self.op_context:
+            for k, lane in enumerate(lanes):
+                if lane.wb_pending and lane.wb_onu == self.op_read_onu:
+                    raise AssertionError("context read of ONU %d with its write-back pending on lane %d"
+                                         % (self.op_read_onu, k))
 
         # SRAMS
         coef_out = None
@@ -372,10 +369,9 @@ class BurstScheduler:
         # CAPTURE
         ctx_word = self.ctx_word
         if self.data_context:
-            if self.coef_out is None or (self.state_out is None and not self.data_forward):
+            if self.coef_out is None or self.state_out is None:
                 raise AssertionError("context read of an idle SRAM")
-            state = forward_data if self.data_forward else self.state_out
-            ctx_word = (state << 256) | self.coef_out
+            ctx_word = (self.state_out << 256) | self.coef_out
         if self.data_commit and self.data_commit_read:
             self.readback_coef = self.coef_out
             self.readback_state = self.state_out
@@ -475,8 +471,6 @@ class BurstScheduler:
         self.data_commit = self.op_commit if rst_n else 0
         self.data_commit_read = self.op_commit_read
         self.data_lane = self.op_read_lane
-        self.data_forward = 1 if hits else 0
-        self.data_forward_lane = lowest(hits)
 
         # SRAM PORT REGISTERS
         if not rst_n:

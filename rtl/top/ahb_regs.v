@@ -2,7 +2,7 @@
 module ahb_regs (
     input  wire         hclk,                // hclk root
     input  wire         clk_smp,             // clk_smp root
-    input  wire         hclk_hresetn,        // hresetn in hclk
+    input  wire         hclk_hresetn,        // hresetn, released on an hclk edge
     input  wire         hclk_rst_n,          // rst_n in hclk
     input  wire         smp_rst_n,           // rst_n in clk_smp
     input  wire         smp_hresetn,         // hresetn in clk_smp

@@ -1,7 +1,7 @@
 // AHB-Lite slave on hclk with the staging registers and the request side of the handshake.
 module ahb_slave (
     input  wire         clk,
-    input  wire         hresetn,             // hresetn in hclk
+    input  wire         hresetn,             // the pin, released on an hclk edge
     input  wire         rst_n,               // rst_n in hclk
     input  wire         core_rst_n,          // from clk_smp
 
@@ -52,6 +52,8 @@ module ahb_slave (
     localparam [4:0] WORD_COMMIT  = 5'd18;
 
     // SYNCHRONIZERS
+    // They have no reset. hresetn is held low over at least two hclk edges, which clears a stale
+    // acknowledge, because the clk_smp side resets its toggle at the first clk_smp edge of the reset.
     wire core_ready;
     wire acknowledge_sync;
     wire commit_tag_sync;

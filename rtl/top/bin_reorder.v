@@ -17,6 +17,7 @@ module bin_reorder (
 
     localparam [5:0] BEATS = 6'd48;
     localparam [4:0] LAST_PAIR = 5'd23;
+    localparam [4:0] FIRST_CYCLE = 5'd31;  // no read, and the count wraps to 0
     localparam [4:0] LAST_READ = 5'd29;
 
     integer i;
@@ -169,7 +170,9 @@ module bin_reorder (
     end
 
     // READ SCHEDULE
-    // Lane k takes its bin q in read cycle k + 2q from SRAM q mod 4, word 3k + q div 4.
+    // Lane k takes its bin q in read cycle k + 2q from SRAM q mod 4, word 3k + q div 4. FIRST_CYCLE reads
+    // nothing, so the first read comes in the second clk_det cycle after the block's last write. A lane takes
+    // each bin at the clk_det edge after its read, from a register that loads on the quiet edge between them.
     reg        read_active;
     reg [4:0]  read_cycle;
     reg        read_bank;
@@ -191,7 +194,7 @@ module bin_reorder (
 
     always @(posedge clk_det) begin
         if (read_start) begin
-            read_cycle <= 5'd0;
+            read_cycle <= FIRST_CYCLE;
             read_bank <= pair_bank;
             send <= eligible;
         end else if (read_active) begin
@@ -224,13 +227,10 @@ module bin_reorder (
     endgenerate
 
     always @(posedge clk_det) begin
-        if (!det_rst_n) begin
+        if (!det_rst_n)
             lane_load <= 8'd0;
-            bin_valid <= 8'd0;
-        end else begin
+        else
             lane_load <= lane_reads;
-            bin_valid <= lane_load;
-        end
         lane_source <= lane_sram;
     end
 
@@ -331,13 +331,21 @@ module bin_reorder (
     );
 
     // LANE REGISTERS
-    // They load only in the cycle after a read, because an idle SRAM gives X.
+    // Each lane takes these on its own clk_det, so they are clk_smp registers that change only where no
+    // clk_det rises. On the top's clk_det they would race the lane's divided clock in zero-delay simulation.
+    // The data loads only after a read, because an idle SRAM gives X.
     wire [183:0] bank_data = data_bank ? ram_rdata[367:184] : ram_rdata[183:0];
+    wire         lane_slot = slot && rst_n_q;
+
+    always @(posedge clk_smp) begin
+        if (slot)
+            bin_valid <= lane_load & {8{rst_n_q}};
+    end
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : lane_register
-            always @(posedge clk_det) begin
-                if (lane_load[k])
+            always @(posedge clk_smp) begin
+                if (lane_slot && lane_load[k])
                     bin_data[46*k +: 46] <= bank_data[46*lane_source[2*k +: 2] +: 46];
             end
         end

@@ -71,10 +71,19 @@ module burst_lane (
         head_stable <= !pop && !(push && !head_valid);
     end
 
-    always @(posedge clk_smp) begin
-        if (push)
-            entry[21*tail +: 21] <= push_entry;
-    end
+    // Each slot has its own write. Yosys turns entry[21*tail +: 21] into a select at a negative offset, and the
+    // RTL it writes then loses every entry but the first when simulated in Verilator.
+    genvar n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : slot
+            localparam [1:0] SLOT = n;
+
+            always @(posedge clk_smp) begin
+                if (push && (tail == SLOT))
+                    entry[21*n +: 21] <= push_entry;
+            end
+        end
+    endgenerate
 
     // CONTEXT READ AND WRITE-BACK
     // armed marks a lane whose returned state goes back to armed_onu. A

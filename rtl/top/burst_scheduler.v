@@ -237,22 +237,11 @@ module burst_scheduler (
         .rdata (state_rdata)
     );
 
-    // FORWARDING
-    // A context read takes the loop state of a write-back still pending for
-    // its ONU one cycle after the read was granted, instead of the SRAM's.
-    reg [7:0] hits;
-
-    always @(*) begin
-        for (i = 0; i < 8; i = i + 1)
-            hits[i] = wb_pending[i] && (wb_onu[8*i +: 8] == op_read_onu);
-    end
-
+    // DATA STAGE
     reg       data_context;
     reg       data_commit;
     reg       data_commit_read;
     reg [7:0] data_lane;
-    reg       data_forward;
-    reg [7:0] data_forward_lane;
 
     always @(posedge clk_smp) begin
         if (!rst_n_q) begin
@@ -264,24 +253,16 @@ module burst_scheduler (
         end
         data_commit_read <= op_commit_read;
         data_lane <= op_read_lane;
-        data_forward <= |hits;
-        data_forward_lane <= hits & ~(hits - 8'd1);
-    end
-
-    reg [63:0] forward_data;
-
-    always @(*) begin
-        forward_data = 64'd0;
-        for (i = 0; i < 8; i = i + 1)
-            forward_data = forward_data | (state_data[64*i +: 64] & {64{data_forward_lane[i]}});
     end
 
     // CAPTURE
+    // The loop state comes from the SRAM alone. Write-backs of the ends at a block boundary are written by
+    // block cycle 14, and the first context read is granted at 17, so a read never finds one of its ONU pending.
     reg [319:0] ctx_word;      // coefficient word in beats 0 to 3, loop state in beat 4
 
     always @(posedge clk_smp) begin
         if (data_context)
-            ctx_word <= {data_forward ? forward_data : state_rdata, coef_rdata1, coef_rdata0};
+            ctx_word <= {state_rdata, coef_rdata1, coef_rdata0};
         if (data_commit && data_commit_read) begin
             readback_coef <= {coef_rdata1, coef_rdata0};
             readback_state <= state_rdata;

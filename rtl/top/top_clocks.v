@@ -13,7 +13,7 @@ module top_clocks (
     output reg  [1:0] div_phase,
     output wire       smp_rst_n,         // rst_n in clk_smp
     output wire       smp_hresetn,       // hresetn in clk_smp
-    output wire       hclk_hresetn,      // hresetn in hclk
+    output wire       hclk_hresetn,      // hresetn for the hclk logic
     output wire       hclk_rst_n,        // rst_n in hclk
     output reg        core_rst_n,
     output reg  [7:0] lane_div_start,
@@ -50,12 +50,9 @@ module top_clocks (
         .rst_n_out (smp_hresetn)
     );
 
-    reset_sync u_hclk_hreset (
-        .clk       (hclk_clock),
-        .arst_n    (hresetn),
-        .scan_mode (scan_mode),
-        .rst_n_out (hclk_hresetn)
-    );
+    // The bus master releases hresetn on an hclk edge, as AHB-Lite requires, so the slave takes the pin as its
+    // synchronous reset. A synchronizer here would hold the slave in reset over the first transfer after release.
+    assign hclk_hresetn = hresetn;
 
     reset_sync u_hclk_reset (
         .clk       (hclk_clock),

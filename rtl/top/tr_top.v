@@ -28,7 +28,11 @@ module tr_top (
     input  wire          hclk,
     input  wire          scan_clk,
     input  wire          rst_n,
+    // hresetn clears the clk_smp end of the handshake through a synchronizer and is the slave's own synchronous
+    // reset, because the bus master releases it on an hclk edge.
+    // verilator lint_off SYNCASYNCNET
     input  wire          hresetn,
+    // verilator lint_on SYNCASYNCNET
     input  wire          scan_mode,
     input  wire          scan_en,
     input  wire [7:0]    scan_in,
