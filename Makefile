@@ -189,6 +189,11 @@ tr_lane-clocks: $(call stamp,tr_lane,finish)
 	    $(call pnr_script,flow/scripts/lane_clock_report.tcl,$(BUILD)/tr_lane/clock_report.log)
 	@grep "^FIGURE\|^FAIL\|^CLOCK REPORT" $(BUILD)/tr_lane/clock_report.log
 
+# The lane's own figures and views first, then the whole sign-off run.
+.PHONY: tr_lane-signoff
+tr_lane-signoff: tr_lane-clocks tr_lane-views
+	signoff run signoff/tr_lane.toml
+
 # A small picture of the routed lane.
 .PHONY: tr_lane-layout-picture
 tr_lane-layout-picture: $(call stamp,tr_lane,finish)
@@ -199,11 +204,29 @@ tr_lane-layout-picture: $(call stamp,tr_lane,finish)
 # The top places the lane by its abstract and times it by its views.
 $(call stamp,tr_top,floorplan): | $(call stamp,tr_lane,views)
 
+# BENCH
+# The benches of both levels on the RTL, with the lane's mutants, through the sign-off command.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: bench bench-tr_lane bench-tr_top
+bench: bench-tr_lane bench-tr_top
+
+bench-tr_lane:
+	signoff run signoff/tr_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench.tr_lane
+
+bench-tr_top:
+	signoff run signoff/tr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench.tr_top
+
+# The top's constraints judged on its synthesized netlist, so that CI needs no routed lane.
+.PHONY: tr_top-early-synth
+tr_top-early-synth: $(call stamp,tr_top,synth)
+	signoff run signoff/tr_top.toml --early build/synth/tr_top/tr_top.v --out build/signoff/tr_top.early
+
 # CI
-# The flow through placement at both levels, the floorplan checks, the early sign-off runs and the equivalence
-# of the placed lane with its RTL.
+# The benches, the lane's flow through placement with its floorplan check, the early sign-off runs of both
+# levels and the equivalence of the placed lane with its RTL.
 .PHONY: ci
-ci: tr_lane-check tr_lane-early tr_lane-equiv tr_top-check tr_top-early
+ci: bench tr_lane-check tr_lane-early tr_lane-equiv tr_top-early-synth
 
 .PHONY: clean
 clean:

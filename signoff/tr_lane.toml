@@ -72,3 +72,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after a first placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+    "state_data[45]", "state_data[46]", "state_data[47]", "state_data[48]", "state_data[49]",
+    "state_data[50]", "state_data[51]", "state_data[52]", "state_data[53]", "state_data[54]",
+    "state_data[55]", "state_data[56]", "state_data[57]", "state_data[58]", "state_data[59]",
+    "state_data[60]", "state_data[61]", "state_data[62]", "state_data[63]"
+]
+reason = "bits 63:45 of the returned loop-state word are zero by the word's layout"
+
+[[allow]]
+what = "unread_input"
+names = ["bin_data[44]"]
+reason = "the lane takes a bin's band edge from its place in the block, so the edge tag is not read"

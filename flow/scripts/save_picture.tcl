@@ -3,4 +3,5 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -width 1200 $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width $::env(IMAGE)

@@ -34,6 +34,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.t
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/check_constraints.tcl
 
 # CLOCK TREE
+# clk_smp leaves aim at 300 ps from the lane pin, or at the divided trees' own latency where that is later, and
+# the divided leaves are delayed to the same mean.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/lane_clock_root.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/lane_clock_tree.tcl
+export LANE_LEAF_LATENCY = 300
+export LANE_ROOT_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 6
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow that misses setup by 10 ps at most.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/lane_route_gate.tcl
+export LANE_ROUTE_SETUP_MISS = 10
