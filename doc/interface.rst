@@ -75,7 +75,9 @@ Top ports
      - in
      -
      -
-     - asynchronous resets, active low
+     - resets, active low; ``rst_n`` is asynchronous, ``hresetn`` is
+       asserted at any time and released on an hclk edge, low for at least
+       two hclk edges
    * - ``scan_mode``, ``scan_en``
      - in
      -
@@ -167,6 +169,38 @@ lane returns on ``div_phase``.
    * - ``smp_out_data[127:0]``
      - out
      - output word
+
+Lane port budgets
+-----------------
+
+The lane's ports face registers of the top in the strip above it. A budget
+is the share of the period that the top takes outside the lane pin,
+counted from the mean clock arrival. Every minimum is zero, because hold
+across the boundary is judged by flat timing of the whole hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock at the lane
+     - budget
+   * - ``smp_in_*``, ``ctx_*``, ``burst_start``, ``burst_end``, ``scan_in``
+     - clk_smp
+     - 250 ps input
+   * - ``div_start``, ``rst_n``, ``scan_en``
+     - clk_smp
+     - 400 ps input, for their buffer trees along the row
+   * - ``bin_data``, ``bin_valid``
+     - launched on clk_smp, taken on clk_det
+     - 500 ps input, of the 1 ns from a quiet clk_smp edge to the next
+       clk_det edge
+   * - all outputs
+     - clk_smp
+     - 200 ps output
+   * - scan ports in ``shift``
+     - scan_clk
+     - 2 ns of the 10 ns period
+
 
 Registers
 ---------
@@ -261,9 +295,10 @@ Where requests meet
    * - two burst-map entries for one lane
      - processed in order from the queue head; an entry acts after one full
        cycle at the head
-   * - burst-map entry while any lane queue holds three entries
-     - ``bmap_ready`` is low, so it waits; ``bmap_ready`` is a register
-       that counts the entry in the port register, so a queue never
+   * - burst-map entry while a lane queue is nearly full
+     - it waits: ``bmap_ready`` is high in cycle n+1 only if, for every
+       lane, the entries queued, the entry in the port register and the
+       entry accepted in cycle n number three or fewer, so a queue never
        overflows
    * - a start whose block B has passed, or that reaches the head after
        cycle 16 of block B - 1
@@ -273,7 +308,7 @@ Where requests meet
      - granted from cycle 17 of block B - 1, one every five cycles, lowest
        lane first; the last beat of eight reads reaches its lane at cycle 61
    * - context read and write-back on one ONU
-     - write-backs of the ends at a block boundary are written by cycle 14,
+     - write-backs of the ends at a block boundary are written by cycle 12,
        before the first read at cycle 17, so a read always sees them; a
        start after an end of the same ONU needs ``B >= E + 1``
    * - context read and AHB commit on one ONU

@@ -300,7 +300,7 @@ copies the shadow into the active context and then:
 - loads the window offset and mu, as above.
 
 ``burst_end`` tags the word that arrives with it, returns the loop state on
-``state_data`` with a one-cycle ``state_valid`` within four cycles, and lets
+``state_data`` with a one-cycle ``state_valid`` in the next cycle, and lets
 the window run on until the tagged word has been read. The lane then drains.
 
 Loop latency
@@ -469,10 +469,19 @@ used). The word is the 44-bit bin with the tags ``edge`` and ``last``. The
 banks swap every block. The other bank is read for the previous block by a
 static schedule: lane k takes its bin q (0 to 11) in read cycle ``k + 2q``,
 so the four SRAMs serve four different lanes in every cycle and each lane
-gets one bin every other cycle. Reading starts in the clk_det cycle after
-the last write of the block and takes 30 cycles, so a bank is never read and
-written in one cycle. The per-lane bin registers load only on read cycles,
-because a fakeram gives X when it is not enabled.
+gets one bin every other cycle. Reading starts in the second clk_det cycle
+after the last write of the block and takes 30 cycles, so a bank is never
+read and written in one cycle. The per-lane bin registers load only on read
+cycles, because a fakeram gives X when it is not enabled.
+
+The per-lane bin registers are clk_smp registers that load only on the
+clk_smp edges at which no divided clock rises, so the bins cross from the
+top's clk_smp into each lane's clk_det with one clk_smp period. Bin q of
+lane L is at the lane port from cycle ``c + 55 + 2L + 4q`` (or one cycle
+later when beat 0's cycle c ends on a clk_det edge), held for two cycles.
+Launching the bins from the top's clk_det instead would make two
+flop-divided clocks of one phase meet, and zero-delay simulation would then
+depend on the order in which the simulator takes their edges.
 
 A lane is sent the bins of block n only while it has an active burst whose
 start block is at or before n.
@@ -502,16 +511,26 @@ gives the drain its time. The same applies to one ONU moving between
 lanes.
 
 The context SRAMs are single-port on clk_smp. Context reads have priority,
-then write-backs, then AHB commits. A context read takes a write-back still
-pending for the same ONU in its place. An AHB coefficient commit writes all
-240 coefficient bits to both 256x128 SRAMs in one cycle, so a burst never
-sees half an update. A state commit to an ONU cancels any pending write-back
-for it and the write-back of its active burst. A context read sees every
+then write-backs, then AHB commits. A write-back becomes pending only when a
+lane returns its state after a burst end, which is at a block boundary, so
+all eight write-backs of a boundary are written by cycle 12 of the block.
+The first context read is granted at cycle 17, so a read always finds the
+latest write-back of its ONU in the SRAM and needs no forwarding. Only a
+``TIMEBASE`` change during traffic or a bin block shorter than 64 cycles
+could move the block cycle between them, and both are outside the
+interface. An AHB coefficient commit writes the whole 256-bit staging word
+to both 256x128 SRAMs in one cycle, so a burst never sees half an update;
+the lane ignores bits 255:240. A state commit to an ONU cancels the
+write-back of every lane whose context for that ONU was read before the
+commit and whose state has not yet been written, so the committed state
+stands. A commit waits for pending write-backs. A context read sees every
 commit and write-back completed before it, and none after it.
 
-``bmap_ready`` is a register. It is high when no lane queue is full and the
-core is out of reset. The ready is therefore not decoded from the entry's
-lane field, which keeps the burst-map ports free of a combinational path.
+``bmap_ready`` is a register. Out of reset it is high in cycle n+1 when,
+for every lane, the entries queued, the entry in the port register and the
+entry accepted in cycle n number three or fewer. The
+ready is therefore not decoded from the entry's lane field, which keeps the
+burst-map ports free of a combinational path.
 
 
 Top cycle schedule
@@ -531,18 +550,19 @@ block's number in that cycle.
        the bins are labelled with block ``block_count - FFT_DELAY`` of cycle c
    * - bin pairs
      - written into the bank one clk_det cycle after their second beat;
-       the read of the bank starts on the clk_det edge that writes pair 23
+       the read of the bank starts two clk_det edges after the edge that
+       writes pair 23
    * - context read for a start at block B
      - requested at bc 16 of block B - 1, granted from bc 17, one every
        five cycles with the lowest lane first; SRAM data two cycles after
-       the grant and beats 0 to 4 at the lane port four to eight cycles
-       after it
+       the grant and beats 0 to 4 at the lane port five to nine cycles
+       after it, the last of eight lanes at bc 61
    * - start and end of block B
      - decided at bc 63 of block B - 1, at the lane port with the first
        word of block B (bc 1 at the lane, one register stage after the pins)
    * - write-back
      - ``state_valid`` at bc 3, written from bc 5 in lane order, all eight
-       by bc 14
+       by bc 12
 
 Each burst-map entry acts after one full cycle at its queue head. A start
 reads its context only if it is at the head at bc 16 of block B - 1, so
@@ -605,7 +625,9 @@ which the top compares with its own count.
    * - ``hresetn``
      - hclk
      - the core runs on its configuration; the handshake is reset at both
-       ends
+       ends. The hclk logic takes ``hresetn`` directly as a synchronous
+       reset, since AHB-Lite releases it on an hclk edge, and the clk_smp end
+       takes it through a synchronizer
 
 Reset synchronizers are the only flops with an asynchronous reset.
 
@@ -639,7 +661,10 @@ Top
 The eight lanes stand at R0 in one row along the south edge, 10 um apart,
 which is 8 x 68 + 7 x 10 = 614 um. West of ``u_lane0`` a 60 um column holds
 both 256x128 SRAMs and the 256x64 upright (84 and 42 um tall), beside the
-burst-map and AHB pins on the west edge. A north strip about 80 um tall
+burst-map and AHB pins on the west edge. The two 256x128 SRAMs (16.7 x 84
+um) stand side by side with their pins facing each other across the
+scheduler's logic, and the 256x64 (16.7 x 42 um) stands under the first,
+126 um in all. A north strip about 80 um tall
 holds the bin SRAMs and the reorder logic at its middle under the bins-in
 pins, the sample registers above each lane, and the top's divider and start
 logic. The die is then about 690 x 195 um (3.5:1).
