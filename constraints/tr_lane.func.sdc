@@ -40,10 +40,11 @@ set_input_delay {*}$smp -max 250 $sample_inputs
 set_input_delay {*}$smp -min 0 $sample_inputs
 
 # BINS
-set det [at_mean_arrival clk_det]
+# The top launches the bins from clk_smp registers on edges where no divided clock rises, so they are timed
+# from clk_smp into the lane's clk_det, one clk_smp period.
 set bin_inputs [get_ports {bin_data[*] bin_valid}]
-set_input_delay {*}$det -max 600 $bin_inputs
-set_input_delay {*}$det -min 0 $bin_inputs
+set_input_delay {*}$smp -max 500 $bin_inputs
+set_input_delay {*}$smp -min 0 $bin_inputs
 
 # CONTEXT AND BURSTS
 set context_inputs [get_ports {ctx_data[*] ctx_valid ctx_index[*] burst_start burst_end}]

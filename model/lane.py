@@ -25,7 +25,7 @@ def update_delay(eb_depth):
 class Lane:
     """tr_lane, one clk_smp edge a step: the loop path and the sample path joined as in the RTL."""
 
-    def __init__(self, eb_depth=8):
+    def __init__(self, eb_depth=12):
         self.loop = LoopPath()
         self.samples = SamplePath(eb_depth)
         self.loop_out = self.loop.outputs()

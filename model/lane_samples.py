@@ -28,7 +28,7 @@ IDLE = {"valid": 0, "rows": None, "mu": 0, "base": -1, "data": 0}
 
 class SamplePath:
 
-    def __init__(self, eb_depth=8):
+    def __init__(self, eb_depth=12):
         if not 4 <= eb_depth <= 12:
             raise ValueError("EB_DEPTH must be 4 to 12")
         self.depth = eb_depth

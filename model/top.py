@@ -559,7 +559,7 @@ def lane_outputs_at_rest():
 class Top:
     """tr_top without its AHB side, one clk_smp edge a step."""
 
-    def __init__(self, eb_depth=8, block_offset=0, fft_delay=0, lane=None):
+    def __init__(self, eb_depth=12, block_offset=0, fft_delay=0, lane=None):
         if lane is None:
             from lane import Lane as lane
         self.block_offset = block_offset

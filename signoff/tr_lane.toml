@@ -22,8 +22,9 @@ sdc = ["constraints/tr_lane.shift.sdc"]
 #     wire, and the 100 ps of skew allowed within a domain across the hierarchy: 200 ps, given 250
 #   control inputs (div_start, rst_n, scan_en): the same, with 150 ps more for their buffer trees along the
 #     row of lanes: 400 ps
-#   bins on clk_det: 60 ps clock to output, up to 300 um of buffered wire from the middle of the strip at
-#     about 0.8 ps/um, and 100 ps of skew: 400 ps, given 600 of the 2 ns period
+#   bins, launched by clk_smp registers into the lane's clk_det: 60 ps clock to output, up to 300 um of
+#     buffered wire from the middle of the strip at about 0.8 ps/um, and 100 ps of skew: 400 ps, given 500
+#     of the 1 ns between a quiet clk_smp edge and the next clk_det edge
 #   outputs on clk_smp: 40 ps of buffer and wire, 40 ps setup of the top register at SS, 100 ps of skew:
 #     180 ps, given 200
 #   scan ports in shift: the next lane's chain is about 80 um away along the north edge; 2 ns of the 10 ns
@@ -39,7 +40,7 @@ load_ff = 8
 [[timing.port]]
 name = "bin_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "div_start"

@@ -220,7 +220,7 @@ class LaneRun:
 
 def lane_model():
     from model.lane import Lane
-    return Lane(eb_depth=8)
+    return Lane(eb_depth=12)
 
 
 PORTS_IN = ("smp_in_data", "smp_in_valid", "bin_data", "bin_valid", "ctx_data", "ctx_valid", "ctx_index",

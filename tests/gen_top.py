@@ -71,7 +71,7 @@ class TopModel:
 
     def __init__(self, block_offset=0, fft_delay=0):
         import top
-        self.model = top.Top(eb_depth=8, block_offset=block_offset, fft_delay=fft_delay)
+        self.model = top.Top(eb_depth=12, block_offset=block_offset, fft_delay=fft_delay)
         self.release_edges = top.RELEASE_EDGES
         self.sync = [0, 0]
         self.core = 0

@@ -1,6 +1,6 @@
 // Elastic buffer between the lane's sample port and the window.
 module sample_buffer #(
-    parameter EB_DEPTH = 8
+    parameter EB_DEPTH = 12
 ) (
     input  wire         clk,
     input  wire         rst_n,

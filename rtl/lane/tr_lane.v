@@ -1,6 +1,6 @@
 // Timing-recovery lane: one subcarrier's interpolators and the loop that steers them.
 module tr_lane #(
-    parameter EB_DEPTH = 8
+    parameter EB_DEPTH = 12
 ) (
     input  wire [127:0] smp_in_data,
     input  wire         smp_in_valid,
