@@ -1,0 +1,78 @@
+Runs
+====
+
+One row per run, newest last. WNS and TNS are setup at SS in ns for the
+worst clock, hold is the worst hold slack in ns, overflow is global-route
+overflow, DRC the router's violation count, and area the standard-cell area
+in um2. A dash is a figure the run did not reach. Runs that decided
+something have a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - 757f53c
+     - tr_lane
+     - synthesis
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 3,964
+     - :doc:`r01-first-synthesis`
+   * - r02
+     - 757f53c
+     - tr_lane
+     - placement
+     - -0.001
+     - -0.001
+     - +0.019
+     - 0
+     - —
+     - 4,520
+     - :doc:`r02-lane-placement`
+   * - r03
+     - c13de39
+     - tr_top
+     - placement
+     - +0.087
+     - 0
+     - +0.000
+     - —
+     - —
+     - 4,874
+     - :doc:`r03-top-placement`
+   * - r04
+     - 897e98d
+     - tr_lane
+     - sign-off, PASS
+     - +0.022
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 4,609
+     - :doc:`r04-lane-signoff`
+   * - r05
+     - 07056ef
+     - tr_lane
+     - sign-off, record only failed
+     - +0.033
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 4,926
+     - :doc:`r05-lane-twelve-entries`
