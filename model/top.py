@@ -647,7 +647,10 @@ class Top:
         self.reset_inputs = []
         return out
 
-    def commit_request(self):
+    def commit_request(self, core):
+        # a commit written while the core is in reset is refused
+        if not core:
+            self.commits = []
         if self.commit_active is None:
             if self.commit_hold_low:
                 self.commit_hold_low = 0
@@ -658,6 +661,21 @@ class Top:
         request = dict(self.commit_active)
         request["valid"] = 1
         return request
+
+    def commit_answer(self, core, previous, done):
+        # commit_valid stays high in the cycle with commit_done and is low in
+        # the next one, before the following commit.
+        if self.commit_active is not None and self.commit_done_seen:
+            self.commit_active = None
+            self.commit_hold_low = 1
+        self.commit_done_seen = done
+
+        # The second cycle of a core reset drops the commit in flight for good. It is written only if the SRAM
+        # port had granted it by the first cycle, and a read commit then loads nothing.
+        if not core and not previous:
+            self.commit_active = None
+            self.commit_hold_low = 0
+            self.commit_done_seen = 0
 
     def step(self, ins):
         core = ins.get("core_rst_n", 1) & 1
@@ -682,7 +700,7 @@ class Top:
         lane_next = [self.lanes[k].step(lane_ins[k]) for k in range(LANES)]
 
         # UNITS
-        commit = self.commit_request()
+        commit = self.commit_request(core)
         bins = self.bins
         scheduler = self.scheduler
         lane_active = sum(lane.active << k for k, lane in enumerate(scheduler.lanes))
@@ -720,13 +738,7 @@ class Top:
             "state_valid": state_valid,
         }, commit)
 
-        # COMMIT HANDSHAKE
-        # commit_valid stays high in the cycle with commit_done and is low in
-        # the next one, before the following commit.
-        if self.commit_active is not None and self.commit_done_seen:
-            self.commit_active = None
-            self.commit_hold_low = 1
-        self.commit_done_seen = scheduler.commit_done
+        self.commit_answer(core, previous, scheduler.commit_done)
 
         self.lane_out = lane_next
         self.core_history = self.core_history[1:] + [core]

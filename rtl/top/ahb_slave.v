@@ -155,9 +155,12 @@ module ahb_slave (
     assign stage_coef = stage_words[255:0];
     assign stage_state = stage_words[319:256];
 
+    // An edge with hresetn low writes nothing, neither a write in its data phase nor a read commit's answer, so
+    // the words stay as the last transfer before the reset left them.
     always @(posedge clk) begin
-        if (!hresetn && !rst_n) begin
-            stage_words <= 320'd0;
+        if (!hresetn) begin
+            if (!rst_n)
+                stage_words <= 320'd0;
         end else if (commit_closed && commit_result && core_ready) begin
             if (commit_load_state)
                 stage_words[319:256] <= readback_state;
