@@ -317,8 +317,13 @@ Where requests meet
        none after, and a coefficient commit writes all 256 bits in one
        cycle, so a burst uses all old or all new coefficients
    * - AHB state commit and a burst of that ONU
-     - the commit cancels the write-back of every lane whose context for
-       that ONU was read before the commit, so the committed state stands
+     - a loop-state commit (``COMMIT`` bit 8 set, bit 9 clear) to ONU X
+       granted after a lane's context read of X leaves the committed state
+       in the SRAM after that burst: it cancels the lane's write-back if
+       the state has not reached the scheduler (up to bc 3 of the end
+       block), and otherwise waits for the write-back and overwrites it; a
+       commit granted before the read is replaced by the burst's
+       write-back; coefficient and read commits cancel nothing
    * - AHB commit and pending write-backs
      - the commit waits for them
    * - lane ends and restarts one ONU
@@ -360,6 +365,27 @@ Resets
      - as ``rst_n``, and ``TIMEBASE`` and staging return to zero
    * - ``rst_n`` during an AHB wait state
      - the access answers ERROR, or OKAY if it executed first
+   * - ``rst_n`` with a COMMIT in flight
+     - the commit is written only if the SRAM port granted it by the first
+       cycle of the core reset; a read commit then loads nothing; staging,
+       ``COMMIT`` and ``CONTROL`` accesses waiting behind it are released,
+       ``COMMIT`` and ``CONTROL`` answering ERROR until the hclk side sees
+       the core out of reset
+   * - ``rst_n`` with write-backs pending
+     - every write-back granted by the first cycle of the core reset is
+       written and the others are dropped, so those ONUs keep their
+       previous SRAM word
+   * - ``hresetn`` with a read COMMIT in flight
+     - the answer loads the staging registers only if it reaches the slave
+       at an hclk edge before the first one with ``hresetn`` low; later
+       accesses to staging, ``COMMIT`` and ``CONTROL`` wait until that
+       commit has finished, and its answer is discarded
+   * - ``hresetn`` in the data phase of a staging write
+     - from the first hclk edge with ``hresetn`` low, ``ahb_hreadyout`` is
+       high and ``ahb_hresp`` OKAY, and a staging write whose data phase
+       that edge ends, or that is still waiting, writes nothing
+   * - ``ERRORS`` write-one-to-clear in the cycle a phase difference is seen
+     - the difference wins and its bit stays set
    * - lane ``rst_n`` port
      - context beats, ``burst_start`` and ``burst_end`` are not taken while
        it is low; a transfer in the first cycle with it high is taken
