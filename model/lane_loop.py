@@ -86,6 +86,7 @@ class LoopPath:
         self.count = 0
         self.det_clock = 0
         self.loop_clock = 0
+        self.loop_next = 0
 
         # CONTEXT
         self.beat_data = 0
@@ -143,8 +144,9 @@ class LoopPath:
         self.block_dropped = 0
         self.stages = [(0, 0, 0)] * 3
         self.stage_valid = [0, 0, 0]
+        self.angle_held = 0
+        self.angle_due = 0
         self.estimate = 0
-        self.estimate_new = 0
         self.estimate_valid = 0
 
         # LOOP
@@ -183,6 +185,7 @@ class LoopPath:
         loop_quiet = ins["scan_mode"] or self.loop_clock or count >> 1
         if det_quiet:
             new["det_rst_n"] = self.lane_rst_n
+            new["loop_next"] = 0 if ins["scan_mode"] else count >> 1
         if loop_quiet:
             new["loop_rst_n"] = self.lane_rst_n
 
@@ -320,14 +323,19 @@ class LoopPath:
         ]
         valid_in = [self.sum_valid] + self.stage_valid[:2]
         new["stage_valid"] = [0 if restart else v for v in valid_in]
+
+        # estimate, changed only at edges that raise no clk_loop
+        angle = 0
         if self.stage_valid[2]:
-            new["estimate"] = estimate_of(cordic_steps(self.stages[2], 3)[2])
-        if restart:
-            new["estimate_new"] = 0
-            new["estimate_valid"] = 0
-        else:
-            new["estimate_new"] = self.stage_valid[2]
-            new["estimate_valid"] = self.stage_valid[2] | self.estimate_new
+            angle = estimate_of(cordic_steps(self.stages[2], 3)[2])
+            new["angle_held"] = angle
+        new["angle_due"] = 1 if self.stage_valid[2] and self.loop_next and not restart else 0
+        if not self.loop_next:
+            if self.stage_valid[2]:
+                new["estimate"] = angle
+            elif self.angle_due:
+                new["estimate"] = self.angle_held
+            new["estimate_valid"] = 1 if (self.stage_valid[2] or self.angle_due) and not restart else 0
         return new
 
     # CLK_LOOP

@@ -47,6 +47,7 @@ class SamplePath:
         self.written = 0
         self.overflow = 0
         self.draining = 0
+        self.end_pending = 0
 
         # WINDOW
         self.history = [(0, -1)] * HISTORY        # word and its index, oldest first
@@ -80,7 +81,7 @@ class SamplePath:
                 offset = (offset - 1) % 4
 
         need = max(self.lack, 1) + carry
-        take = 1 if need > 0 and self.level > 0 else 0
+        take = min(need, self.level, 2)
         lack = min(need - take, LACK_MAX)
         return take, offset, mu, lack
 
@@ -104,27 +105,30 @@ class SamplePath:
 
     def sample_buffer(self, take):
         depth = self.depth
-        given = None
+        given = []
         reads = 0
         if take:
-            skip = self.draining
-            given = self.entries[(self.read_at + skip) % depth]
-            reads = 1 + skip
+            # a pair gives both words, a drain gives the second and skips the head
+            reads = 2 if take == 2 or self.draining else 1
+            passed = [self.entries[(self.read_at + k) % depth] for k in range(reads)]
+            given = passed[reads - take:]
             self.read_at = (self.read_at + reads) % depth
 
         full = self.level == depth
         request = self.port_valid and self.port_live
+        tag = (self.port_end and self.port_live) or self.end_pending
         written = 0
         if request and full and not take:
             self.overflow = 1
         elif request:
-            self.entries[self.write_at] = (self.port_data, self.port_end, self.written)
+            self.entries[self.write_at] = (self.port_data, 1 if tag else 0, self.written)
             self.write_at = (self.write_at + 1) % depth
             self.written += 1
             written = 1
+        self.end_pending = 1 if tag and not written else 0
 
         self.level = self.level + written - reads
-        tagged = given is not None and given[1]
+        tagged = take and any(entry[1] for entry in passed)
         self.draining = 1 if (self.draining or tagged) and self.level >= 2 else 0
         return given
 
@@ -150,6 +154,7 @@ class SamplePath:
         self.written = 0
         self.overflow = 0
         self.draining = 0
+        self.end_pending = 0
         self.offset = 0
         self.mu = 0
         self.lack = HISTORY
@@ -168,8 +173,8 @@ class SamplePath:
             take, offset, mu, lack = self.sample_window(ins)
             given = self.sample_buffer(take)
             if take:
-                self.history = self.history[1:] + [(given[0], given[2])]
-                self.filled = min(self.filled + 1, HISTORY)
+                self.history = self.history[take:] + [(entry[0], entry[2]) for entry in given]
+                self.filled = min(self.filled + take, HISTORY)
             self.offset = offset
             self.mu = mu
             self.lack = lack

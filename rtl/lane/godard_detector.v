@@ -3,6 +3,7 @@ module godard_detector (
     input  wire        clk_det,
     input  wire        det_rst_n,
     input  wire        flush,
+    input  wire        loop_next,             // this edge raises clk_loop as well
     input  wire [27:0] rotated,               // {Q, I} of one polarization
     input  wire        rotated_valid,
     input  wire        rotated_second,
@@ -156,22 +157,37 @@ module godard_detector (
     // Adding 8 before the shift carries into bit 4 exactly when bit 3 is set.
     wire [11:0] angle_rounded = stage_4[15:4] + {11'd0, stage_4[3]};
 
+    // The loop reads the estimate on clk_loop, so the estimate and its valid change only at
+    // edges that raise no clk_loop. An angle finished at a shared edge waits one clk_det cycle
+    // in angle_held. That costs no latency, because the loop could take it only at the next
+    // clk_loop edge anyway.
+    reg [11:0] angle_held;
+    reg        angle_due;
+
     always @(posedge clk_det) begin
         if (valid_3)
-            estimate <= angle_rounded;
+            angle_held <= angle_rounded;
     end
 
-    // The valid is held for two clk_det cycles, so exactly one clk_loop edge takes it.
-    reg estimate_new;
+    always @(posedge clk_det) begin
+        angle_due <= valid_3 & loop_next & ~restart;
+    end
 
     always @(posedge clk_det) begin
-        if (restart) begin
-            estimate_new <= 1'b0;
-            estimate_valid <= 1'b0;
-        end else begin
-            estimate_new <= valid_3;
-            estimate_valid <= valid_3 | estimate_new;
+        if (!loop_next) begin
+            if (valid_3)
+                estimate <= angle_rounded;
+            else if (angle_due)
+                estimate <= angle_held;
         end
+    end
+
+    // The valid is held from one unshared edge to the next, so exactly one clk_loop edge takes it.
+    // A restart at a shared edge clears it at the next edge, and the loop flushes or resets at the
+    // shared edge itself.
+    always @(posedge clk_det) begin
+        if (!loop_next)
+            estimate_valid <= (valid_3 | angle_due) & ~restart;
     end
 
     // ITERATIONS

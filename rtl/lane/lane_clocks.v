@@ -9,6 +9,7 @@ module lane_clocks (
     output wire [1:0] div_phase,
     output wire       det_quiet,              // the coming clk_smp edge raises no clk_det
     output wire       loop_quiet,             // the coming clk_smp edge raises no clk_loop
+    output reg        loop_next,              // the next clk_det edge raises clk_loop as well
     output reg        lane_rst_n,
     output reg        det_rst_n,
     output reg        loop_rst_n
@@ -44,6 +45,14 @@ module lane_clocks (
     // In shift every register runs on clk_smp, so any edge may change a request.
     assign det_quiet = scan_mode | det_clock_q | count_next[0];
     assign loop_quiet = scan_mode | loop_clock_q | count_next[1];
+
+    // SHARED EDGES
+    // The detector changes what clk_loop logic reads only at clk_det edges that raise no
+    // clk_loop, and this flag marks the others. It changes only where clk_det does not rise.
+    always @(posedge clk_smp) begin
+        if (det_quiet)
+            loop_next <= ~scan_mode & count_next[1];
+    end
 
     // RESETS
     // The divided-clock logic takes its reset from copies that change only at

@@ -8,8 +8,11 @@ module sample_buffer #(
     input  wire         smp_in_valid,
     input  wire         burst_end,
     input  wire         read_take,
-    output reg  [127:0] read_word,
+    input  wire         read_pair,            // two words, with read_take
+    output wire [127:0] read_word,
+    output wire [127:0] read_head,            // the first of a pair
     output wire         read_ready,
+    output wire         read_pair_ready,
     output wire         status_overflow,
     output wire         status_draining
 );
@@ -42,32 +45,49 @@ module sample_buffer #(
     reg [LEVEL_WIDTH-1:0]  level;
     reg                    overflow;
     reg                    draining;
+    reg                    end_pending;      // burst end still waiting for a word to tag
 
     // READ SIDE
-    // While draining, the entry after the read pointer is given and the one at it is skipped.
+    // The read side advances by two words when the window takes a pair, and for every word taken
+    // while draining. A pair gives both words, a drain gives the second and skips the head.
     wire [EB_DEPTH-1:0] read_next = {read_pointer[EB_DEPTH-2:0], read_pointer[EB_DEPTH-1]};
     wire [EB_DEPTH-1:0] read_after = {read_pointer[EB_DEPTH-3:0], read_pointer[EB_DEPTH-1:EB_DEPTH-2]};
-    wire [EB_DEPTH-1:0] read_select = draining ? read_next : read_pointer;
-    reg                 read_tag;
+
+    reg [127:0] head_word;
+    reg [127:0] next_word;
+    reg         head_tag;
+    reg         next_tag;
 
     always @(*) begin
-        read_word = 128'd0;
-        read_tag = 1'b0;
+        head_word = 128'd0;
+        next_word = 128'd0;
+        head_tag = 1'b0;
+        next_tag = 1'b0;
         for (i = 0; i < EB_DEPTH; i = i + 1) begin
-            read_word = read_word | (entry_data[i*128 +: 128] & {128{read_select[i]}});
-            read_tag = read_tag | (entry_tag[i] & read_select[i]);
+            head_word = head_word | (entry_data[i*128 +: 128] & {128{read_pointer[i]}});
+            next_word = next_word | (entry_data[i*128 +: 128] & {128{read_next[i]}});
+            head_tag = head_tag | (entry_tag[i] & read_pointer[i]);
+            next_tag = next_tag | (entry_tag[i] & read_next[i]);
         end
     end
 
-    assign read_ready = (level != {LEVEL_WIDTH{1'b0}});
+    wire advance_two = read_pair | (read_take & draining);
+    wire read_tag = head_tag | (advance_two & next_tag);
 
-    wire [LEVEL_WIDTH-1:0] read_count = {{(LEVEL_WIDTH-2){1'b0}}, read_take & draining, read_take & ~draining};
+    assign read_head = head_word;
+    assign read_word = (draining | read_pair) ? next_word : head_word;
+    assign read_ready = (level != {LEVEL_WIDTH{1'b0}});
+    assign read_pair_ready = (level > {{(LEVEL_WIDTH-1){1'b0}}, 1'b1});
+
+    wire [LEVEL_WIDTH-1:0] read_count = {{(LEVEL_WIDTH-2){1'b0}}, advance_two, read_take & ~advance_two};
 
     // WRITE SIDE
     // A word may go into a full buffer only in a cycle that frees the entry under the write pointer.
+    // A burst end that comes without a word, or with one that is dropped, tags the next word written.
     wire full = (level == FULL_LEVEL);
     wire write_request = port_valid & port_live;
     wire write_accept = write_request & (~full | read_take);
+    wire write_tag = (port_end & port_live) | end_pending;
 
     // LEVEL AND DRAIN
     wire [LEVEL_WIDTH-1:0] level_next = level + {{(LEVEL_WIDTH-1){1'b0}}, write_accept} - read_count;
@@ -80,10 +100,11 @@ module sample_buffer #(
             level <= {LEVEL_WIDTH{1'b0}};
             overflow <= 1'b0;
             draining <= 1'b0;
+            end_pending <= 1'b0;
         end else begin
             if (write_accept)
                 write_pointer <= {write_pointer[EB_DEPTH-2:0], write_pointer[EB_DEPTH-1]};
-            if (read_take & draining)
+            if (advance_two)
                 read_pointer <= read_after;
             else if (read_take)
                 read_pointer <= read_next;
@@ -91,6 +112,7 @@ module sample_buffer #(
             if (write_request & full & ~read_take)
                 overflow <= 1'b1;
             draining <= (draining | (read_take & read_tag)) & drain_more;
+            end_pending <= write_tag & ~write_accept;
         end
     end
 
@@ -102,7 +124,7 @@ module sample_buffer #(
             always @(posedge clk) begin
                 if (write_accept & write_pointer[e]) begin
                     entry_data[e*128 +: 128] <= port_data;
-                    entry_tag[e] <= port_end;
+                    entry_tag[e] <= write_tag;
                 end
             end
         end

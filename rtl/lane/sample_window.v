@@ -3,8 +3,11 @@ module sample_window (
     input  wire         clk,
     input  wire         rst_n,
     input  wire [127:0] read_word,
+    input  wire [127:0] read_head,
     input  wire         read_ready,
+    input  wire         read_pair_ready,
     output wire         read_take,
+    output wire         read_pair,
     input  wire         nco_valid,
     input  wire [7:0]   nco_mu,
     input  wire [1:0]   nco_slip,
@@ -51,13 +54,17 @@ module sample_window (
     end
 
     // WORDS TO TAKE
+    // Up to two words a cycle, as far as the buffer holds them. A drop that wraps the offset
+    // needs two, so with two words in the buffer it costs no output word.
     wire [3:0] lack_base = (lack == 3'd0) ? 4'd1 : {1'b0, lack};
     wire [3:0] need = lack_base + {3'b000, wrap_drop} - {3'b000, wrap_repeat};
     wire       take = (need != 4'd0) & read_ready;
-    wire [3:0] need_left = need - {3'b000, take};
+    wire       pair = (need[3:1] != 3'd0) & read_pair_ready;
+    wire [3:0] need_left = need - {3'b000, take} - {3'b000, pair};
     wire [2:0] lack_next = need_left[3] ? LACK_MAX : need_left[2:0];
 
     assign read_take = take;
+    assign read_pair = pair;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -70,14 +77,21 @@ module sample_window (
             if (nco_load | nco_valid)
                 mu <= nco_mu;
             lack <= lack_next;
-            if (take)
+            if (pair)
+                filled <= {filled[1:0], 2'b11};
+            else if (take)
                 filled <= {filled[2:0], 1'b1};
         end
     end
 
     // HISTORY SHIFT
     always @(posedge clk) begin
-        if (take) begin
+        if (pair) begin
+            history_0 <= {history_2[127:120], history_2[95:88], history_2[63:56], history_2[31:24]};
+            history_1 <= history_3;
+            history_2 <= read_head;
+            history_3 <= read_word;
+        end else if (take) begin
             history_0 <= {history_1[127:120], history_1[95:88], history_1[63:56], history_1[31:24]};
             history_1 <= history_2;
             history_2 <= history_3;

@@ -33,6 +33,7 @@ module tr_lane #(
     wire clk_loop;
     wire det_quiet;
     wire loop_quiet;
+    wire loop_next;
     wire lane_rst_n;
     wire det_rst_n;
     wire loop_rst_n;
@@ -47,6 +48,7 @@ module tr_lane #(
         .div_phase  (div_phase),
         .det_quiet  (det_quiet),
         .loop_quiet (loop_quiet),
+        .loop_next  (loop_next),
         .lane_rst_n (lane_rst_n),
         .det_rst_n  (det_rst_n),
         .loop_rst_n (loop_rst_n)
@@ -121,6 +123,7 @@ module tr_lane #(
         .clk_det        (clk_det),
         .det_rst_n      (det_rst_n),
         .flush          (det_flush),
+        .loop_next      (loop_next),
         .rotated        (rotated),
         .rotated_valid  (rotated_valid),
         .rotated_second (rotated_second),
@@ -162,8 +165,11 @@ module tr_lane #(
 
     // SAMPLE PATH
     wire [127:0] read_word;
+    wire [127:0] read_head;
     wire         read_ready;
+    wire         read_pair_ready;
     wire         read_take;
+    wire         read_pair;
     wire         status_overflow;
     wire         status_draining;
     wire [223:0] tap_row;
@@ -179,26 +185,32 @@ module tr_lane #(
         .smp_in_valid    (smp_in_valid),
         .burst_end       (burst_end),
         .read_take       (read_take),
+        .read_pair       (read_pair),
         .read_word       (read_word),
+        .read_head       (read_head),
         .read_ready      (read_ready),
+        .read_pair_ready (read_pair_ready),
         .status_overflow (status_overflow),
         .status_draining (status_draining)
     );
 
     sample_window u_window (
-        .clk        (clk_smp),
-        .rst_n      (lane_rst_n),
-        .read_word  (read_word),
-        .read_ready (read_ready),
-        .read_take  (read_take),
-        .nco_valid  (nco_valid),
-        .nco_mu     (nco_mu),
-        .nco_slip   (nco_slip),
-        .nco_load   (nco_load),
-        .nco_offset (nco_offset),
-        .tap_row    (tap_row),
-        .tap_mu     (tap_mu),
-        .tap_valid  (tap_valid)
+        .clk             (clk_smp),
+        .rst_n           (lane_rst_n),
+        .read_word       (read_word),
+        .read_head       (read_head),
+        .read_ready      (read_ready),
+        .read_pair_ready (read_pair_ready),
+        .read_take       (read_take),
+        .read_pair       (read_pair),
+        .nco_valid       (nco_valid),
+        .nco_mu          (nco_mu),
+        .nco_slip        (nco_slip),
+        .nco_load        (nco_load),
+        .nco_offset      (nco_offset),
+        .tap_row         (tap_row),
+        .tap_mu          (tap_mu),
+        .tap_valid       (tap_valid)
     );
 
     farrow_bank u_farrow (
