@@ -105,7 +105,8 @@ Elastic buffer
 
 Every cycle with ``smp_in_valid`` high writes one entry and advances the
 write pointer, in one clk_smp cycle. The entry carries a tag bit that is set
-when ``burst_end`` is high in the same cycle at the port.
+when ``burst_end`` is high in the same cycle at the port. A burst end in a
+cycle without a written word tags the next word written.
 
 The read side gives the window one word per cycle. It starts when the first
 word has been written, so in steady state the level (words written and not
@@ -113,16 +114,22 @@ yet read, counted at the start of a cycle) is one. A repeat that wraps the
 window offset takes no word in that cycle, so the level rises by one every
 four repeats. At -50 ppm over 125 us there are 25 repeats, of which six or
 seven wrap the offset, depending on its value at the start. The level then
-reaches 7 or 8, so 8 entries are the least that hold such a burst. A drop
-never changes the level. When no word is available the window holds and the
+reaches 7 or 8, so 8 entries are the least that hold such a burst, and
+the lane has 12. A drop that wraps the offset takes two words in one cycle
+when the buffer holds them, which lowers the level by one, so a phase that
+chatters across a multiple of four samples leaves the level where it was. When no word is available the window holds and the
 output is not valid in that cycle.
 
 When the window has taken the tagged word, the read side drains: in each
 following cycle in which the level is two or more it advances by two words
 and gives the window the second. Draining stops when the level is back at
-one. The output stays valid while draining, so guard time does not cost
-throughput. An overflow (a write into a full buffer) sets a sticky status
-bit and drops the word.
+one. A drain cycle in which the window needs two words, for a wrapping
+drop, gives it both and skips nothing; a wrapping repeat in a drain takes
+nothing and lengthens the drain by a cycle. The output stays valid while
+draining, so guard time does not cost throughput. An overflow is a write in
+a cycle that starts with the level at ``EB_DEPTH`` and in which the window
+takes no word. The word is dropped, the sticky status bit is set, and a
+burst-end tag on that word passes to the next word written.
 
 Window and slips
 ----------------
@@ -150,7 +157,11 @@ A slip arrives with a new mu:
      - o + 1
      - takes one word
      - valid
-   * - drop, o = 3
+   * - drop, o = 3, level two or more
+     - 0
+     - takes two words
+     - valid
+   * - drop, o = 3, level one
      - 0
      - takes one word now and one more in the next cycle
      - the next cycle is not valid
@@ -163,8 +174,12 @@ A slip arrives with a new mu:
      - takes no word
      - valid
 
-A drop consumes five samples and a repeat three. Four drops cost one output
-word, and four repeats add one word to the buffer.
+A drop consumes five samples and a repeat three. At level one, four drops
+cost one output word; with words in hand they cost none and take one word
+from the buffer. Four repeats add one word to the buffer. The window takes
+at most two words a cycle and never more than the level at the start of
+the cycle. A slip that arrives while the window holds for want of a word
+moves the offset at once and the words it needs follow.
 
 At ``burst_start`` the offset is loaded with the integer part of the
 restored NCO phase (bits 20:19 of the loop state) and mu with its fraction,
@@ -350,7 +365,8 @@ lane receives a bin at most every other clk_det cycle, and it saves about
 The wait depends on whether the last bin lands where the divider count
 becomes 0 or 2, which alternates between even and odd lanes. A new phase
 whose first word falls on the empty cycle after a wrapping drop appears one
-cycle later, so the longest latency is 36 ns. The new mu takes effect in the
+cycle later when the buffer holds one word, so the longest latency is 36
+ns. The new mu takes effect in the
 first clk_smp cycle after it leaves the NCO and never waits for a block
 boundary.
 
@@ -369,8 +385,9 @@ Edge n is the clk_smp edge that samples the port values of cycle n.
        at n+5, output register at n+9 when the level is one (one cycle more
        for each further word in the buffer)
    * - last bin taken at clk_det edge T
-     - estimate registered at T+18, filter at the first clk_loop edge
-       after it (T+20 or T+22), NCO 4 ns later at L
+     - estimate registered at T+18 where the count becomes 2 there, else at
+       T+20; filter at the next clk_loop edge (T+20 or T+22), NCO 4 ns
+       later at L
    * - NCO result at L
      - mu and slip registered in clk_smp at L+1, applied by the window at
        L+2, first output word at the new phase at L+7
@@ -385,12 +402,14 @@ Edge n is the clk_smp edge that samples the port values of cycle n.
        ``{0, freq, phase}`` with ``state_valid`` high for one cycle and
        status bit 0 falls
    * - tagged word taken by the window
-     - if the level is two or more, draining starts at the next edge and
-       lasts level - 1 cycles, two words a cycle with the first skipped;
-       the tagged word itself is never skipped
+     - if the level is two or more after that edge, draining starts at the
+       next edge and runs until the level is back at one (level - 1 cycles
+       when a word arrives every cycle), two words a cycle with the first
+       skipped; the tagged word itself is never skipped
    * - drop that wraps the offset at edge n
-     - the window takes a word at n and n+1, and the output word due at
-       n+5 is not valid
+     - level two or more: two words at n, output valid; level one: one word
+       at n and one at n+1, and the output word due at n+5 is not valid;
+       level zero: the output words due at n+5 and n+6 are not valid
    * - repeat that wraps the offset at edge n
      - the window takes no word at n and the level rises by one
    * - ``div_start`` registered at D
@@ -417,7 +436,13 @@ while in the cells the divided flops take the old ones. We therefore keep
 one rule: a clk_smp register that clk_det or clk_loop logic reads changes
 only on clk_smp edges at which that clock does not rise. Such registers
 are enabled by the divider count. The same holds for the resets, which the
-divided logic takes from its own copies of the lane reset. Paths from a
+divided logic takes from its own copies of the lane reset, and between the
+two divided clocks: the detector's estimate, which the loop reads, changes
+only on clk_det edges at which the count becomes 2, where clk_loop does not
+rise. Two clk_smp registers may change on a divided edge and are harmless:
+the active coefficients and the restored loop state change at S+1 and at
+reset, and the divided logic that reads them is flushed or reset at its
+next edge before any valid product or NCO result uses them. Paths from a
 divided clock into clk_smp need no rule, because clk_smp logic samples
 before the divided registers change in both cases.
 
