@@ -167,3 +167,115 @@ Second review
      - The coefficient staging register holds all 240 bits and one commit
        writes both SRAMs in one cycle.
      - top bench, context read in every cycle around a commit
+
+Review of the changed plan
+--------------------------
+
+The plan changed after the RTL was first built: the bins leave the top from
+clk_smp registers, write-back forwarding was dropped, the rule for
+crossings into divided clocks was added, and ``hresetn`` became a
+synchronous input of the hclk logic. The changed plan was read again in the
+same way, by a reader who had only the requirements, the plan and the
+interface note. Forwarding, the bin read schedule, the arithmetic widths,
+the sizes and the reset sequence were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A repeat that wraps the offset raises the buffer level, but a drop
+       that wraps never lowers it. A phase chattering across a multiple of
+       four samples at 0 ppm gains a word per pair and overflows the
+       buffer, although its net phase does not move.
+     - high
+     - A wrapping drop takes two words when the level is two or more and
+       keeps the output valid; overflow is defined exactly.
+     - lane model against RTL with chatter (0 mismatches over 2.9 million
+       cycles); a lane bench case is still to be added
+   * - C2
+     - A burst end in a cycle with ``smp_in_valid`` low tags no word, so the
+       buffer never drains and the next burst starts with a high level.
+     - medium
+     - The end tags the next word written.
+     - lane model against RTL; a lane bench case is still to be added
+   * - C3
+     - A COMMIT waiting in the scheduler when ``rst_n`` asserts, and a read
+       commit whose answer meets ``hresetn``, had no stated outcome; the
+       answer could load staging after the reset.
+     - medium
+     - A core reset drops the commit and releases the waiting accesses; no
+       staging write or load happens at an edge with ``hresetn`` low. Both
+       stated in the interface note.
+     - top harness of 268 checks at six clock phase relations; a top bench
+       case is still to be added
+   * - C4
+     - The detector's estimate changed on a clk_det edge that is also a
+       clk_loop edge, so the loop's take depended on the order in which a
+       simulator took the two divided clocks (12,366 of 100,000 cycles
+       differed with the clock order reversed).
+     - medium
+     - The estimate changes only where the count becomes 2. The rule in the
+       plan now covers paths between the two divided clocks and names the
+       two harmless exceptions.
+     - lane model against RTL with each clock order forced late
+   * - C5
+     - The interface gave no budgets for the lane ports, and the new bins
+       crossing has a zero-cycle hold check where the lanes sit under the
+       reorder logic.
+     - medium
+     - Lane port budgets are in the interface note; hold across the
+       boundary is left to flat timing.
+     - flat timing at FF (to be run on the routed top)
+   * - C6
+     - The schedule table put the start of a bank read on the edge that
+       writes pair 23, which would read a single-port SRAM while it is
+       written.
+     - medium
+     - The text was wrong, not the RTL: the read starts two clk_det edges
+       later. The table is corrected.
+     - top model against RTL
+   * - C7
+     - ``hresetn`` as a synchronous input had no input budget and no stated
+       behaviour for the first access after it.
+     - medium
+     - Timed as an hclk input with the AHB budget; ``ahb_hreadyout`` high
+       from the first edge with ``hresetn`` low; staging writes then do
+       nothing.
+     - top bench hreset and handshake runs
+   * - C8
+     - Plan and interface disagreed on which write-backs a state commit
+       cancels, and whether a read commit cancels any.
+     - medium
+     - One rule, in the interface note: a loop-state commit granted after a
+       lane's context read of that ONU leaves the committed state; read and
+       coefficient commits cancel nothing.
+     - top harness; top bench moves run
+   * - C9
+     - Plan and interface gave different thresholds for ``bmap_ready``.
+     - low
+     - One exact rule, in both documents.
+     - top model against RTL; top bench queued run
+   * - C10
+     - Several reset outcomes that verification needs were unstated.
+     - low
+     - Added to the interface note's reset and meeting tables.
+     - top bench reset runs
+   * - C11
+     - Write-back, beat and state-return cycles and the commit width were
+       given inconsistently.
+     - low
+     - Each figure is now given once, from the RTL.
+     - top model against RTL
+   * - C12
+     - Stacked as written, the west SRAM column would be 210 um tall in a
+       195 um die.
+     - low
+     - The two 256x128 SRAMs stand side by side and the 256x64 under one of
+       them, 126 um in all.
+     - top floorplan (run r03)
