@@ -37,7 +37,9 @@
       "+test=reset_phases",
       "+test=commit_race",
       "+test=registers",
-      "+test=restart"
+      "+test=restart",
+      "+test=slips",
+      "+test=handshake"
     ]
   },
   "spec": "doc/plan.rst",

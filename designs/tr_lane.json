@@ -25,7 +25,8 @@
       "+test=start_sweep",
       "+test=reset",
       "+test=drain",
-      "+test=faults"
+      "+test=faults",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,6 +15,8 @@ module tr_lane_tb;
   localparam logic [7:0] OP_CONTEXT = 8'd6;
   localparam logic [7:0] OP_BINS = 8'd7;
   localparam logic [7:0] OP_RAMP = 8'd8;
+  localparam logic [7:0] OP_SCAN = 8'd9;
+  localparam int SCANS = 4;
 
   // PORTS
   logic         clk_smp = 1'b0;
@@ -96,15 +98,36 @@ module tr_lane_tb;
 
   // DIVIDER PHASE
   // The count becomes 0 div_latency cycles after div_start; before the first start it is unknown.
+  // It holds on every edge with scan_mode high.
   int  phase_zero = -1;
   int  pending_zero = -1;
+  int  scan_first [0:SCANS-1];
+  int  scan_end [0:SCANS-1];
+  int  scan_count = 0;
+
+  function automatic logic scanning(input int t);
+    for (int k = 0; k < scan_count; k++)
+      if (t >= scan_first[k] && t < scan_end[k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic int phase_at(input int t);
     int zero;
+    int held;
+    int low;
+    int high;
     zero = (pending_zero >= 0 && t >= pending_zero) ? pending_zero : phase_zero;
     if (zero < 0 || t < zero)
       return -1;
-    return (t - zero) % 4;
+    held = 0;
+    for (int k = 0; k < scan_count; k++) begin
+      low = (scan_first[k] > zero + 1) ? scan_first[k] : zero + 1;
+      high = (scan_end[k] - 1 < t) ? scan_end[k] - 1 : t;
+      if (high >= low)
+        held = held + high - low + 1;
+    end
+    return (t - zero - held) % 4;
   endfunction
 
   // BIN SOURCE
@@ -155,7 +178,7 @@ module tr_lane_tb;
     if (block_on)
       fail($sformatf("cycle %0d: a bin block starts while another is sent", t));
     phase = phase_at(t - 1);
-    if (phase != 0 && phase != 2)
+    if (!scanning(t) && phase != 0 && phase != 2)
       fail($sformatf("cycle %0d: bins would not start at a clk_det edge (phase %0d)", t, phase));
     block_on = 1'b1;
     block_start = t;
@@ -235,6 +258,20 @@ module tr_lane_tb;
           ctx_valid = 1'b1;
           ctx_index = entry[66:64];
           ctx_data = entry[63:0];
+        end
+        OP_SCAN: begin
+          scan_mode = entry[64];
+          if (entry[64]) begin
+            if (scan_count == SCANS)
+              fail($sformatf("cycle %0d: more than %0d scan windows", t, SCANS));
+            else begin
+              scan_first[scan_count] = t;
+              scan_end[scan_count] = cycles;
+              scan_count = scan_count + 1;
+            end
+          end else if (scan_count > 0) begin
+            scan_end[scan_count - 1] = t;
+          end
         end
         OP_BINS: open_block(t, entry[75:64], entry[79:76], int'(entry[83:80]), int'(entry[87:84]), entry[0]);
         OP_RAMP: begin

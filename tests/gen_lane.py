@@ -23,6 +23,7 @@ OP_BURST_END = 5
 OP_CONTEXT = 6
 OP_BINS = 7
 OP_RAMP = 8
+OP_SCAN = 9
 
 LANE_MAGIC = 0x54524C31
 HEADER_WORDS = 8
@@ -161,6 +162,7 @@ class LaneRun:
         self.probes = []       # cycles of last bins whose NCO update is measured
         self.counts = []       # (burst_start cycle, burst_end cycle)
         self.divstarts = []
+        self.scans = []            # (first, end): scan_mode high from first to end - 1
         self.check_from = None
         self.first_word = None     # cycle of the first word written after the last reset
 
@@ -180,6 +182,14 @@ class LaneRun:
 
     def burst_start(self, cycle):
         self.at(cycle, OP_BURST_START)
+
+    def scan(self, first, end):
+        self.at(first, OP_SCAN, 1)
+        self.at(end, OP_SCAN, 0)
+        self.scans.append((first, end))
+
+    def scanning(self, t):
+        return any(first <= t < end for first, end in self.scans)
 
     def burst_end(self, cycle):
         self.at(cycle, OP_BURST_END)
@@ -201,13 +211,16 @@ class LaneRun:
                 (first & 0xFFF) << 48 | (blocks & 0xFFFF) << 32 | (rate & MASK32))
         return cycle + period * blocks
 
-    # divider phase as the bench tracks it
+    # divider phase as the bench tracks it: the count holds on every edge with scan_mode high
     def phase_at(self, t, latency):
         zero = None
         for start in self.divstarts:
             if start + latency <= t:
                 zero = start + latency
-        return None if zero is None else (t - zero) % 4
+        if zero is None:
+            return None
+        held = sum(max(0, min(end - 1, t) - max(first, zero + 1) + 1) for first, end in self.scans)
+        return (t - zero - held) % 4
 
     def edge_after(self, t, latency):
         """First cycle at or after t at which a bin may start (the cycle before is a clk_det edge)."""
@@ -262,7 +275,8 @@ class Replay:
 
     def open_block(self, t, delay, profile, count, spacing, untagged):
         assert self.block is None, (self.run.name, t, "bin blocks overlap")
-        assert self.run.phase_at(t - 1, self.latency) in (0, 2), (self.run.name, t, "bins off a clk_det edge")
+        assert self.run.scanning(t) or self.run.phase_at(t - 1, self.latency) in (0, 2), \
+            (self.run.name, t, "bins off a clk_det edge")
         self.block = dict(start=t, delay=delay, profile=profile, count=count, spacing=spacing, untagged=untagged)
 
     def drive(self, t):
@@ -285,6 +299,8 @@ class Replay:
                 ins["ctx_valid"], ins["ctx_index"], ins["ctx_data"] = 1, arg & 7, data
             elif op == OP_BINS:
                 self.open_block(t, arg & 0xFFF, (arg >> 12) & 15, (arg >> 16) & 15, (arg >> 20) & 15, data & 1)
+            elif op == OP_SCAN:
+                ins["scan_mode"] = arg & 1
             elif op == OP_RAMP:
                 self.ramp = dict(next=t, index=0, profile=arg & 15, spacing=(arg >> 4) & 15, period=arg >> 8,
                                  first=(data >> 48) & 0xFFF, blocks=(data >> 32) & 0xFFFF, rate=signed(data, 32))
@@ -624,32 +640,47 @@ def mid_reset():
 
 def drain():
     """Bursts that end with two words or more in the buffer, with the tagged word in every entry in turn."""
-    run = LaneRun("drain", 4000)
+    run = LaneRun("drain", 6000)
     preamble(run)
     run.valid(40, 1)
+    depth = lane_model().samples.depth
     start = 120
-    for number in range(10):
+    for number in range(depth + 1):
         # a phase just above an integer repeats within half a block, at offset 0, so the buffer gains a word
-        end = burst(run, start, 3, 0.1 + 0.02 * number, profile=number + 1, freq=-(1 << 17), rate=-0.25)
+        end = burst(run, start, 3, 0.1 + 0.02 * number, profile=number % 15 + 1, freq=-(1 << 17), rate=-0.25)
         run.events = [item for item in run.events if not (item[1] == OP_BURST_END and item[0] == end)]
-        run.burst_end(end + number)
-        start = end + 64 + 40 + number
-    run.cycles = start + 200
+        # the word at the port in cycle t goes to entry (t - 40) mod depth
+        late = (number - (end - 40)) % depth
+        run.burst_end(end + late)
+        start = end + 64 + 40 + late
+    # a repeat that wraps the offset, then a drop that wraps it back while two words wait, taken in one cycle
+    run.context(start - 24, 14, 0.1)
+    run.burst_start(start)
+    first = run.edge_after(start + 8, latency())
+    for block, phase in enumerate((0.1, -0.5, -0.5, 0.4, 0.4, 0.4)):
+        run.bins(first + 64 * block, delay_code(phase), 14)
+    run.burst_end(first + 64 * 6)
+    run.cycles = first + 64 * 6 + 300
     return run
 
 
 def faults():
-    """Buffer overflow, malformed bin blocks and gaps in the sample stream."""
-    run = LaneRun("faults", 9200)
+    """Buffer overflow, malformed bin blocks and context beats, and gaps in the sample stream."""
+    run = LaneRun("faults", 1 << 15)
     preamble(run)
     run.valid(40, 1)
     # a quarter sample a block: the buffer gains a word every 16 blocks and overflows
-    end = burst(run, 120, 120, 0.5, profile=8, freq=-(1 << 17), rate=-0.25)
+    depth = lane_model().samples.depth
+    end = burst(run, 120, 16 * depth + 8, 0.5, profile=8, freq=-(1 << 17), rate=-0.25)
     # a burst at a high positive offset: drops, and output gaps
     end = burst(run, end + 80, 12, 1.5, profile=9, freq=(1 << 17) - 1, rate=0.2499)
     # malformed blocks: short, long, and an untagged one followed by a normal one
     start = end + 80
     run.context(start - 20, 10, 2.3)
+    # beats with an index above 4 carry nothing
+    run.at(start - 12, OP_CONTEXT, 5, coefficient_word(3) & MASK64)
+    run.at(start - 11, OP_CONTEXT, 6, state_word(1.0, 5000))
+    run.at(start - 10, OP_CONTEXT, 7, MASK64)
     run.burst_start(start)
     at = run.edge_after(start + 8, latency())
     run.bins(at, delay_code(2.3), 10, count=11)
@@ -663,7 +694,55 @@ def faults():
         run.valid(gap, 0)
         run.valid(gap + length, 1)
     run.burst_end(at + 420)
-    run.cycles = at + 700
+    # no input while each start wraps the offset with a drop, until the window's count of missing words saturates
+    stop = at + 500
+    run.valid(stop, 0)
+    start = stop + 40
+    for number in range(9):
+        run.context(start - 24, 11, 3.97, (1 << 17) - 1)
+        run.burst_start(start)
+        run.bins(run.edge_after(start + 8, latency()), delay_code(4.2), 11)
+        start += 128
+    run.burst_end(start)
+    run.valid(start + 20, 1)
+    end = burst(run, start + 100, 4, 0.7, profile=12)
+    run.cycles = end + 300
+    return run
+
+
+def scan():
+    """Scan mode: the divider holds and the divided logic takes every clk_smp edge."""
+    run = LaneRun("scan", 4000)
+    preamble(run)
+    run.valid(40, 1)
+    # a short first block sets the sticky dropped bit
+    start = 120
+    run.context(start - 24, 3, 1.6)
+    run.burst_start(start)
+    at = run.edge_after(start + 8, latency())
+    run.bins(at, delay_code(1.6), 3, count=11)
+    blocks(run, at + 64, 2, 1.6, 3)
+    # Enter where the count is 2, so clk_det is high and clk_loop low: the selects switch without a rising edge.
+    enter = at + 240
+    while run.phase_at(enter - 1, latency()) != 2:
+        enter += 1
+    leave = enter + 200
+    run.scan(enter, leave)
+    # a reset reaches the divided logic on clk_smp edges and clears the dropped bit
+    run.reset(enter + 20, 0)
+    run.reset(enter + 30, 1)
+    # every edge takes a bin, so each is counted twice and the block is dropped
+    run.context(enter + 50, 4, 2.2)
+    run.burst_start(enter + 60)
+    run.bins(enter + 70, delay_code(2.2), 4)
+    run.burst_end(enter + 160)
+    # Leaving gives clk_det a rising edge at once, so the lane is held in reset across it. The reset also
+    # restarts the divider.
+    run.reset(leave - 10, 0)
+    run.div_start(leave + 4)
+    run.reset(leave + 26, 1)
+    end = burst(run, leave + 120, 3, 0.9, profile=5)
+    run.cycles = end + 200
     return run
 
 
@@ -699,6 +778,7 @@ SCENARIOS = {
     "reset": mid_reset,
     "drain": drain,
     "faults": faults,
+    "scan": scan,
 }
 
 

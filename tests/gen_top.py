@@ -1064,6 +1064,146 @@ def restart(sim):
     yield from finish(sim, 2 * CORE_CYCLES)
 
 
+def slips(sim):
+    """Bursts whose timing drifts through a sample boundary, so that every lane repeats a sample and drains."""
+    run = sim.run
+    yield from power_on(sim)
+    rounds = 12
+    onus = []
+    for number in range(rounds * LANES):
+        turn, lane = divmod(number, LANES)
+        # just above a multiple of four samples and drifting down, so the first repeat wraps the offset
+        phase = 0.02 + 0.005 * ((turn + lane) % 4)
+        freq = -int((0.05 + 0.01 * (lane % 3)) * (1 << 19))
+        onus.append(Onu(10 + number, 1 + number % 15, phase, freq))
+    steppers = [Onu(10 + LANES * rounds + lane, 1 + lane, 0.1) for lane in range(LANES)]
+    # a quarter sample a block, the most the loop's frequency holds, one way on even lanes and the other on odd
+    limits = [Onu(10 + LANES * (rounds + 1) + lane, 9 + lane % 7, 1.5, (1 << 17) * (1 - 2 * (lane % 2)))
+              for lane in range(LANES)]
+    ready = program(sim, onus + steppers + limits)
+    yield from aligned(sim)
+    yield lambda: sim.now >= ready
+    base = sim.block() + 3
+    plan = Plan(sim)
+    # The last lane sees its first estimate in the third block, so bursts are three blocks long. A gap in the
+    # input in each guard block moves the next tagged word to the entry below, so that over the rounds every
+    # buffer entry holds a tagged word with a second word behind it.
+    depth = sim.model.model.lanes[0].samples.depth
+    gap = (4 * 64) % depth + 1
+    for turn in range(rounds):
+        for lane in range(LANES):
+            plan.burst(lane, onus[LANES * turn + lane], base + 4 * turn, 3)
+        missing = block_cycle(sim, base + 4 * turn + 3) + 30
+        run.at(missing, OP_VALID, 0)
+        run.at(missing + gap, OP_VALID, 1)
+    # The timing steps back and forth across a sample: a repeat wraps the offset, and the drop that wraps it
+    # back finds two words waiting, which the window takes in one cycle.
+    start = base + 4 * rounds
+    for lane, onu in enumerate(steppers):
+        plan.burst(lane, onu, start, 9)
+        lane_bins(sim, lane, Onu(onu.number, onu.profile, -0.5), start + 2)
+        lane_bins(sim, lane, Onu(onu.number, onu.profile, 0.4), start + 4)
+    for lane, onu in enumerate(limits):
+        plan.burst(lane, onu, start + 10, 5)
+    yield from run_plan(plan, start + 16)
+    yield from finish(sim)
+
+
+def hclk_edge(cycle):
+    """The first cycle from cycle on in which the bench's hclk rises, 0.3 ns after the clk_smp edge of 5k + 2."""
+    return cycle + (2 - cycle) % 5
+
+
+def handshake(sim):
+    """AHB accesses held behind a slow commit, a commit cut by hresetn, and accesses refused by rst_n."""
+    run = sim.run
+    yield from power_on(sim, timebase=7)
+    onus = onu_set(8, first=90, seed="handshake")
+    ready = program(sim, onus)
+    yield from aligned(sim)
+    yield lambda: sim.now >= ready
+    # A commit started at the hclk edge of cycle edge executes on the clk_smp side 14 cycles later. With that
+    # edge 10 cycles before a block in which all eight lanes end, it executes in cycle 4, as the write-backs
+    # begin, and waits for them. Its OKAY returns first, so the staging access after it waits too. Blocks 5
+    # apart share that alignment with hclk.
+    first = sim.block() + 3
+    while (block_cycle(sim, first + 2) - 12) % 5:
+        first += 1
+    plan = Plan(sim)
+    for turn in range(3):
+        for lane in range(LANES):
+            plan.burst(lane, onus[lane], first + 5 * turn, 2)
+    spare = [Onu(230 + number, 4 + number, 0.9 + 0.8 * number, 700 * number - 900) for number in range(4)]
+
+    def held_commit(end, onu, kind, word):
+        edge = block_cycle(sim, end) - 10
+        run.until(edge)
+        run.write(COMMIT, commit_word(onu.number, kind))
+        run.effect(edge + 15, lambda model: model.commit(onu.number, kind, word))
+
+    # a staging write held behind a state commit
+    word = spare[0].state()
+    run.write(STATE_STAGE, word & MASK32)
+    run.write(STATE_STAGE + 4, word >> 32)
+    held_commit(first + 2, spare[0], 1, word)
+    run.write(COEF_STAGE + 12, 0x5A5A1234)
+    run.read(COEF_STAGE + 12, 0x5A5A1234)
+    run.deadline()
+
+    # a staging read held behind a coefficient commit
+    coefficients = spare[1].coefficients()
+    for index in range(8):
+        run.write(COEF_STAGE + 4 * index, (coefficients >> (32 * index)) & MASK32)
+    held_commit(first + 7, spare[1], 0, coefficients)
+    run.read(COEF_STAGE + 20, (coefficients >> 160) & MASK32)
+    run.deadline()
+
+    # A state commit whose request has crossed when hresetn cuts its data phase. It still writes the SRAM, and
+    # the first staging access after the reset waits for it.
+    word = spare[2].state()
+    run.write(STATE_STAGE, word & MASK32)
+    run.write(STATE_STAGE + 4, word >> 32)
+    edge = block_cycle(sim, first + 12) - 10
+    run.until(edge)
+    run.abort(COMMIT, 1, commit_word(spare[2].number, 1), 1, 2)
+    run.effect(edge + 15, lambda model: model.commit(spare[2].number, 1, word))
+    run.write(STATE_STAGE, 0x0BAD0BAD)
+    run.read(STATE_STAGE, 0x0BAD0BAD)
+    run.read(ID, ID_VALUE)
+    run.deadline()
+    yield from run_plan(plan, first + 14)
+
+    # Accesses cut by rst_n. The request of a read leaves at its address edge, that of a write one hclk cycle
+    # later, and the clk_smp side executes it four cycles after that, so rst_n falling just after the address
+    # edge reaches the core first.
+    word = spare[3].state()
+    run.write(STATE_STAGE, word & MASK32)
+    run.write(STATE_STAGE + 4, word >> 32)
+    for number, (write, address, data) in enumerate(((0, TIMEBASE, 0), (1, TIMEBASE, 9 | 2 << 8),
+                                                     (1, COMMIT, commit_word(spare[0].number, 1)))):
+        edge = hclk_edge(sim.now + 60 + 200 * number)
+        run.until(edge)
+        fall = edge + 5 + 1 + 2 * write
+        run.at(fall, OP_RESET, 0)
+        run.at(fall + 10, OP_RESET, 1)
+        if write:
+            run.write(address, data, resp=ERROR)
+        else:
+            run.read(address, resp=ERROR)
+    yield lambda: sim.now > fall + 100
+    # neither the refused TIMEBASE write nor the refused commit took effect
+    run.until(sim.now)
+    run.read(TIMEBASE, 7, 0x3F | 0xF << 8)
+    for onu in spare[:3]:
+        read_state(sim, onu.number, run.clock)
+    run.write(COMMIT, commit_word(spare[1].number, 0, read=True))
+    for index in range(8):
+        run.read(COEF_STAGE + 4 * index, (coefficients >> (32 * index)) & MASK32, 0xFFFF if index == 7 else MASK32)
+    done = run.deadline()
+    yield lambda: sim.now >= done
+    yield from finish(sim)
+
+
 def scenarios():
     return {
         "workload": (lambda: TopRun("workload", 9000), workload),
@@ -1076,6 +1216,8 @@ def scenarios():
         "commit_race": (lambda: TopRun("commit_race", 9000), commit_race),
         "registers": (lambda: TopRun("registers", 9000, block_offset=21, fft_delay=1), registers),
         "restart": (lambda: TopRun("restart", 9000), restart),
+        "slips": (lambda: TopRun("slips", 20000), slips),
+        "handshake": (lambda: TopRun("handshake", 12000, block_offset=7), handshake),
     }
 
 
