@@ -397,38 +397,58 @@ module tr_top_tb;
     ahb_haddr = '0;
   endtask
 
-  // One transfer: address phase, then the data phase until the slave is ready.
+  // hresetn low over reset_cycles hclk edges, from just after an edge
+  task automatic hreset_cut(input logic [31:0] address, input int reset_cycles);
+    hresetn = 1'b0;
+    repeat (reset_cycles) begin
+      @(posedge hclk);
+      #1;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("AHB %h: ready %b response %b after an edge with hresetn low",
+                       address, ahb_hreadyout, ahb_hresp));
+    end
+    hresetn = 1'b1;
+  endtask
+
+  // One transfer: address phase, then the data phase until the slave is ready. hresetn can cut the data phase
+  // after abort_after wait states, or with cut_at_once before its first edge. A transfer whose address phase
+  // went with the last data phase is addressed, and next = {valid, write, address} puts the following one there.
   task automatic ahb_transfer(input logic write, input logic [31:0] address, input logic [31:0] data,
                               input logic [2:0] size, input int abort_after, input int reset_cycles,
+                              input logic cut_at_once, input logic addressed, input logic [33:0] next,
                               output logic [31:0] rdata, output logic error);
     int   waited;
     logic previous_error;
-    logic aborted;
-    ahb_hsel = 1'b1;
-    ahb_haddr = address;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write;
-    ahb_hsize = size;
-    @(posedge hclk);
-    #1;
+    if (!addressed) begin
+      ahb_hsel = 1'b1;
+      ahb_haddr = address;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = write;
+      ahb_hsize = size;
+      @(posedge hclk);
+      #1;
+    end
     ahb_idle();
     ahb_hsize = 3'd2;
+    if (next[33]) begin
+      ahb_hsel = 1'b1;
+      ahb_haddr = next[31:0];
+      ahb_htrans = 2'b10;
+      ahb_hwrite = next[32];
+    end
     ahb_hwdata = write ? data : 32'h0;
     waited = 0;
     previous_error = 1'b0;
-    aborted = 1'b0;
     rdata = '0;
     error = 1'b0;
-    forever begin
+    if (cut_at_once)
+      hreset_cut(address, reset_cycles);
+    else forever begin
       @(posedge hclk);
       if (abort_after >= 0 && waited == abort_after) begin
         #1;
-        hresetn = 1'b0;
         ahb_hwdata = '0;
-        repeat (reset_cycles) @(posedge hclk);
-        #1;
-        hresetn = 1'b1;
-        aborted = 1'b1;
+        hreset_cut(address, reset_cycles);
         break;
       end
       if (ahb_hreadyout === 1'b1) begin
@@ -446,6 +466,7 @@ module tr_top_tb;
       end
     end
     #1;
+    ahb_idle();
     ahb_hwdata = '0;
   endtask
 
@@ -460,6 +481,8 @@ module tr_top_tb;
 
   task automatic ahb_program;
     logic [127:0] entry;
+    logic [127:0] after;
+    logic [33:0]  next;
     logic [31:0]  rdata;
     logic         error;
     ahb_idle();
@@ -467,20 +490,25 @@ module tr_top_tb;
     #1;
     for (int index = 0; index < ahb_count; index++) begin
       entry = run[ahb_base + index];
+      // a write or read flagged in bit 103 takes its address phase in the last data cycle of this one
+      after = (index + 1 < ahb_count) ? run[ahb_base + index + 1] : '0;
+      next = '0;
+      if ((after[127:120] == AHB_WRITE || after[127:120] == AHB_READ) && after[103])
+        next = {1'b1, after[127:120] == AHB_WRITE, after[95:64]};
       case (entry[127:120])
         AHB_WRITE: begin
-          ahb_transfer(1'b1, entry[95:64], entry[63:32], entry[102:100], -1, 0, rdata, error);
+          ahb_transfer(1'b1, entry[95:64], entry[63:32], entry[102:100], -1, 0, 1'b0, entry[103], next, rdata, error);
           ahb_check(index, entry, rdata, error);
         end
         AHB_READ: begin
-          ahb_transfer(1'b0, entry[95:64], 32'h0, entry[102:100], -1, 0, rdata, error);
+          ahb_transfer(1'b0, entry[95:64], 32'h0, entry[102:100], -1, 0, 1'b0, entry[103], next, rdata, error);
           ahb_check(index, entry, rdata, error);
           if (error === 1'b0 && (rdata & entry[31:0]) !== (entry[63:32] & entry[31:0]))
             fail($sformatf("AHB step %0d: %h reads %h, expected %h under mask %h",
                            index, entry[95:64], rdata, entry[63:32], entry[31:0]));
         end
         AHB_RANGE: begin
-          ahb_transfer(1'b0, entry[95:64], 32'h0, 3'd2, -1, 0, rdata, error);
+          ahb_transfer(1'b0, entry[95:64], 32'h0, 3'd2, -1, 0, 1'b0, 1'b0, '0, rdata, error);
           ahb_check(index, entry, rdata, error);
           if (error === 1'b0 && (rdata < entry[63:32] || rdata > entry[31:0]))
             fail($sformatf("AHB step %0d: %h reads %0d, expected %0d to %0d",
@@ -502,7 +530,8 @@ module tr_top_tb;
           hresetn = 1'b1;
         end
         AHB_ABORT: begin
-          ahb_transfer(entry[98], entry[95:64], entry[63:32], 3'd2, int'(entry[119:112]), int'(entry[111:104]), rdata, error);
+          ahb_transfer(entry[98], entry[95:64], entry[63:32], 3'd2, int'(entry[119:112]), int'(entry[111:104]),
+                       entry[99], 1'b0, '0, rdata, error);
         end
         AHB_UNSELECTED: begin
           // a write offered with hsel low, hready low or as IDLE must be ignored

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import math
 import sys
 import zlib
@@ -165,6 +166,8 @@ class LaneRun:
         self.scans = []            # (first, end): scan_mode high from first to end - 1
         self.check_from = None
         self.first_word = None     # cycle of the first word written after the last reset
+        self.watch = False         # keep the window's view of every edge
+        self.checks = []           # conditions on the model's run that the scenario is built to meet
 
     def at(self, cycle, op, arg=0, data=0):
         assert 0 <= cycle < self.cycles, (self.name, cycle)
@@ -338,8 +341,23 @@ class Replay:
         return ins
 
 
+SLIP_DROP = 1
+SLIP_REPEAT = 2
+
+
+def window_view(model):
+    """Buffer and window state before an edge, with the slip that the window takes at it (+1 drop, -1 repeat)."""
+    samples, loop = model.samples, model.loop_out
+    slip = 0
+    if loop["lane_rst_n"] and loop["nco_valid"] and not loop["nco_load"]:
+        slip = {SLIP_DROP: 1, SLIP_REPEAT: -1}.get(loop["nco_slip"], 0)
+    wraps = (slip == 1 and samples.offset == 3) or (slip == -1 and samples.offset == 0)
+    return dict(level=samples.level, draining=samples.draining, overflow=samples.overflow,
+                end_pending=samples.end_pending, slip=slip, wraps=wraps)
+
+
 def simulate(run, keep=()):
-    """Run the model over a run's events and keep its outputs."""
+    """Run the model over a run's events and keep its outputs, and what the window saw at every edge."""
     latency = divider_latency()
     model = lane_model()
     replay = Replay(run, latency)
@@ -347,6 +365,8 @@ def simulate(run, keep=()):
     kept = {}
     for t in range(run.cycles):
         ins = replay.drive(t)
+        if run.watch:
+            kept.setdefault("window", []).append(window_view(model))
         out = model.step(dict(ins))
         outs.append({key: out[key] for key in ("smp_out_valid", "smp_out_data", "state_valid", "state_data",
                                                "div_phase", "status")})
@@ -355,6 +375,31 @@ def simulate(run, keep=()):
         if ins["smp_in_valid"] and run.first_word is not None and t >= run.first_word:
             replay.written.append(ins["smp_in_data"])
     return latency, replay, outs, kept
+
+
+def drain_end(run, candidates, wanted, gap=0, horizon=60):
+    """The first of the candidate cycles at which a burst end, with smp_in_valid low for gap cycles from it,
+    gives a drain in which the window's view meets wanted. The run holds every event up to then."""
+    latency = divider_latency()
+    model = lane_model()
+    replay = Replay(run, latency)
+    first = candidates[0]
+    for t in range(first):
+        model.step(dict(replay.drive(t)))
+    for end in candidates:
+        trial, trial_replay = copy.deepcopy((model, replay))
+        added = [(end, OP_BURST_END, 0, 0)]
+        if gap:
+            added += [(end, OP_VALID, 0, 0), (end + gap, OP_VALID, 1, 0)]
+        head = trial_replay.events[:trial_replay.next]
+        trial_replay.events = head + sorted(trial_replay.events[trial_replay.next:] + added, key=lambda item: item[0])
+        for t in range(first, end + horizon):
+            ins = trial_replay.drive(t)
+            view = window_view(trial)
+            if t > end and view["draining"] and wanted(view):
+                return end
+            trial.step(dict(ins))
+    raise SystemExit(f"{run.name}: no burst end from cycle {candidates[0]} to {candidates[-1]} gives the drain wanted")
 
 
 def expected(run, latency, outs):
@@ -466,11 +511,12 @@ def burst(run, start, blocks, phase, profile=0, freq=0, rate=0.0, bins_at=8, spa
     return end
 
 
-def ppm_run(name, ppm):
-    """One burst of 125 us at a constant frequency offset."""
+def ppm_run(name, ppm, guard=False):
+    """One burst of 125 us at a constant frequency offset, and with guard the next one a block after its end."""
     words = 125_000
     start = 200
-    run = LaneRun(name, start + words + 400, window=64)
+    later = 64 + 6 * 64 if guard else 0
+    run = LaneRun(name, start + words + later + 400, window=64)
     preamble(run)
     run.valid(40, 1)
     per_block = 256 * ppm * 1e-6
@@ -481,6 +527,28 @@ def ppm_run(name, ppm):
     run.counts.append((start, start + words))
     run.first_word = 40
     assert end >= start + words
+    if not guard:
+        return run
+
+    # The shortest guard, one empty block, after a burst that leaves the buffer at its full level. The next
+    # burst drifts across a sample, so that it gets a repeat of its own.
+    stop = start + words
+    second = stop + 64
+    last = burst(run, second, 6, 0.15, profile=7, freq=int(-0.05 * (1 << 19)), rate=-0.05)
+    run.counts.append((second, last))
+    run.watch = True
+
+    def guard_check(outs, kept, counts):
+        views = kept["window"]
+        assert views[stop]["level"] == 8, (name, "level at the end", views[stop]["level"])
+        assert not any(view["overflow"] for view in views), (name, "overflow")
+        slips = sum(view["slip"] for view in views[second:last])
+        repeats = sum(view["slip"] < 0 for view in views[second:last])
+        total, inputs = counts[1][4], counts[1][5]
+        assert repeats > 0 and total == inputs - slips, (name, "second burst", inputs, total, slips)
+        assert counts[1][2] == 0, (name, "the second burst's first output word does not start at its first sample")
+
+    run.checks.append(guard_check)
     return run
 
 
@@ -639,10 +707,12 @@ def mid_reset():
 
 
 def drain():
-    """Bursts that end with two words or more in the buffer, with the tagged word in every entry in turn."""
-    run = LaneRun("drain", 6000)
+    """Bursts that end with two words or more in the buffer, with the tagged word in every entry in turn, an end
+    without a word, slips inside drains, and a phase that chatters across a multiple of four samples."""
+    run = LaneRun("drain", 14000)
     preamble(run)
     run.valid(40, 1)
+    run.watch = True
     depth = lane_model().samples.depth
     start = 120
     for number in range(depth + 1):
@@ -653,14 +723,43 @@ def drain():
         late = (number - (end - 40)) % depth
         run.burst_end(end + late)
         start = end + 64 + 40 + late
-    # a repeat that wraps the offset, then a drop that wraps it back while two words wait, taken in one cycle
+
+    # A quarter sample a block adds a word every 16 blocks, so the level is 4 by block 49, where the end is placed
+    # so that the next repeat wrapping the offset falls in the drain. The end comes in a cycle without an input word.
+    ramp_end = burst(run, start, 52, 0.1, profile=6, freq=-(1 << 17), rate=-0.25)
+    run.events = [item for item in run.events if not (item[1] == OP_BURST_END and item[0] == ramp_end)]
+    gap_end = drain_end(run, range(start + 3100, start + 3200), lambda view: view["wraps"] and view["slip"] < 0, gap=1)
+    run.valid(gap_end, 0)
+    run.valid(gap_end + 1, 1)
+    run.burst_end(gap_end)
+
+    # A repeat that wraps the offset, then a drop that wraps it back while two words wait, taken in one cycle,
+    # once a block. The end is placed so that one of these drops falls in the drain.
+    start = ramp_end + 60
     run.context(start - 24, 14, 0.1)
     run.burst_start(start)
     first = run.edge_after(start + 8, latency())
-    for block, phase in enumerate((0.1, -0.5, -0.5, 0.4, 0.4, 0.4)):
-        run.bins(first + 64 * block, delay_code(phase), 14)
-    run.burst_end(first + 64 * 6)
-    run.cycles = first + 64 * 6 + 300
+    chatter = 40
+    for block in range(chatter):
+        run.bins(first + 64 * block, delay_code(0.4 if block % 2 else -0.4), 14)
+    last = first + 64 * chatter
+    chatter_end = drain_end(run, range(last - 128, last), lambda view: view["wraps"] and view["slip"] > 0)
+    run.burst_end(chatter_end)
+    run.cycles = last + 300
+
+    def drain_check(outs, kept, counts):
+        views = kept["window"]
+        assert any(view["end_pending"] for view in views[gap_end:gap_end + 3]), (run.name, "no end waiting for a word")
+        for end, slip in ((gap_end, -1), (chatter_end, 1)):
+            drain = views[end:end + 60]
+            assert any(view["draining"] and view["wraps"] and view["slip"] == slip for view in drain), (run.name, end)
+        repeats = sum(view["wraps"] and view["slip"] < 0 for view in views[start:chatter_end])
+        drops = sum(view["wraps"] and view["slip"] > 0 for view in views[start:chatter_end])
+        assert min(repeats, drops) >= 16, (run.name, "chatter", repeats, drops)
+        assert not any(view["overflow"] for view in views), (run.name, "overflow")
+        print(f"{run.name}: {repeats} wrapping repeats and {drops} wrapping drops in one burst")
+
+    run.checks.append(drain_check)
     return run
 
 
@@ -770,7 +869,7 @@ def loop_latency():
 
 SCENARIOS = {
     "latency": loop_latency,
-    "ppm_minus": lambda: ppm_run("ppm_minus", -50),
+    "ppm_minus": lambda: ppm_run("ppm_minus", -50, guard=True),
     "ppm_plus": lambda: ppm_run("ppm_plus", 50),
     "restart": restart,
     "swap": swap,
@@ -867,6 +966,8 @@ def generate(name, dump=None):
     streams = expected(run, latency_cycles, outs)
     probes, old_words = probe_rows(run, replay, outs, kept)
     counts = count_rows(run, replay, outs, kept)
+    for check in run.checks:
+        check(outs, kept, counts)
     if dump:
         for t in range(dump[0], min(dump[1], run.cycles)):
             out = outs[t]

@@ -54,6 +54,10 @@ STAGE_CYCLES = 12
 CORE_CYCLES = 40
 ERROR_CYCLES = 20
 
+# Wait states of a COMMIT write while the scheduler is idle. The answer of a read commit then reaches the slave
+# at the hclk edge that ends the write's data phase. Measured on the RTL.
+COMMIT_WAITS = 4
+
 
 def entry(kind, lane, onu, block):
     return (kind & 1) << 23 | (lane & 7) << 20 | (onu & 0xFF) << 12 | (block & 0xFFF)
@@ -168,8 +172,9 @@ class TopRun:
             return ERROR_CYCLES
         return CORE_CYCLES if CONTROL <= address <= ERRORS or address == COMMIT else STAGE_CYCLES
 
-    def write(self, address, data, resp=OKAY, size=2):
-        self.ahb_step(AHB_WRITE, size << 4 | resp, address, data, 0, self.cost(address, resp))
+    def write(self, address, data, resp=OKAY, size=2, pipelined=False):
+        """A write, with pipelined its address phase in the last data cycle of the step before."""
+        self.ahb_step(AHB_WRITE, int(pipelined) << 7 | size << 4 | resp, address, data, 0, self.cost(address, resp))
 
     def read(self, address, data=0, mask=MASK32, resp=OKAY, size=2):
         self.ahb_step(AHB_READ, size << 4 | resp, address, data, mask, self.cost(address, resp))
@@ -180,8 +185,10 @@ class TopRun:
     def hreset(self, count):
         self.ahb_step(AHB_RESET, 0, count, cost=count * HCLK_CYCLES)
 
-    def abort(self, address, write, data, after, length):
-        self.ahb_step(AHB_ABORT, after << 16 | length << 8 | write << 2, address, data,
+    def abort(self, address, write, data, after, length, at_once=False):
+        """hresetn low over length hclk edges, from just after the edge that ends wait state number after, or
+        with at_once from just after the address edge."""
+        self.ahb_step(AHB_ABORT, after << 16 | length << 8 | int(at_once) << 3 | write << 2, address, data,
                       cost=(after + length + 3) * HCLK_CYCLES)
 
     def unselected(self, address, data, select=False, hready_low=False, idle=False):
@@ -533,24 +540,26 @@ class Plan:
     def __init__(self, sim, lead=3):
         self.sim = sim
         self.lead = lead
-        self.entries = []           # (block, order, entry)
+        self.entries = []           # (block sent in, block, order, entry)
         self.bins = []              # (block, lane, onu)
         self.ready = {}
 
-    def burst(self, lane, onu, start, blocks):
+    def burst(self, lane, onu, start, blocks, ahead=None):
+        """A burst, whose start entry is sent ahead blocks before its block if given, else lead blocks."""
         self.ready[onu.number] = onu.ready
-        self.entries.append((start, 1, entry(1, lane, onu.number, start)))
-        self.entries.append((start + blocks, 0, entry(0, lane, onu.number, start + blocks)))
+        early = start - (self.lead if ahead is None else ahead)
+        self.entries.append((early, start, 1, entry(1, lane, onu.number, start)))
+        self.entries.append((start + blocks - self.lead, start + blocks, 0, entry(0, lane, onu.number, start + blocks)))
         self.bins.append((start, lane, onu))
-        self.entries.sort(key=lambda item: (item[0], item[1]))
+        self.entries.sort(key=lambda item: item[:3])
         self.bins.sort(key=lambda item: item[0])
 
     def feed(self):
         """One pass: send the entries that are due and set the bins of lanes whose bursts come up."""
         sim = self.sim
         block = sim.block()
-        while self.entries and self.entries[0][0] - self.lead <= block:
-            due, kind, word = self.entries.pop(0)
+        while self.entries and self.entries[0][0] <= block:
+            _, due, kind, word = self.entries.pop(0)
             onu = (word >> 12) & 0xFF
             if kind:
                 ready = self.ready.get(onu)
@@ -705,7 +714,8 @@ def moves(sim):
     plan.burst(2, roamer, base, 3)
     plan.burst(2, roamer, base + 4, 3)
     plan.burst(5, roamer, base + 8, 6)
-    plan.burst(0, roamer, base + 18, 3)
+    # Sent before the burst on lane 5 and the commit in it, this start must still read the committed state.
+    plan.burst(0, roamer, base + 18, 3, ahead=12)
     for lane, onu in ((1, onus[1]), (3, onus[2]), (6, onus[3])):
         plan.burst(lane, onu, base + 1, 5)
         plan.burst(lane, onus[4 if lane != 3 else 5], base + 8, 4)
@@ -729,6 +739,9 @@ def moves(sim):
     while sim.block() < base + 23:
         plan.feed()
         yield 1
+    beats = [out["lane_inputs"][0]["ctx_data"] for out in sim.outs
+             if out["lane_inputs"][0]["ctx_valid"] and out["lane_inputs"][0]["ctx_index"] == 4]
+    assert beats == [word], "the early start on lane 0 does not take the committed state"
     for onu in onus:
         read_state(sim, onu.number, sim.now)
     at = run.deadline()
@@ -839,7 +852,25 @@ def hclk_reset(sim):
     run.read(STATE_STAGE, word & MASK32)
     run.read(STATE_STAGE + 4, word >> 32)
     run.deadline()
+
+    # A read commit whose answer would reach the slave at the first hclk edge with hresetn low loads nothing. With
+    # hresetn one edge later the answer is loaded.
     yield from wait_block(sim, base + 10)
+    run.until(sim.now)
+    before = 0x0BADCAFE_5EED0001
+    for later in (0, 1):
+        run.write(STATE_STAGE, before & MASK32)
+        run.write(STATE_STAGE + 4, before >> 32)
+        run.abort(COMMIT, 1, commit_word(onus[5].number, 1, read=True), COMMIT_WAITS - 1 + later, 2)
+        kept = word if later else before
+        run.read(STATE_STAGE, kept & MASK32)
+        run.read(STATE_STAGE + 4, kept >> 32)
+    # hresetn low at the edge that ends a zero-wait staging write: the write does nothing
+    run.write(COEF_STAGE + 8, 0x600DF00D)
+    run.abort(COEF_STAGE + 8, 1, 0xBAADF00D, 0, 2, at_once=True)
+    run.read(COEF_STAGE + 8, 0x600DF00D)
+    at = run.deadline()
+    yield lambda: sim.now >= at
     yield from finish(sim)
 
 
@@ -1115,11 +1146,13 @@ def hclk_edge(cycle):
 
 
 def handshake(sim):
-    """AHB accesses held behind a slow commit, a commit cut by hresetn, and accesses refused by rst_n."""
+    """AHB accesses held behind a slow commit, a commit cut by hresetn, commits dropped by rst_n, and accesses
+    refused by rst_n."""
     run = sim.run
     yield from power_on(sim, timebase=7)
     onus = onu_set(8, first=90, seed="handshake")
-    ready = program(sim, onus)
+    spare = [Onu(230 + number, 4 + number, 0.9 + 0.8 * number, 700 * number - 900) for number in range(6)]
+    ready = program(sim, onus + spare[4:])
     yield from aligned(sim)
     yield lambda: sim.now >= ready
     # A commit started at the hclk edge of cycle edge executes on the clk_smp side 14 cycles later. With that
@@ -1133,7 +1166,9 @@ def handshake(sim):
     for turn in range(3):
         for lane in range(LANES):
             plan.burst(lane, onus[lane], first + 5 * turn, 2)
-    spare = [Onu(230 + number, 4 + number, 0.9 + 0.8 * number, 700 * number - 900) for number in range(4)]
+    # long enough for every lane's loop to move its state, so that a write-back shows in the SRAM
+    for lane in range(LANES):
+        plan.burst(lane, onus[lane], first + 13, 4)
 
     def held_commit(end, onu, kind, word):
         edge = block_cycle(sim, end) - 10
@@ -1171,7 +1206,41 @@ def handshake(sim):
     run.read(STATE_STAGE, 0x0BAD0BAD)
     run.read(ID, ID_VALUE)
     run.deadline()
-    yield from run_plan(plan, first + 14)
+
+    # A state commit held behind the write-backs of a block when rst_n falls in cycle 10. The core reset begins
+    # with seven write-backs written, and drops the eighth and the commit. The access after the COMMIT write
+    # takes its address phase in the write's last cycle, so that it waits behind the commit and is released by
+    # the drop. rst_n stays low long enough for every access here to meet the core in reset.
+    def dropped_commit(end, onu, waiting, cycle):
+        word = Onu(onu.number, onu.profile, (onu.phase + 2.5) % 4, -onu.freq).state()
+        run.write(STATE_STAGE, word & MASK32)
+        run.write(STATE_STAGE + 4, word >> 32)
+        held_commit(end, onu, 1, word)
+        waiting()
+        fall = block_cycle(sim, end) + cycle
+        run.at(fall, OP_RESET, 0)
+        run.at(fall + 80, OP_RESET, 1)
+        return fall
+
+    def staging_then_refused():
+        run.write(STATE_STAGE, 0x600D0001, pipelined=True)
+        run.write(COMMIT, commit_word(spare[5].number, 1), resp=ERROR)
+        run.write(CONTROL, 0, resp=ERROR)
+        run.read(STATE_STAGE, 0x600D0001)
+
+    fall = dropped_commit(first + 17, spare[4], staging_then_refused, 10)
+    yield from run_plan(plan, first + 17)
+    states = sim.model.model.scheduler.state
+    before = [states[onu.number] for onu in onus]
+    done = run.deadline()
+    yield lambda: sim.now > max(done, fall + 160)
+    after = [states[onu.number] for onu in onus]
+    assert [a != b for a, b in zip(before, after)] == [True] * 7 + [False], "not seven write-backs written"
+    run.until(sim.now)
+    for onu in onus:
+        read_state(sim, onu.number, run.clock)
+    done = run.deadline()
+    yield lambda: sim.now > done
 
     # Accesses cut by rst_n. The request of a read leaves at its address edge, that of a write one hclk cycle
     # later, and the clk_smp side executes it four cycles after that, so rst_n falling just after the address
@@ -1191,10 +1260,30 @@ def handshake(sim):
         else:
             run.read(address, resp=ERROR)
     yield lambda: sim.now > fall + 100
-    # neither the refused TIMEBASE write nor the refused commit took effect
+
+    # The same with rst_n in cycle 11: every write-back is written and the commit is still dropped. The hclk side
+    # does not yet see the reset when the next COMMIT write arrives, so it waits, and is refused once released.
+    yield lambda: sim.boundary[0] > fall + 10 and sim.boundary[1] > 0
+    end = sim.block() + 6
+    while (block_cycle(sim, end) - 12) % 5:
+        end += 1
+    plan = Plan(sim)
+    for lane in range(LANES):
+        plan.burst(lane, onus[lane], end - 4, 4)
+    fall = dropped_commit(end, spare[5],
+                          lambda: run.write(COMMIT, commit_word(spare[4].number, 1), resp=ERROR, pipelined=True), 11)
+    yield from run_plan(plan, end)
+    before = [states[onu.number] for onu in onus]
+    done = run.deadline()
+    yield lambda: sim.now > max(done, fall + 160)
+    assert all(states[onu.number] != word for onu, word in zip(onus, before)), "not every write-back written"
+    for onu in spare[4:]:
+        assert sim.model.model.scheduler.state[onu.number] == onu.state(), (onu.number, "state commit not dropped")
+
+    # neither the refused TIMEBASE write nor the refused commits took effect, and only the granted write-backs did
     run.until(sim.now)
     run.read(TIMEBASE, 7, 0x3F | 0xF << 8)
-    for onu in spare[:3]:
+    for onu in spare + onus:
         read_state(sim, onu.number, run.clock)
     run.write(COMMIT, commit_word(spare[1].number, 0, read=True))
     for index in range(8):
