@@ -233,38 +233,6 @@ adds wait states. While the core is in reset they answer ERROR.
 ``TIMEBASE`` keeps its value through ``rst_n`` or ``hresetn`` alone. It
 returns to zero only when both resets are asserted together, as at power-on.
 
-Lane port budgets
------------------
-
-The lane's ports face registers of the top in the strip above it. A budget
-is the share of the period that the top takes outside the lane pin,
-counted from the mean clock arrival. Every minimum is zero, because hold
-across the boundary is judged by flat timing of the whole hierarchy.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock at the lane
-     - budget
-   * - ``smp_in_*``, ``ctx_*``, ``burst_start``, ``burst_end``, ``scan_in``
-     - clk_smp
-     - 250 ps input
-   * - ``div_start``, ``rst_n``, ``scan_en``
-     - clk_smp
-     - 400 ps input, for their buffer trees along the row
-   * - ``bin_data``, ``bin_valid``
-     - launched on clk_smp, taken on clk_det
-     - 500 ps input, of the 1 ns from a quiet clk_smp edge to the next
-       clk_det edge
-   * - all outputs
-     - clk_smp
-     - 200 ps output
-   * - scan ports in ``shift``
-     - scan_clk
-     - 2 ns of the 10 ns period
-
-
 Register access details
 -----------------------
 
@@ -389,3 +357,35 @@ Resets
    * - lane ``rst_n`` port
      - context beats, ``burst_start`` and ``burst_end`` are not taken while
        it is low; a transfer in the first cycle with it high is taken
+
+
+Lane port budgets
+-----------------
+
+The lane's ports face registers of the top in the strip above it. A budget
+is the share of the period that the top takes outside the lane pin,
+counted from the mean clock arrival. Every minimum is zero, because hold
+across the boundary is judged by flat timing of the whole hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock at the lane
+     - budget
+   * - ``smp_in_*``, ``ctx_*``, ``burst_start``, ``burst_end``, ``scan_in``
+     - clk_smp
+     - 250 ps input
+   * - ``div_start``, ``rst_n``, ``scan_en``
+     - clk_smp
+     - 400 ps input, for their buffer trees along the row
+   * - ``bin_data``, ``bin_valid``
+     - launched on clk_smp, taken on clk_det
+     - 500 ps input, of the 1 ns from a quiet clk_smp edge to the next
+       clk_det edge
+   * - all outputs
+     - clk_smp
+     - 200 ps output
+   * - scan ports in ``shift``
+     - scan_clk
+     - 2 ns of the 10 ns period
