@@ -126,7 +126,7 @@ Second review
      - At burst start the window offset is loaded from the integer part of
        the restored phase, so the offset always equals the NCO's integer
        part modulo 4.
-     - lane bench, swaps between ONUs with odd and even integer parts
+     - lane bench swap run: passes
    * - S2
      - After a -50 ppm burst the level is 7 and draining back to one
        consumes twelve words past the tagged word, so an eight-word guard
@@ -134,14 +134,15 @@ Second review
      - high
      - The guard is at least one whole block between an end and the next
        start on a lane (``B >= E + 1``); burst edges are whole blocks.
-     - lane bench, minimum guard after a full-offset burst
+     - lane bench ppm_minus run (the next burst one block after a -50 ppm
+       burst that ends at level 8): passes
    * - S3
      - Bins already inside the detector at burst start, or an estimate
        still in the pipeline, update the new ONU's freshly loaded loop.
      - high
      - Burst start clears the correlation sum and bin count and invalidates
        every bin and estimate in flight up to the NCO.
-     - lane bench, burst start swept over all 64 cycles of a block
+     - lane bench start_sweep run (100 start offsets): passes
    * - S4
      - The top's IR-drop run had no load for the eight lanes, which hold
        most of the cells, so both levels could pass while the drop at lane
@@ -159,14 +160,16 @@ Second review
      - A start's context is read no earlier than cycle 16 of the block
        before its start block. Commits and write-backs before that read
        are seen and later ones are not.
-     - top bench, ONU moving between lanes with an early start entry
+     - top bench moves run (a start entry twelve blocks ahead while its
+       ONU bursts elsewhere and gets a state commit): passes
    * - S6
      - Twelve coefficients span two SRAM words written by two commits, so a
        context read between them mixes old and new coefficients.
      - medium
      - The coefficient staging register holds all 240 bits and one commit
        writes both SRAMs in one cycle.
-     - top bench, context read in every cycle around a commit
+     - top bench commit_race run (5 bursts took the old coefficients and 5
+       the new): passes
 
 Review of the changed plan
 --------------------------
@@ -196,14 +199,15 @@ the sizes and the reset sequence were found sound.
      - high
      - A wrapping drop takes two words when the level is two or more and
        keeps the output valid; overflow is defined exactly.
-     - lane model against RTL with chatter (0 mismatches over 2.9 million
-       cycles); a lane bench case is still to be added
+     - lane bench drain run (19 wrapping repeats and 18 wrapping drops in
+       one 0 ppm burst, overflow low throughout): passes
    * - C2
      - A burst end in a cycle with ``smp_in_valid`` low tags no word, so the
        buffer never drains and the next burst starts with a high level.
      - medium
      - The end tags the next word written.
-     - lane model against RTL; a lane bench case is still to be added
+     - lane bench drain run (a burst end without a word, slips inside a
+       drain): passes
    * - C3
      - A COMMIT waiting in the scheduler when ``rst_n`` asserts, and a read
        commit whose answer meets ``hresetn``, had no stated outcome; the
@@ -212,8 +216,7 @@ the sizes and the reset sequence were found sound.
      - A core reset drops the commit and releases the waiting accesses; no
        staging write or load happens at an edge with ``hresetn`` low. Both
        stated in the interface note.
-     - top harness of 268 checks at six clock phase relations; a top bench
-       case is still to be added
+     - top bench hreset and handshake runs: pass
    * - C4
      - The detector's estimate changed on a clk_det edge that is also a
        clk_loop edge, so the loop's take depended on the order in which a
