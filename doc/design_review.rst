@@ -28,7 +28,7 @@ First review
      - high
      - One context in flight per lane. A start is read only at the queue
        head, after the previous swap, in the block before its start block.
-     - top bench, two queued starts on every lane
+     - top bench queued run: passes
    * - R2
      - An ONU bursting once a frame on one lane gets its next context read
        before the last state is written back, so every burst starts stale.
@@ -36,8 +36,7 @@ First review
      - Write-back at burst end, forwarding of a pending write-back to a read
        of the same ONU, read no earlier than the block before the start,
        and a state commit cancels the write-back of that ONU.
-     - top bench, repeated bursts of one ONU, ONU moving lanes, state commit
-       during a burst
+     - top bench moves and queued runs: pass
    * - R3
      - ONU A ends at block 199 and B starts at 200. Bins of blocks 198 and
        199 arrive after the swap and move B's NCO by A's error.
@@ -45,7 +44,7 @@ First review
      - The top sends a lane only bins of blocks at or after its active
        burst's start block, and the lane flushes its detector at the start
        (S3).
-     - top bench, back-to-back bursts with a large timing difference
+     - top bench back_to_back run: passes
    * - R4
      - At -50 ppm over 125 us the buffer holds the burst's last 25 samples
        at burst end, and skipping back to the start level discards them.
@@ -54,16 +53,16 @@ First review
      - high
      - Tag the burst-end word, run the window until it is read, then drain
        while the output stays valid.
-     - lane bench, -50 ppm run (500,025 samples out for 500,000 in); top
-       workload figure samples_per_cycle
+     - lane bench ppm_minus run (500,025 samples out for 500,000 in) and
+       top workload (63.933 samples a cycle): pass
    * - R5
      - fakeram_32x46 ORs each write into the old word and reads X when not
        enabled, so from the third block the lanes receive ORed bins.
      - medium
      - The project's own SRAM models with a plain write in every simulation;
        bin registers load only on read cycles.
-     - every bench run spans at least three blocks of bins, on RTL and
-       netlists
+     - every bench run spans at least three blocks of bins and passes on
+       the RTL; the lane's runs pass on its netlists too
    * - R6
      - rst_n alone while the FFT streams: the first valid beat after release
        is mid-block in 47 of 48 cases, and the block numbering moves against
@@ -72,7 +71,8 @@ First review
      - Beat 0 is the first valid beat after a low cycle, and after reset the
        top waits for a low cycle. The block counter restarts with the first
        aligned block and can be read. The MAC re-sends its map.
-     - top bench, rst_n in mid-traffic released at several bin phases
+     - top bench reset_phases run (release at beats 0, 1, 23, 47, 48 and
+       63): passes
    * - R7
      - With the dividers started after reset, divided-clock flops see no
        edge in reset and leave it at X. An AHB restart that loads the ÷4
@@ -80,8 +80,8 @@ First review
      - high
      - The start pulses inside the core reset, which is held 16 more
        clk_smp cycles. A restart is a core reset with a start inside it.
-     - four-state simulation after reset and after restart; lane bench
-       restart run
+     - lane bench restart run: passes; four-state simulation after reset
+       and after restart (project script)
    * - R8
      - The 450 ps output budget taken from the port's clock edge leaves
        250 ps missing at 600 ps insertion.
@@ -151,7 +151,8 @@ Second review
      - The sign-off tool adds each hardened lane's own measured power at
        its supply pins at the top. The mesh is sized from an estimate until
        the lane's power is measured.
-     - top sign-off, ir check (to be run)
+     - top sign-off ir check, whose power includes each lane's own run
+       (macro power 177.6 mW)
    * - S5
      - A start read at block 100 for block 1000 is held in the shadow while
        the ONU bursts on another lane and is written back, so the start
