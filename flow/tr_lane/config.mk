@@ -17,10 +17,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
 
 # FLOORPLAN
-# The scan netlist takes 4,663 um2, so 54% needs 8,635 um2 of core: 73.44 x 117.72 um is 1,360 sites by 436
-# rows, 1.6 tall to 1 wide. The 467 north pins need 67.2 um of the 74.52 um edge.
-export DIE_AREA = 0 0 74.52 118.8
-export CORE_AREA = 0.54 0.54 73.98 118.26
+# The routed lane with 12 buffer entries takes about 5,130 um2 of cells (4,926 um2 before the buffer's second
+# read mux), so 54% needs 9,500 um2 of core: 77.00 x 123.12 um is 1,426 sites by 456 rows, 1.6 tall to 1
+# wide. The 467 north pins need 67.2 um of the 78.08 um edge.
+export DIE_AREA = 0 0 78.084 124.2
+export CORE_AREA = 0.54 0.54 77.544 123.66
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/lane_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/lane_pdn.tcl
