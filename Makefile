@@ -205,7 +205,7 @@ tr_lane-layout-picture: $(call stamp,tr_lane,finish)
 $(call stamp,tr_top,floorplan): | $(call stamp,tr_lane,views)
 
 # BENCH
-# The benches of both levels on the RTL, with the lane's mutants, through the sign-off command.
+# The benches of both levels on the RTL, with their mutants, through the sign-off command.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: bench bench-tr_lane bench-tr_top
@@ -215,7 +215,7 @@ bench-tr_lane:
 	signoff run signoff/tr_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench.tr_lane
 
 bench-tr_top:
-	signoff run signoff/tr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench.tr_top
+	signoff run signoff/tr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench.tr_top
 
 # The top's constraints judged on its synthesized netlist, so that CI needs no routed lane.
 .PHONY: tr_top-early-synth
@@ -246,3 +246,94 @@ tr_top-image: $(call stamp,tr_top,place)
 # The feed points in the sign-off configuration must be those that the grid step wrote for this die.
 tr_top-bumps: $(call stamp,tr_top,floorplan)
 	sed -n '/^sources\.V[DS][DS] = \[$$/,/^\]$$/p' signoff/tr_top.toml | diff -q - $(TOP_REPORTS)/bumps.toml
+
+# Shift-mode hold, which the functional flow cannot see across hclk and clk_smp, is mended on the routed top. The
+# result is the flow's variant eco, whose database, GDS, DEF and netlist are the top's hand-off.
+TOP_ECO := $(BUILD)/tr_top/orfs/results/asap7/tr_top/eco
+KEY.tr_top.eco := $(call key,,$(KEY.tr_top.finish) eco)
+
+.PHONY: tr_top-eco tr_top-clocks tr_top-layout-picture tr_top-signoff
+tr_top-eco: $(call stamp,tr_top,eco)
+
+$(call stamp,tr_top,eco): | $(call stamp,tr_top,finish)
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
+	$(call orfs,tr_top,RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/top_eco.tcl run)
+	$(call orfs,tr_top,FLOW_VARIANT=eco do-6_report do-gds)
+	ODB=$(TOP_ECO)/6_final.odb DEF=$(BUILD)/tr_top/tr_top.final.def NETLIST=$(BUILD)/tr_top/tr_top.final.v \
+	    $(call pnr_script,flow/scripts/export_layout.tcl,$(BUILD)/tr_top/export_eco.log)
+	$(call mark,tr_top,eco)
+
+# Clock latencies of the routed top and its lanes, by the lanes' slow view, skew across the hierarchy and the
+# threshold mix, held to the specification's targets.
+TOP_TARGETS := SMP_INSERTION_PS=600 DOMAIN_SKEW_PS=100 SLVT_MAX_PCT=32
+
+tr_top-clocks: $(call stamp,tr_top,eco)
+	ODB=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef SDC=constraints/tr_top.func.sdc \
+	    LIBS="$(call kit_libs,SS) $(MACRO_LIBS.tr_top) $(LANE_VIEWS)/tr_lane_SS.lib" \
+	    LANE_LIB=$(LANE_VIEWS)/tr_lane_SS.lib $(TOP_TARGETS) \
+	    $(call pnr_script,flow/scripts/top_clock_report.tcl,$(BUILD)/tr_top/clock_report.log)
+	@grep "^FIGURE\|^FAIL\|^CLOCK REPORT" $(BUILD)/tr_top/clock_report.log
+
+# A small picture of the routed top.
+tr_top-layout-picture: $(call stamp,tr_top,eco)
+	QT_QPA_PLATFORM=offscreen TOP_IMAGE_LEFS="$(TOP_IMAGE_LEFS)" TOP_IMAGE_DEF=$(BUILD)/tr_top/tr_top.final.def \
+	    TOP_IMAGE=$(BUILD)/tr_top/tr_top.routed.png TOP_IMAGE_WIDTH=1200 openroad -gui -exit -no_splash \
+	    flow/scripts/top_image.tcl > $(BUILD)/tr_top/routed_image.log 2>&1
+
+# The top's own figures first, then the whole sign-off run.
+tr_top-signoff: tr_top-clocks
+	signoff run signoff/tr_top.toml
+
+# PROJECT CHECKS
+# The checks that the sign-off command does not run. They read what the flow and sign-off have left in build/,
+# and fail on a missing file instead of rebuilding a level.
+CHECKS_DIR ?= $(BUILD)/checks
+
+.PHONY: four-state scan-shift-tr_lane scan-shift-tr_top flat-timing
+
+# Both levels from an unknown start through a power-on reset and a restart, with the kit's clock selects.
+four-state:
+	sim/four_state/run.sh tr_lane $(CHECKS_DIR)/four_state \
+	    '$(call four_state_sim,four_state_lane_tb,$(CHECKS_DIR)/four_state/tr_lane.f)'
+	sim/four_state/run.sh tr_top $(CHECKS_DIR)/four_state \
+	    '$(call four_state_sim,four_state_top_tb,$(CHECKS_DIR)/four_state/tr_top.f)'
+
+# Every chain of the routed netlist, else of the placed one. The top links the lane's own netlist.
+scan_netlist = $(firstword $(wildcard $(BUILD)/$(1)/$(1).final.v) $(BUILD)/$(1)/$(1).placed.v)
+
+scan-shift-tr_lane:
+	sim/scan/run.sh tr_lane $(CHECKS_DIR)/scan/tr_lane $(call scan_netlist,tr_lane)
+
+scan-shift-tr_top:
+	sim/scan/run.sh tr_top $(CHECKS_DIR)/scan/tr_top $(call scan_netlist,tr_top) $(call scan_netlist,tr_lane)
+
+# Both levels as sign-off leaves them, one corner a session. Until the top has a sign-off run of its own, the
+# flow's routed top stands in with its one extraction, and before routing its placed top, with wires estimated
+# from the placement.
+FLAT := $(CHECKS_DIR)/flat_timing
+FLAT_CORNERS := SS FF
+FLAT_MODES := func constraints/tr_top.func.sdc shift constraints/tr_top.shift.sdc
+FLAT_LANE := $(BUILD)/signoff/tr_lane
+FLAT_TOP_SIGNOFF := $(wildcard $(BUILD)/signoff/tr_top/layout/final.v)
+FLAT_TOP_ROUTED := $(wildcard $(BUILD)/tr_top/tr_top.final.v)
+flat_top = $(if $(FLAT_TOP_SIGNOFF),TOP_STAGE=routed TOP_NETLIST=$(FLAT_TOP_SIGNOFF) \
+    TOP_SPEF=$(BUILD)/signoff/tr_top/parasitics/$(1).spef,$(if $(FLAT_TOP_ROUTED),TOP_STAGE=routed \
+    TOP_NETLIST=$(FLAT_TOP_ROUTED) TOP_SPEF=$(RESULTS.tr_top)/6_final.spef,TOP_STAGE=placed \
+    TOP_NETLIST=$(BUILD)/tr_top/tr_top.placed.v TOP_SPEF=$(FLAT)/tr_top.placed.spef))
+
+flat-timing:
+	rm -rf $(FLAT)
+	mkdir -p $(FLAT)
+ifeq ($(FLAT_TOP_SIGNOFF)$(FLAT_TOP_ROUTED),)
+	LIBS="$(call kit_libs,SS) $(MACRO_LIBS.tr_top)" TOP_ODB=$(RESULTS.tr_top)/3_place.odb \
+	    TOP_SPEF=$(FLAT)/tr_top.placed.spef $(call pnr_script,flow/scripts/flat_timing.tcl,$(FLAT)/estimate.log)
+endif
+	$(foreach corner,$(FLAT_CORNERS),\
+	    LIBS="$(call kit_libs,$(corner)) $(MACRO_LIBS.tr_top)" CORNER=$(corner) MODES="$(FLAT_MODES)" \
+	    LANE_NETLIST=$(FLAT_LANE)/layout/final.v LANE_SPEF=$(FLAT_LANE)/parasitics/$(corner).spef \
+	    $(call flat_top,$(corner)) REPORT=$(FLAT)/$(corner).rpt \
+	    $(call pnr_script,flow/scripts/flat_timing.tcl,$(FLAT)/$(corner).log) &&) true
+	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).rpt) > $(FLAT)/flat_timing.rpt
+	@sed -n "/^SUMMARY/,/^FLAT TIMING [A-Z]*[: ]/p" $(FLAT)/flat_timing.rpt
+	@! grep -q "^FLAT TIMING \(FAIL\|OPEN\)" $(FLAT)/flat_timing.rpt

@@ -65,6 +65,10 @@ set_output_delay {*}$smp -min 0 [get_ports bmap_ready]
 # the far lanes within their own budget for it, so the outside takes only 20 ps.
 set_input_delay {*}$smp -max 20 [get_ports scan_en]
 set_input_delay {*}$smp -min 0 [get_ports scan_en]
+# scan_en also reaches the scan enables of the hclk registers in the far west, where the clk_smp to hclk bound
+# below would count it from the clk_smp registers' mean arrival. It is static in this mode, so two clk_smp
+# periods bound it there.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
 set_input_delay {*}$smp -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$smp -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$smp -max 200 [get_ports {scan_out[*]}]
@@ -88,10 +92,17 @@ set_output_delay {*}$bus -max 2000 $ahb_outputs
 set_output_delay {*}$bus -min 0 $ahb_outputs
 
 # BUS RESET
-# hresetn is asynchronous and reaches only its reset synchronizers in hclk and clk_smp, bounded like rst_n.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn]
-# Released through the synchronizer, so no hold relation exists at the port.
-set_false_path -hold -from [get_ports hresetn]
+# The bus master releases hresetn on an hclk edge, so the hclk logic takes the pin as its synchronous reset and
+# it is timed with the other AHB-Lite inputs.
+set_input_delay {*}$bus -max 2200 [get_ports hresetn]
+set_input_delay {*}$bus -min 0 [get_ports hresetn]
+set hreset_synchronizer [get_cells u_clocks.u_smp_hreset.stage*]
+# Into clk_smp the pin reaches only the reset synchronizer, which clears asynchronously and releases on its own
+# clock. The bound counts from the hclk edge at the registers' mean arrival, like the bus budget, so it allows
+# the 2.2 ns outside, 1 ns of hclk latency and one clk_smp period for the wire inside.
+set_max_delay 4200 -ignore_clock_latency -from [get_ports hresetn] -to $hreset_synchronizer
+# The synchronizer's second stage takes the release on clk_smp, so no hold relation to hclk exists there.
+set_false_path -hold -from [get_ports hresetn] -to $hreset_synchronizer
 
 # HCLK TO CLK_SMP
 # hclk is asynchronous to clk_smp. The request toggle is synchronized in clk_smp, and the staging registers

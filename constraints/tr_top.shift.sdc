@@ -32,6 +32,13 @@ set_input_delay {*}$scan -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 
+# SRAMS
+set sram_inputs [get_pins {*u_macro/addr_in[*] *u_macro/wd_in[*] *u_macro/ce_in *u_macro/we_in}]
+# The SRAMs are on no chain, and in shift every register takes its scan input, so nothing that a shift cycle
+# writes into an SRAM is ever read. Hold at their inputs is left out here, since the bus registers that write
+# them run on the hclk tree, and the state SRAM is clocked late on purpose for its write-back from the lanes.
+set_false_path -hold -to $sram_inputs
+
 # OTHER PORTS
 # In shift the resets pass their synchronizers, so rst_n and hresetn are timed as plain inputs on scan_clk.
 set other_inputs [get_ports {smp_in_data[*] smp_in_valid bin_in_data[*] bin_in_valid bmap_data[*] bmap_valid

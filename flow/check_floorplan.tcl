@@ -37,6 +37,23 @@ set utilization [expr {100.0 * $cell_area / $core_area}]
 set aspect [expr {double([$core dy]) / [$core dx]}]
 puts [format "core %.2f x %.2f um, aspect %.2f, cells %.0f um2, utilization %.1f%%" \
     [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $aspect $cell_area $utilization]
+if {$level eq "tr_top"} {
+    # The top's own cells share the core with the macros, so they are measured against the area left free.
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set macro_area [expr {$macro_area + [$box getDX] * double([$box getDY]) / $dbu / $dbu}]
+        }
+    }
+    set free [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+    set all [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    puts [format "macros %.0f um2, cells over the free core %.1f%%, all over the core %.1f%%" $macro_area $free $all]
+    set width_to_height [expr {double([$die dx]) / [$die dy]}]
+    if {$width_to_height < 3.0 || $width_to_height > 4.0} {
+        fail [format "the die is %.2f wide to 1 tall, not about 3.5" $width_to_height]
+    }
+}
 if {$level eq "tr_lane"} {
     if {$utilization < 50 || $utilization > 58} {
         fail [format "utilization %.1f%% is not within 4 points of 54%%" $utilization]
@@ -207,45 +224,127 @@ if {$level eq "tr_top"} {
             fail "pin $name is on the [edge_of $box] edge, not the north"
         }
     }
+
+    # Each bit of a lane's sample words stands straight above the lane pin that carries it, which puts the
+    # words lane-major from west to east in the lane's own order.
+    set tolerance [expr {round(0.024 * $dbu)}]
+    set word_pins 0
+    set astray {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "tr_lane" || ![regexp {u_lane(\d)$} [$inst getName] -> k]} {
+            continue
+        }
+        set origin [lindex [$inst getLocation] 0]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {![regexp {^(smp_in_data|smp_out_data|smp_out_valid)(?:\[(\d+)\])?$} [$mterm getName] -> bus bit]} {
+                continue
+            }
+            set port [expr {$bus eq "smp_out_valid" ? "smp_out_valid\[$k\]" : "$bus\[[expr {128 * $k + $bit}]\]"}]
+            set box [pin_box [$block findBTerm $port]]
+            if {![llength $box]} {
+                continue
+            }
+            set lane_box [$mterm getBBox]
+            set x [expr {$origin + ([$lane_box xMin] + [$lane_box xMax]) / 2}]
+            if {abs(([lindex $box 0] + [lindex $box 2]) / 2 - $x) > $tolerance} {
+                lappend astray "$port ([$inst getName]/[$mterm getName])"
+            } else {
+                incr word_pins
+            }
+        }
+    }
+    if {[llength $astray]} {
+        fail "[llength $astray] sample word pins are not above their lane pins, first [lindex $astray 0]"
+    }
+    if {$word_pins != 2056} {
+        fail "$word_pins sample word pins stand above their lane pins, not 2056"
+    }
+
+    # The bins come in the middle of the north edge, in ascending order, above the bin SRAMs.
+    set bin_names [list bin_in_valid]
+    for {set i 0} {$i < 88} {incr i} {
+        lappend bin_names "bin_in_data\[$i\]"
+    }
+    set bin_x {}
+    foreach name $bin_names {
+        set box [pin_box [$block findBTerm $name]]
+        if {[llength $box]} {
+            lappend bin_x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+        }
+    }
+    if {$bin_x ne [lsort -integer $bin_x]} {
+        fail "the bins-in pins are not in ascending order from west to east"
+    }
+    set bank_x {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_32x46"} {
+            lappend bank_x [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+        }
+    }
+    if {[llength $bin_x] && [llength $bank_x]} {
+        set middle [expr {([lindex $bin_x 0] + [lindex $bin_x end]) / 2}]
+        if {$middle < [tcl::mathfunc::min {*}$bank_x] || $middle > [tcl::mathfunc::max {*}$bank_x]} {
+            fail "the bins-in pins are centred at [microns $middle] um, not above the bin SRAMs"
+        }
+    }
+    puts "pins: $word_pins sample word pins above their lane pins, [llength $bin_x] bins-in pins"
 }
 
 # MACROS AND KEEP-OUTS
-# The platform's halo of 10 um holds unless the configuration gives another.
+# No cell but taps and fill may stand within the halo around a macro. The platform's halo of 10 um holds
+# unless the configuration gives another.
 set halo [expr {round([lindex [setting MACRO_PLACE_HALO 10] 0] * $dbu)}]
-set lanes {}
+set macros {}
+set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
-        continue
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+        lappend cells [$inst getBBox]
     }
+}
+set lanes {}
+set context_srams {}
+set bin_srams {}
+foreach inst $macros {
     set name [$inst getName]
     set orient [$inst getOrient]
-    if {[string match "u_lane*" $name]} {
-        lappend lanes [list $name [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "tr_lane"} {
+        lappend lanes [list $name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
         if {$orient ne "R0"} {
             fail "lane $name is placed $orient, not R0"
         }
-        continue
-    } elseif {$orient ni {R0 MY}} {
-        fail "SRAM $name is placed $orient, not upright"
-    }
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock] || [[$other getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
-            continue
+    } else {
+        if {$orient ni {R0 MY}} {
+            fail "SRAM $name is placed $orient, not upright"
         }
-        set near [$other getBBox]
+        if {[string match "fakeram_32x46" [[$inst getMaster] getName]]} {
+            lappend bin_srams $inst
+        } else {
+            lappend context_srams $inst
+        }
+    }
+    foreach near $cells {
         if {[$near xMax] > [$box xMin] - $halo && [$near xMin] < [$box xMax] + $halo
                 && [$near yMax] > [$box yMin] - $halo && [$near yMin] < [$box yMax] + $halo} {
-            fail "[$other getName] lies within the keep-out of $name"
+            fail "a cell at [microns [$near xMin]] [microns [$near yMin]] um lies within the keep-out of $name"
             break
         }
     }
 }
+
+# The lanes stand in one row on the south edge of the core, west to east, with the context SRAMs west of
+# u_lane0 and the bin SRAMs in the strip above the row.
 if {[llength $lanes]} {
     set lanes [lsort -integer -index 1 $lanes]
     if {[lmap lane $lanes {lindex $lane 0}] ne [lmap k {0 1 2 3 4 5 6 7} {set k u_lane$k}]} {
         fail "the lanes are not u_lane0 to u_lane7 from west to east"
+    }
+    if {[lindex $lanes 0 3] != [$core yMin]} {
+        set offset [microns [expr {[lindex $lanes 0 3] - [$core yMin]}]]
+        fail "the lane row stands $offset um above the core's south edge"
     }
     for {set k 1} {$k < [llength $lanes]} {incr k} {
         set channel [expr {[lindex $lanes $k 1] - [lindex $lanes $k-1 2]}]
@@ -256,10 +355,27 @@ if {[llength $lanes]} {
             fail "[lindex $lanes $k 0] is not in the row of u_lane0"
         }
     }
+    foreach inst $context_srams {
+        if {[[$inst getBBox] xMax] > [lindex $lanes 0 1]} {
+            fail "SRAM [$inst getName] is not west of u_lane0"
+        }
+    }
+    set row_top [tcl::mathfunc::max {*}[lmap lane $lanes {lindex $lane 4}]]
+    foreach inst $bin_srams {
+        if {[[$inst getBBox] yMin] < $row_top} {
+            fail "SRAM [$inst getName] is not in the strip above the lanes"
+        }
+    }
+    set channels [lmap west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+        microns [expr {[lindex $east 1] - [lindex $west 2]}]
+    }]
+    puts "lanes: [llength $lanes] in one row, channels [join [lsort -unique $channels] {, }] um"
 }
 
 # SCAN CHAINS
-# Each chain runs from scan_in[c] through scan inputs to scan_out[c]; buffers and inverters may stand between.
+# Each chain runs from scan_in[c] through scan inputs to scan_out[c]. Buffers and inverters may stand between,
+# a lockup latch passes the chain from its D to its Q, and a lane passes chain c from its scan_in[c] to its
+# scan_out[c]. At the top, chain c runs through the top's own flops and then through u_lane0 to u_lane7.
 proc loads_through_buffers {net} {
     set found {}
     set nets [list $net]
@@ -287,6 +403,33 @@ proc loads_through_buffers {net} {
     return $found
 }
 
+# The next stage of chain c after a net: a flop, a latch, a lane or the end, each with the net it drives.
+proc next_stage {net chain} {
+    set stages {}
+    foreach load [loads_through_buffers $net] {
+        lassign $load kind term
+        if {$kind eq "bterm"} {
+            if {[$term getName] eq "scan_out\[$chain\]"} {
+                lappend stages [list end {} NULL]
+            }
+            continue
+        }
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        set pin [[$term getMTerm] getName]
+        if {$pin eq "SI"} {
+            lappend stages [list flop $inst [[$inst findITerm QN] getNet]]
+        } elseif {[string match "DLL*" [$master getName]] && $pin eq "D"} {
+            lappend stages [list latch $inst [[$inst findITerm Q] getNet]]
+        } elseif {[$master isBlock] && $pin eq "scan_in\[$chain\]"} {
+            lappend stages [list lane $inst [[$inst findITerm "scan_out\[$chain\]"] getNet]]
+        } elseif {[$master isBlock] && [string match "scan_in*" $pin]} {
+            lappend stages [list wrong $inst NULL]
+        }
+    }
+    return $stages
+}
+
 set chain_ports [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]
 if {[llength $chain_ports] != 8} {
     fail "there are [llength $chain_ports] scan inputs, not 8"
@@ -297,41 +440,65 @@ foreach inst [$block getInsts] {
         dict set scan_flops [$inst getName] 0
     }
 }
+set block_names [lsort -dictionary [lmap inst $macros {
+    expr {[[$inst getMaster] getName] eq "tr_lane" ? [$inst getName] : [continue]}
+}]]
 set lengths {}
+set latches 0
 for {set chain 0} {$chain < [llength $chain_ports]} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
-    set last ""
-    while 1 {
-        set next ""
-        foreach load [loads_through_buffers $net] {
-            lassign $load kind term
-            if {$kind eq "bterm"} {
-                if {[$term getName] eq "scan_out\[$chain\]"} {
-                    set next end
-                }
-            } elseif {[[$term getMTerm] getName] eq "SI"} {
-                set next [$term getInst]
-            }
-        }
-        if {$next eq "end" || $next eq ""} {
+    set passed {}
+    set order {}
+    set kind ""
+    while {$net ne "NULL"} {
+        set stages [next_stage $net $chain]
+        if {[llength $stages] != 1} {
+            set kind [expr {[llength $stages] ? "fork" : "open"}]
             break
         }
-        set name [$next getName]
+        lassign [lindex $stages 0] kind inst net
+        if {$kind eq "end"} {
+            break
+        } elseif {$kind eq "wrong"} {
+            fail "chain $chain enters [$inst getName] on another chain's scan input"
+            break
+        } elseif {$kind eq "lane"} {
+            lappend passed [$inst getName]
+            continue
+        } elseif {$kind eq "latch"} {
+            incr latches
+            continue
+        }
+        set name [$inst getName]
+        if {[llength $passed]} {
+            fail "chain $chain reaches the top flop $name after [lindex $passed end]"
+            break
+        }
         if {[dict get $scan_flops $name]} {
             fail "scan flop $name is on two chains"
             break
         }
         dict set scan_flops $name 1
+        lappend order $name
         incr length
-        set last $name
-        set net [[$next findITerm QN] getNet]
     }
-    if {$next ne "end"} {
+    if {$kind ne "end"} {
         fail "chain $chain does not reach scan_out\[$chain\] after $length flops"
     }
-    if {[string match "*stage1*" $last]} {
-        fail "chain $chain ends on the synchronizer stage $last"
+    if {$passed ne $block_names} {
+        set through [expr {[llength $passed] ? [join $passed {, }] : {no lane}}]
+        fail "chain $chain passes $through, not [join $block_names {, }]"
+    }
+
+    # A synchronizer's first stage must hand the chain to its own second stage, so that it feeds no other flop.
+    foreach first $order second [lrange $order 1 end] {
+        if {[regexp {^(.*)\.stage1(.*)$} $first -> head tail]} {
+            if {![string match "$head.stage2*" $second]} {
+                set next [expr {$second eq {} ? {its end} : $second}]
+                fail "chain $chain goes from the synchronizer stage $first to $next"
+            }
+        }
     }
     lappend lengths $length
 }
@@ -342,18 +509,25 @@ if {$unchained} {
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "chain lengths differ by more than one flop: $lengths"
 }
-puts "chains: [llength $lengths], lengths $lengths"
+puts "chains: [llength $lengths], own flops $lengths, $latches lockup latches, [llength $block_names] lanes each"
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enabled 0
+set lane_enables 0
 foreach load [loads_through_buffers $scan_enable] {
     lassign $load kind term
     if {$kind eq "iterm" && [[$term getMTerm] getName] eq "SE"} {
         incr enabled
+    } elseif {$kind eq "iterm" && [[$term getMTerm] getName] eq "scan_en"
+            && [[[$term getInst] getMaster] isBlock]} {
+        incr lane_enables
     }
 }
 if {$enabled != [dict size $scan_flops]} {
     fail "scan_en reaches $enabled of [dict size $scan_flops] scan enables"
+}
+if {$lane_enables != [llength $block_names]} {
+    fail "scan_en reaches $lane_enables of [llength $block_names] lanes"
 }
 
 if {[llength $failures]} {

@@ -8,7 +8,7 @@ lane = "build/tr_lane/views"
 [files]
 synth = "build/synth/tr_top/tr_top.v"
 def = "build/tr_top/tr_top.final.def"
-gds = "build/tr_top/orfs/results/asap7/tr_top/base/6_final.gds"
+gds = "build/tr_top/orfs/results/asap7/tr_top/eco/6_final.gds"
 
 # MACROS
 # The lane is hardened: the top sees its abstract, its GDS and one timing view per corner. The SRAMs are the
@@ -42,6 +42,13 @@ name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.02]
 
+# hresetn is released on an hclk edge and the hclk logic takes it as a synchronous reset, so it keeps the
+# specification's AHB-Lite input budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -70,8 +77,10 @@ name = "shift"
 sdc = ["constraints/tr_top.shift.sdc"]
 
 # SCAN
+# Each chain's top segment is stitched in front of u_lane0, whose scan inputs then carry the segment's last
+# stage. With scan_en low the lane reads them nowhere, so they are held alike in both netlists.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan, and each chain gets the top's segment in front of u_lane0"
@@ -83,9 +92,9 @@ names = [
     "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
     "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
     "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
-    "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot",
+    "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]",
 ]
-reason = "the slave decodes a 4 KiB window, takes every beat as a single transfer and ignores protection"
+reason = "the slave decodes a 4 KiB window, takes beats as single transfers, ignores protection and needs only htrans[1]"
 
 [[allow]]
 what = "latch"
@@ -95,15 +104,31 @@ reason = "lockup latches where each scan chain passes from the hclk tree to the 
 # RESETS
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous pins, each released through a reset synchronizer in clk_smp and in hclk"
+reason = "rst_n is an asynchronous pin, released through a reset synchronizer in clk_smp and another in hclk"
+
+# The hclk logic takes hresetn as a synchronous reset, since AHB-Lite releases it on an hclk edge, and the
+# constraints time it there as a bus input. Only its way into clk_smp crosses.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clocks.u_smp_hreset.*"]
+modes = ["func"]
+reason = "hresetn enters clk_smp only through its reset synchronizer there, which releases on clk_smp"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers pass the pins straight through, and the registers they reach only shift"
+
+# LANE OUTPUTS
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.state_data"]
+to = ["u_scheduler.u_state_ram.u_macro.wd_in"]
+reason = "bits 63:45 of a lane's loop state are tied to zero in the lane, so its timing view gives them no clock"
 
 # HCLK AND CLK_SMP
 [[crossing]]

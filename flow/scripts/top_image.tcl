@@ -12,4 +12,7 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 2400 $::env(TOP_IMAGE)
+if {![info exists ::env(TOP_IMAGE_WIDTH)]} {
+    set ::env(TOP_IMAGE_WIDTH) 2400
+}
+save_image -area $area -width $::env(TOP_IMAGE_WIDTH) $::env(TOP_IMAGE)

@@ -39,10 +39,21 @@ for {set k 0} {$k < 8} {incr k} {
 puts [format "Lanes: %.3f x %.3f um, pitch %.3f um, channels %.3f um" $lane_width $lane_height $pitch \
     [expr {$pitch - $lane_width}]]
 
+# LANE PIN BAND
+# Registers and buffers drawn to the lanes' pins pile up in the first rows above the row of lanes, and global
+# routing then overflows all along it. A soft blockage keeps the placer out of a band over the lanes, so that
+# only repair puts cells there.
+set row_top [expr {$core_y0 + $lane_height}]
+set band [odb::dbBlockage_create $block [expr {round($first * $dbu)}] [expr {round($row_top * $dbu)}] \
+    [expr {round(($first + 7 * $pitch + $lane_width) * $dbu)}] \
+    [expr {round(($row_top + $::env(TOP_LANE_BAND)) * $dbu)}]]
+$band setSoft
+
 # CONTEXT SRAMS
 # Both coefficient SRAMs stand against the core's north edge at the ends of the column, pins facing each other
 # across the scheduler's channel. The state SRAM sits under coef_ram0 with its pins facing east like it. An SRAM's
-# pins lie on M4 tracks when its origin is on the 0.048 um track grid, so every SRAM is put on that grid.
+# pins lie on M4 tracks when its origin is on the 0.048 um track grid, so every SRAM is put on that grid. Stacked
+# SRAMs keep TOP_SRAM_GAP between them, because abutted their M4 edge shapes break the spacing rule.
 set track 0.048
 set coef0 [[dict get $srams coef_ram0] getMaster]
 set coef_width [expr {[$coef0 getWidth] / double($dbu)}]
@@ -52,8 +63,9 @@ set coef_y [expr {floor(($core_y1 - $coef_height) / $track + 1e-6) * $track}]
 place_macro -macro_name [[dict get $srams coef_ram0] getName] -location [list $core_x0 $coef_y] -orientation MY -exact
 place_macro -macro_name [[dict get $srams coef_ram1] getName] \
     -location [list [expr {$core_x0 + $::env(TOP_COLUMN_WIDTH) - $coef_width}] $coef_y] -orientation R0 -exact
-place_macro -macro_name [[dict get $srams state_ram] getName] \
-    -location [list $core_x0 [expr {$coef_y - $state_height}]] -orientation MY -exact
+set state_y [expr {floor(($coef_y - $::env(TOP_SRAM_GAP) - $state_height) / $track + 1e-6) * $track}]
+place_macro -macro_name [[dict get $srams state_ram] getName] -location [list $core_x0 $state_y] -orientation MY \
+    -exact
 
 # BIN SRAMS
 # Two banks of four, stacked in columns about the die's centre line under the bins-in pins. Bank 0 faces east and
@@ -64,7 +76,7 @@ set bin_master [[dict get $srams bin_ram0] getMaster]
 set bin_width [expr {[$bin_master getWidth] / double($dbu)}]
 set bin_height [expr {[$bin_master getHeight] / double($dbu)}]
 set gap $::env(TOP_BIN_CHANNEL_WIDTH)
-set bin_pitch [expr {ceil($bin_height / $track - 1e-6) * $track}]
+set bin_pitch [expr {ceil(($bin_height + $::env(TOP_SRAM_GAP)) / $track - 1e-6) * $track}]
 set strip_middle [expr {($core_y0 + $lane_height + $core_y1) / 2.0}]
 set bin_y [expr {round(($strip_middle - 2 * $bin_pitch) / $track) * $track}]
 for {set j 0} {$j < 4} {incr j} {

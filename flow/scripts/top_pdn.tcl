@@ -38,6 +38,10 @@ define_pdn_grid -name lanes -macro -cells {tr_lane} -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMS
-# An SRAM's supplies are M4 stripes across its width, joined by the core's M5 straps above it.
+# An SRAM's supplies are M4 stripes across its width. The core's M5 straps, 5.4 um apart, cross a bin SRAM only
+# once each, and through that one strap its drop came to 3%, so every SRAM gets M5 straps of its own, five times
+# as dense, joined to its M4 stripes and to the core's M6 straps.
 define_pdn_grid -name srams -macro -cells {fakeram_.*} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

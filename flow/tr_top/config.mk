@@ -8,8 +8,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/tr_top.func.sdc
 export SDC_SOURCE = $(SDC_FILE)
 export TOP_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
-# The top shares the machine with other runs, so its steps keep to four threads.
-override export NUM_CORES = 4
+# The top shares the machine with other runs, so its steps keep to eight threads.
+override export NUM_CORES = 8
 
 # LANE VIEWS
 # The hardened lane's abstract and its timing views, one per corner.
@@ -36,6 +36,8 @@ export TOP_COLUMN_WIDTH = 60
 export TOP_CHANNEL_WIDTH = 10
 export TOP_STRIP_HEIGHT = 80
 export TOP_BIN_CHANNEL_WIDTH = 20
+export TOP_LANE_BAND = 4
+export TOP_SRAM_GAP = 1
 TOP_OUTLINE := $(shell tclsh $(TOP_SCRIPTS)/top_outline.tcl $(LANE_LEF) $(TOP_COLUMN_WIDTH) $(TOP_CHANNEL_WIDTH) \
     $(TOP_STRIP_HEIGHT) 2.16)
 export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
@@ -58,7 +60,44 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/check_constraints.tcl
+
+# CLOCK TREE
+# The lanes' trunk aims at 150 ps from the clk_smp select, and the top's leaves follow the lanes' registers as
+# their timing views give them. Repair follows the tree in its own hook, after the constraints are read again.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_root.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_LANE_LATENCY = 150
+export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export TOP_TRUNK_REACH = 200
+export TOP_INPUT_REACH = 100
+export TOP_DELAY_CELL = BUFx4f_ASAP7_75t_R
+# Top to lane paths run up to 340 um along the row and lane to top paths end right above their lane, so the
+# top's leaves come this much ahead of the lanes' registers. It covers the 5% derates on the two branches.
+export TOP_LEAF_LEAD = 30
+# Hold inside a block reads a few ps worse in flat timing than alone, so the top keeps more than the lane's 10.
+export HOLD_SLACK_MARGIN = 15
+export TOP_HOLD_BUFFER_PERCENT = 40
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_gate.tcl
+export TOP_ROUTE_MISS = 10
+export TOP_ROUTE_OVERFLOW = 100
+# An SRAM at the end of a setup miss at global route is clocked up to TOP_SKEW_LIMIT ps later, until the miss
+# has TOP_SKEW_MARGIN ps of slack, in cells of about TOP_SKEW_STEP ps each.
+export TOP_SKEW_MARGIN = 50
+export TOP_SKEW_LIMIT = 250
+export TOP_SKEW_STEP = 20
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/tr_lane/orfs/results/asap7/tr_lane/base/6_final.gds
+
+# ECO
+# Shift-mode hold is mended on the routed top, and the result is the flow's variant eco.
+export TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/tr_top.shift.sdc
+export TOP_ECO_HOLD_MARGIN = 10
+export TOP_ECO_RESULTS = $(WORK_HOME)/results/asap7/tr_top/eco

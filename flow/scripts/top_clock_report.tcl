@@ -1,0 +1,111 @@
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+set_propagated_clock [all_clocks]
+
+set failures 0
+proc figure {name value limit} {
+    puts [format "FIGURE %s %.1f" $name $value]
+    if {$limit ne "" && $value > $limit} {
+        puts [format "FAIL %s is %.1f, over %s" $name $value $limit]
+        incr ::failures
+    }
+}
+
+# LANE REGISTERS
+# A lane's registers lie behind its clock pin by the latency that its slow view gives for the pin's slew.
+proc lane_insertion {slew} {
+    set file [open $::env(LANE_LIB)]
+    set text [read $file]
+    close $file
+    set start [string first {pin("clk_smp")} $text]
+    regexp -start $start {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} $text \
+        -> template values
+    regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"} $template] $text -> slews
+    set slews [split $slews ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+    set s0 [lindex $slews $i-1]
+    set v0 [lindex $values $i-1]
+    expr {$v0 + ([lindex $values $i] - $v0) * ($slew - $s0) / ([lindex $slews $i] - $s0)}
+}
+set lane_pins {}
+set lane_registers {}
+foreach pin [get_pins u_lane*/clk_smp] {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend lane_pins $arrival
+    lappend lane_registers [expr {$arrival + [lane_insertion [get_property $pin slew_max_rise]]}]
+}
+set lane_pins [lsort -real $lane_pins]
+set lane_registers [lsort -real $lane_registers]
+puts [format "lane clock pins %.1f to %.1f ps, lane registers %.1f to %.1f ps" [lindex $lane_pins 0] \
+    [lindex $lane_pins end] [lindex $lane_registers 0] [lindex $lane_registers end]]
+figure lane_pin_latency_ps [lindex $lane_pins end] ""
+figure lane_register_latency_ps [lindex $lane_registers end] $::env(SMP_INSERTION_PS)
+
+# TOP REGISTERS
+# Each register is taken by the clock at its pin. The divider flops stand at the root, ahead of the trees, and
+# SRAMs are no registers here.
+set dividers {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        set select [get_property [get_property $clock sources] instance]
+        foreach pin [get_fanin -to [get_pins -of_objects $select -filter "direction == input"] -startpoints_only] {
+            if {[get_property $pin is_register_clock]} {
+                lappend dividers [get_full_name $pin]
+            }
+        }
+    }
+}
+set latency {}
+foreach clock {clk_smp clk_det hclk} {
+    set values {}
+    foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+        set name [get_full_name $pin]
+        set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+        if {$name in $dividers || [get_name [get_property $pin clocks]] ne $clock || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend values [get_property $pin arrival_max_rise]
+    }
+    set values [lsort -real $values]
+    dict set latency $clock $values
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%-8s %5d registers, %.1f to %.1f ps, mean %.1f ps" $clock [llength $values] [lindex $values 0] \
+        [lindex $values end] $mean]
+    figure ${clock}_top_skew_ps [expr {[lindex $values end] - [lindex $values 0]}] $::env(DOMAIN_SKEW_PS)
+}
+
+# ACROSS THE HIERARCHY
+# The top's clk_smp and clk_det registers against the lanes' registers, which exchange data with them.
+foreach clock {clk_smp clk_det} {
+    set all [lsort -real [concat [dict get $latency $clock] $lane_registers]]
+    figure ${clock}_hierarchy_skew_ps [expr {[lindex $all end] - [lindex $all 0]}] $::env(DOMAIN_SKEW_PS)
+}
+set top [dict get $latency clk_smp]
+figure top_lead_ps [expr {[tcl::mathop::+ {*}$lane_registers] / [llength $lane_registers] \
+    - [tcl::mathop::+ {*}$top] / [llength $top]}] ""
+
+# THRESHOLDS
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        incr cells
+        if {$flavor eq "SL"} {
+            incr slvt
+        }
+    }
+}
+figure slvt_share_pct [expr {100.0 * $slvt / $cells}] $::env(SLVT_MAX_PCT)
+
+if {$failures} {
+    puts "CLOCK REPORT FAIL: $failures figures miss their limits"
+    exit 1
+}
+puts "CLOCK REPORT PASS"

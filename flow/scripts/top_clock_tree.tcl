@@ -1,0 +1,357 @@
+# CLOCK LATENCIES
+# The lanes take clk_smp from a trunk of their own at TOP_LANE_LATENCY, or as early as the trunk allows. Each lane's
+# timing view gives the latency from its clock pin to its registers, and the top's registers, clk_det's included,
+# are delayed to the mean of the lanes' registers less TOP_LEAF_LEAD. The pins that the hook before the tree
+# left off come back here: top_dividers, top_detached and top_root_nets are its.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set smp_root [lindex $::top_root_nets 0]
+set delay_cell $::env(TOP_DELAY_CELL)
+set trunk_cell $::env(TOP_TRUNK_CELL)
+set ::top_tree_cells {}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc top_buffer {cell loads location name} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location -buffer_name $name \
+        -net_name $name]
+    lappend ::top_tree_cells [get_full_name $buffer]
+    return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+proc top_input_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $pins
+}
+
+# Mean late arrival at the top's own register clock pins of one clock. all_registers -clock also gives the
+# registers of clocks generated from it, so each pin is taken by the clock that reaches it.
+proc top_mean_latency {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+        set name [get_full_name $pin]
+        if {[dict exists $::top_skip $name] || [get_name [get_property $pin clocks]] ne $clock} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# Puts buffers between a root and its loads, one at a time, until the mean latency comes within half a buffer
+# of the target. Returns the output pins of the chain, first to last.
+proc top_delay_root {name loads target location measure} {
+    set chain {}
+    set step 15.0
+    set latency [{*}$measure]
+    while {$target - $latency > $step / 2} {
+        set buffer [top_buffer $::env(TOP_DELAY_CELL) $loads $location ${name}_delay]
+        lappend chain [$buffer findITerm Y]
+        detailed_placement
+        estimate_parasitics -placement
+        set before $latency
+        set latency [{*}$measure]
+        set step [expr {max($latency - $before, 1.0)}]
+    }
+    utl::info FLW 981 [format "%s: %d delay buffers, mean latency %.1f ps for %.1f ps." $name [llength $chain] \
+        $latency $target]
+    return $chain
+}
+
+# DETACHED PINS
+# Macro clock pins are no leaves of the top's trees.
+set ::top_skip {}
+foreach entry $::top_detached {
+    lassign $entry role iterm net
+    if {$role in {lane sram}} {
+        dict set ::top_skip [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $role
+    }
+}
+
+# DIVIDER TAPS
+# One buffer at the root clocks the divider flops, since sign-off wants a tree cell between a clock port and
+# every register.
+set divider_pins {}
+foreach entry $::top_detached {
+    lassign $entry role iterm net
+    if {$role eq "divider"} {
+        $iterm connect $smp_root
+        lappend divider_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+lassign [[lindex $::top_dividers 0 2] getLocation] x y
+top_buffer $delay_cell [get_pins $divider_pins] [list [microns $x] [microns $y]] divider_clock
+
+# DIVIDED TREES
+# Built in one pass with clk_smp, a divided tree is held back behind the whole clk_smp tree, because its
+# divider is not clocked yet. Built now, it starts from the divider at the root.
+clock_tree_synthesis -no_insertion_delay -clk_nets [lmap divider $::top_dividers {
+    [[[lindex $divider 1] findITerm Y] getNet] getName
+}]
+
+# HCLK INPUT
+# hclk comes from its pin on the west edge to its select beside the clk_smp select through a chain of trunk
+# cells, TOP_INPUT_REACH apart at most.
+set hclk_root [lindex $::top_root_nets 1]
+set hclk_select [[$hclk_root getFirstOutput] getInst]
+set hclk_port [$block findBTerm hclk]
+foreach iterm [$hclk_select getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq [$hclk_port getNet]} {
+        set load [get_pins [$hclk_select getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found x1 y1
+    }
+}
+set port_box [$hclk_port getBBox]
+set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
+set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
+set count [expr {int(ceil([microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] / $::env(TOP_INPUT_REACH))) - 1}]
+for {set i $count} {$i > 0} {incr i -1} {
+    set share [expr {double($i) / ($count + 1)}]
+    set x [microns [expr {$x0 + ($x1 - $x0) * $share}]]
+    set y [microns [expr {$y0 + ($y1 - $y0) * $share}]]
+    set buffer [top_buffer $trunk_cell $load [list $x $y] hclk_input]
+    set load [get_pins [$buffer getName]/A]
+}
+
+# SRAM CLOCKS
+# Each SRAM gets a leaf cell of its own, like the leaf that stands nearest to it and on the same parent net, so
+# that it is clocked with the registers around it. Hung on the leaf net itself, the SRAMs came 30 to 100 ps late.
+foreach entry $::top_detached {
+    lassign $entry role iterm net
+    if {$role ne "sram"} {
+        continue
+    }
+    set clock clk_smp
+    foreach divider $::top_dividers {
+        if {[[[lindex $divider 1] findITerm Y] getNet] eq $net} {
+            set clock [lindex $divider 0]
+        }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    set best_distance 1e12
+    set seen {}
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+        if {[dict exists $::top_skip [get_full_name $pin]] || [get_name [get_property $pin clocks]] ne $clock} {
+            continue
+        }
+        set leaf [[$block findITerm [get_full_name $pin]] getNet]
+        if {[dict exists $seen [$leaf getName]]} {
+            continue
+        }
+        dict set seen [$leaf getName] 1
+        lassign [[$leaf getFirstOutput] getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set leaf_cell [[$best getFirstOutput] getInst]
+    set parent NULL
+    foreach term [$leaf_cell getITerms] {
+        if {[$term isInputSignal]} {
+            set parent [$term getNet]
+        }
+    }
+    set sram [$iterm getInst]
+    set name "[regsub -all {\W} [$sram getName] _]_clock"
+    set cell [odb::dbInst_create $block [$leaf_cell getMaster] ${name}_leaf]
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    foreach term [$cell getITerms] {
+        if {[$term isInputSignal]} {
+            $term connect $parent
+        } elseif {[$term isOutputSignal]} {
+            $term connect $leaf
+        }
+    }
+    $iterm connect $leaf
+    set box [$sram getBBox]
+    set side [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3 * $dbu : [$box xMax] + $dbu}]
+    $cell setLocation $side $y
+    $cell setPlacementStatus PLACED
+    lappend ::top_tree_cells ${name}_leaf
+    utl::info FLW 986 [format "%s on a %s leaf of its own beside %s, fed like it from %s." [$sram getName] $clock \
+        [$leaf_cell getName] [$parent getName]]
+}
+
+# REGISTER TREE HEAD
+# The register tree gets its first cell at the root before the lanes are measured, so that the load on the
+# clock select stays as it will be.
+set select_box [[[$smp_root getFirstOutput] getInst] getBBox]
+set root_location [list [microns [$select_box xMin]] [microns [expr {[$select_box yMin] - 2 * [$select_box dy]}]]]
+set tree_loads {}
+foreach pin [top_input_pins $smp_root] {
+    if {[lindex [split $pin /] 0] ni $::top_tree_cells} {
+        lappend tree_loads $pin
+    }
+}
+set smp_head [top_buffer $delay_cell [get_pins $tree_loads] $root_location clk_smp_delay]
+
+# LANE TRUNK
+# A balanced binary trunk from the root to the lanes' clock pins, west to east, a buffer at the middle of each
+# pair and a repeater halfway along any branch longer than TOP_TRUNK_REACH.
+set lane_pins {}
+foreach entry $::top_detached {
+    lassign $entry role iterm net
+    if {$role eq "lane"} {
+        $iterm connect $smp_root
+        lassign [$iterm getAvgXY] found x y
+        lappend lane_pins [list [[$iterm getInst] getName]/clk_smp [microns $x] [microns $y]]
+    }
+}
+set level [lsort -real -index 1 $lane_pins]
+set reach $::env(TOP_TRUNK_REACH)
+while {[llength $level] > 1} {
+    set next {}
+    foreach {west east} $level {
+        if {$east eq ""} {
+            lappend next $west
+            continue
+        }
+        set x [expr {([lindex $west 1] + [lindex $east 1]) / 2}]
+        set y [expr {max([lindex $west 2], [lindex $east 2]) + 2.0}]
+        set loads {}
+        foreach child [list $west $east] {
+            lassign $child pin child_x child_y
+            if {abs($child_x - $x) > $reach} {
+                set repeater [top_buffer $trunk_cell [get_pins $pin] [list [expr {($x + $child_x) / 2}] $y] \
+                    lane_clock_repeater]
+                set pin [$repeater getName]/A
+            }
+            lappend loads $pin
+        }
+        set buffer [top_buffer $trunk_cell [get_pins $loads] [list $x $y] lane_clock]
+        lappend next [list [$buffer getName]/A $x $y]
+    }
+    set level $next
+}
+
+# The trunk takes its own strong cell at the root, so that the long way down to the lanes does not load the
+# clock select.
+set trunk_root [top_buffer $trunk_cell [get_pins [lindex $level 0 0]] $root_location lane_clock]
+set trunk_input [$trunk_root getName]/A
+detailed_placement
+estimate_parasitics -placement
+proc top_lane_mean {} {
+    set sum 0.0
+    foreach lane $::top_lane_pins {
+        set sum [expr {$sum + [get_property [get_pins $lane] arrival_max_rise]}]
+    }
+    expr {$sum / [llength $::top_lane_pins]}
+}
+set ::top_lane_pins [lmap lane $lane_pins {lindex $lane 0}]
+top_delay_root lane_clock [get_pins $trunk_input] $::env(TOP_LANE_LATENCY) $root_location top_lane_mean
+
+# LANE INSERTION
+# The lane's slow view gives the latency from its clock pin to its registers as a table over the pin's slew.
+proc top_lane_insertion {slew} {
+    set file [open $::env(LANE_LIB_SLOW)]
+    set text [read $file]
+    close $file
+    set start [string first {pin("clk_smp")} $text]
+    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"}
+    if {$start < 0 || ![regexp -start $start $pattern $text -> template values]} {
+        utl::error FLW 982 "The lane's view gives no latency from its clock pin."
+    }
+    regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"} $template] $text -> slews
+    set slews [split $slews ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+    set s0 [lindex $slews $i-1]
+    set s1 [lindex $slews $i]
+    set v0 [lindex $values $i-1]
+    set v1 [lindex $values $i]
+    expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}
+}
+set sum 0.0
+foreach lane $::top_lane_pins {
+    set pin [get_pins $lane]
+    set arrival [get_property $pin arrival_max_rise]
+    set insertion [top_lane_insertion [get_property $pin slew_max_rise]]
+    utl::info FLW 983 [format "%s at %.1f ps, its registers %.1f ps later." $lane $arrival $insertion]
+    set sum [expr {$sum + $arrival + $insertion}]
+}
+set target [expr {$sum / [llength $::top_lane_pins] - $::env(TOP_LEAF_LEAD)}]
+utl::info FLW 984 [format "Lane registers at %.1f ps on average, the top's leaves aim at %.1f ps." \
+    [expr {$target + $::env(TOP_LEAF_LEAD)}] $target]
+
+# CLK_SMP ROOT
+set smp_chain [concat [list [$smp_head findITerm Y]] \
+    [top_delay_root clk_smp [get_pins $tree_loads] $target $root_location {top_mean_latency clk_smp}]]
+set smp_latency [top_mean_latency clk_smp]
+
+# DIVIDED ROOTS
+foreach divider $::top_dividers {
+    lassign $divider clock select flop divided_input
+    lassign [$select getLocation] x y
+    top_delay_root $clock [get_pins [top_input_pins [[$select findITerm Y] getNet]]] $smp_latency \
+        [list [microns $x] [microns $y]] [list top_mean_latency $clock]
+}
+
+# SCAN CLOCK TAPS
+# In shift the divided clocks' selects pass clk_smp. Each takes it from the point of the clk_smp root chain
+# that is as late as its divider's output, so that the divided leaves keep their place in shift too.
+foreach entry $::top_detached {
+    lassign $entry role iterm net
+    if {$role ne "shift"} {
+        continue
+    }
+    set select [$iterm getInst]
+    set divided_input [lindex $::top_dividers [lsearch -exact -index 1 $::top_dividers $select] 3]
+    set target [get_property [get_pins [$select getName]/[[$divided_input getMTerm] getName]] arrival_max_rise]
+    set best $smp_root
+    set best_gap $target
+    foreach output $smp_chain {
+        set gap [expr {abs([get_property [get_pins [[$output getInst] getName]/Y] arrival_max_rise] - $target)}]
+        if {$gap < $best_gap} {
+            set best [$output getNet]
+            set best_gap $gap
+        }
+    }
+    $iterm connect $best
+    utl::info FLW 985 "Clock select [$select getName] takes clk_smp in shift from net [$best getName]."
+}
+
+# HCLK ROOT
+# In shift scan_clk reaches both selects at once, so the hclk tree is delayed until it takes as long from its
+# select as the clk_smp tree takes from its own. Its latency is free in the functional mode.
+proc top_select_arrival {net} {
+    get_property [get_pins [[[$net getFirstOutput] getInst] getName]/Y] arrival_max_rise
+}
+set target [expr {[top_select_arrival $hclk_root] + $smp_latency - [top_select_arrival $smp_root]}]
+lassign [$hclk_select getLocation] x y
+top_delay_root hclk [get_pins [top_input_pins $hclk_root]] $target [list [microns $x] [microns $y]] \
+    {top_mean_latency hclk}
+
+# Nothing that was built here may be sized, moved or removed by repair.
+foreach divider $::top_dividers {
+    set_dont_touch [lmap inst [lrange $divider 1 2] {$inst getName}]
+}
+set_dont_touch $::top_tree_cells
+global_connect
+estimate_parasitics -placement
+
+# REPAIR
+# Port delays count from the mean arrival at the registers, which exists only now, so the constraints are read
+# again before repair. Every input register needs hold delay from the clock derates alone, so hold repair may
+# add more buffers than its default share.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_SOURCE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
