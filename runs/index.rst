@@ -76,3 +76,25 @@ something have a record in this folder.
      - 0
      - 4,926
      - :doc:`r05-lane-twelve-entries`
+   * - r06
+     - 68945b1
+     - tr_top
+     - sign-off, FAIL on 4 checks
+     - +0.020
+     - 0
+     - +0.015
+     - 41 (adjusted)
+     - 0
+     - 6,755
+     - :doc:`r06-top-signoff`
+   * - r07
+     - c90c172
+     - tr_lane
+     - sign-off, PASS
+     - +0.034
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 5,117
+     - :doc:`r07-lane-final`
