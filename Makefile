@@ -337,3 +337,17 @@ endif
 	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).rpt) > $(FLAT)/flat_timing.rpt
 	@sed -n "/^SUMMARY/,/^FLAT TIMING [A-Z]*[: ]/p" $(FLAT)/flat_timing.rpt
 	@! grep -q "^FLAT TIMING \(FAIL\|OPEN\)" $(FLAT)/flat_timing.rpt
+
+# PICTURES
+# The committed layout pictures, one colour a unit, drawn from the routed levels.
+LANE_UNITS := u_farrow. u_buffer. u_window. u_detector. u_rotator. u_loop. u_context. u_clocks.
+TOP_UNITS := u_lane u_samples. u_bins. u_scheduler. u_ahb. u_clocks.
+
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS)" DEF=$(BUILD)/tr_lane/tr_lane.final.def IMAGE=doc/images/tr_lane.png \
+	    IMAGE_WIDTH=300 UNITS="$(LANE_UNITS)" openroad -gui -exit -no_splash flow/scripts/unit_picture.tcl \
+	    > $(BUILD)/tr_lane/unit_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_IMAGE_LEFS)" DEF=$(BUILD)/tr_top/tr_top.final.def IMAGE=doc/images/tr_top.png \
+	    IMAGE_WIDTH=700 UNITS="$(TOP_UNITS)" openroad -gui -exit -no_splash flow/scripts/unit_picture.tcl \
+	    > $(BUILD)/tr_top/unit_picture.log 2>&1

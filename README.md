@@ -10,38 +10,56 @@ into piecewise-parabolic Farrow interpolators. The top (`tr_top`) reorders
 the bins for the lanes through eight 32x46 SRAMs, loads each ONU's context
 from three context SRAMs at every burst, and has AHB-Lite registers.
 
-![Routed lane, units coloured](doc/images/tr_lane.png)
+![Routed top with its eight lanes and eleven SRAMs](doc/images/tr_top.png)
 
-The picture is the routed lane of run r05, with the Farrow bank, buffer,
-window, detector, rotator, loop and context each in their own colour.
+The routed top of run r06: the eight lanes along the south edge, the
+context SRAMs in the west column, the bin SRAMs in the middle of the north
+strip, and the top's units each in their own colour. The routed lane of
+run r07 is in `doc/images/tr_lane.png`.
 
 ## Status
 
-Neither level is signed off yet. The lane passes every sign-off check on
-its own but the record of its figures, which moved when the buffer went to
-12 entries (run r05); the top is placed and being routed. RTL freeze has
-not been declared.
+The lane is signed off: the whole run of `signoff run signoff/tr_lane.toml`
+on commit c90c172 ends `SIGNOFF PASS tr_lane: 27 passed` (run r07). The top
+is routed and through a whole sign-off run (run r06), which passes timing,
+layout, DRC, LVS, IR drop, crossings, bench, coverage and mutants but fails
+four checks, so the top and the block are not signed off. Each open item
+stands in `signoff/pending` with its figure:
+
+- gatesim: the bench run `handshake` fails on the top's netlists and passes
+  on the RTL; the cause is not found yet.
+- levels and record: the top was built on lane views older than the
+  signed-off lane; it is to be built again on the lane of run r07.
+- equiv and rtl failed on the lane scan inputs that the top's chains drive;
+  they are now held for the check and pass alone, not yet in a whole run.
+
+RTL freeze has not been declared. The project's own flat timing, four-state
+and scan shift scripts are not yet run on the final layouts.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, lane | >= 0 | +33.1 ps | r05, 07056ef |
-| hold at SS and FF, lane | >= 0 | +10.1 ps | r05, 07056ef |
-| lane cells | 27,000 planned, 54,000 locked | 26,723 | r05, 07056ef |
-| top cells (own logic) | 18,000 planned, 36,000 locked | 18,736 | r03, c13de39 |
-| lane utilization | 54% | 57.0% | r05, 07056ef |
-| SLVT share of lane cells | <= 32% | 11.2% | r05, 07056ef |
-| insertion at lane flops, clk_smp | <= 600 ps | 327.7 ps (lane pin to leaf) | r05, 07056ef |
-| insertion at lane flops, divided | <= 710 ps | 325.4 ps (lane pin to leaf) | r05, 07056ef |
-| skew within a domain | <= 100 ps | 7.6 ps in the lane | r05, 07056ef |
-| skew clk_smp to divided clock in a lane | <= 80 ps | 12.5 ps | r05, 07056ef |
-| static IR drop, lane | <= 1.0% | 0.31% | r04, 897e98d |
-| loop latency | <= 52 ns | 35 ns | lane bench, 07056ef |
-| samples per cycle | >= 63.9 | 63.933 | top bench, 07056ef |
-| channels between lanes | <= 12 um | 10.2 um | r03, c13de39 |
+| setup at SS, lane | >= 0 | +33.9 ps | r07, c90c172 |
+| hold at SS and FF, lane | >= 0 | +7.1 ps | r07, c90c172 |
+| setup at SS, top | >= 0 | +20.4 ps | r06, 68945b1 |
+| hold at SS and FF, top | >= 0 | +14.6 ps | r06, 68945b1 |
+| lane cells | 27,000 planned, 54,000 locked | 27,823 | r07, c90c172 |
+| top cells (own logic) | 18,000 planned, 36,000 locked | 18,759 | r06, 68945b1 |
+| lane utilization | 54% | 54.0% | r07, c90c172 |
+| channels between lanes | <= 12 um | 10.2 um | r06, 68945b1 |
+| SLVT share of lane cells | <= 32% | 8.8% | r07, c90c172 |
+| insertion at lane flops, clk_smp | <= 600 ps | 511 to 517 ps | r06, 68945b1 |
+| insertion at lane flops, divided clocks | <= 710 ps | about 520 ps (lane pin at 205 ps plus 315 ps in the lane) | r06, r07 |
+| skew within a domain across the hierarchy | <= 100 ps | 50 ps clk_smp, 53 ps clk_det | r06, 68945b1 |
+| skew clk_smp to a divided clock in a lane | <= 80 ps | 22.2 ps | r07, c90c172 |
+| static IR drop | top 2.0%, lane 1.0% | top 1.86%, lane 0.31% | r06, r04 |
+| loop latency | <= 52 ns | 35 ns | lane bench, 103f5e1 |
+| samples per cycle | >= 63.9 | 63.933 | top bench, 103f5e1 |
+| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.0/97.5% | benches, 103f5e1 |
+| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 29/30, 18/20 | benches, 103f5e1 |
 
-Insertion figures at the top (lane pin latency added), flat timing, the
-top's sign-off and the four-state and scan shift simulations are still
-open. `signoff/pending` lists each miss with its figure.
+The top's insertion figures count the lane's own tree from its slow view;
+flat timing of the whole hierarchy, which is the judge of the bins crossing
+and of hold across the boundary, is still open.
 
 ## Layout of the repository
 
@@ -69,10 +87,11 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs the benches of both levels through the sign-off command (with the
-lane's mutants), the lane's flow through placement with its floorplan
-check, the early sign-off runs of both levels and the equivalence of the
-placed lane with its RTL.
+It runs the benches of both levels through the sign-off command with their
+mutants, the lane's flow through placement with its floorplan and
+constraint checks, the early sign-off runs of both levels (the top's on its
+synthesized netlist) and the equivalence of the placed lane with its RTL.
+`make pictures` draws the two layout pictures from the routed levels.
 
 `make tr_lane-signoff` builds the lane to GDS and signs it off. The make
 file redoes a stage only when the content of its inputs changes. `build/`
