@@ -628,6 +628,18 @@ which it becomes 0. Both are flop outputs with 50% duty, followed by a
 clocks are generated clocks on those mux outputs, so every path among
 clk_smp, clk_det and clk_loop is timed from the real divider flops.
 
+In each level the divider flops and their muxes stand at the clk_smp entry
+ahead of the clk_smp tree, on fast cells fixed at the clock pin. In the lane
+the clk_smp leaves sit near 330 ps from the lane pin and the divided leaves
+within 25 ps of them. At the top a trunk along the row reaches the lane
+clock pins at about 205 ps at SS (the plan had 150 ps; the trunk runs at
+about 0.7 ps/um), so lane registers are clocked at about 515 ps against the
+600 and 710 ps limits. The top's own leaves, clk_det included, are balanced
+to the lanes' registers from the lanes' slow timing views and stand about
+30 ps ahead of them, which helps the long paths from the top into the
+lanes. The SRAMs hang on the register tree; the state SRAM is clocked one
+delay later for the lanes' write-back.
+
 One start register in the top drives every lane's ``div_start`` and its own
 divider through the same number of flops, so all 17 counters become 0 on
 one clk_smp edge. The start sequencer pulses the start while the core reset
@@ -671,7 +683,10 @@ Lane
 At an average of 0.13 um2 a cell, 27,000 cells and 15% for scan, clock tree
 and repair take about 4,040 um2. At 54% utilization that needs 7,480 um2 of
 core, so the core is near 68 x 110 um (1.6:1). The outline is set again from
-the first synthesis after scan replacement.
+synthesis. With 12 buffer entries the routed lane takes 5,117 um2 of cells
+(ASAP7 cells came out near 0.18 um2 on average once scan flops, hold
+buffers and the clock tree are counted), so the core is 77.0 x 123.1 um and
+the die 78.1 x 124.2 um, at 54.0%.
 
 All 467 ports sit on the north edge in the order of the interface note, on
 M5 at three tracks (0.144 um), which takes 67.2 um, with M3 for overflow.
@@ -684,7 +699,10 @@ Top
 ---
 
 The eight lanes stand at R0 in one row along the south edge, 10 um apart,
-which is 8 x 68 + 7 x 10 = 614 um. West of ``u_lane0`` a 60 um column holds
+which is 8 x 68 + 7 x 10 = 614 um at the planned lane width. The flow
+derives the die from the lane abstract, a 60 um column, 10.2 um channels on
+the placement grid and an 80 um strip; with the 74.5 um lane of run r06 it
+was 742 x 203 um (3.65:1). West of ``u_lane0`` a 60 um column holds
 both 256x128 SRAMs and the 256x64 upright (84 and 42 um tall), beside the
 burst-map and AHB pins on the west edge. The two 256x128 SRAMs (16.7 x 84
 um) stand side by side with their pins facing each other across the
