@@ -98,3 +98,14 @@ something have a record in this folder.
      - 0
      - 5,117
      - :doc:`r07-lane-final`
+   * - r08
+     - 55add4a
+     - tr_top
+     - global route, stopped by the route gate
+     - -0.104
+     - -0.239
+     - +0.015
+     - 42 (adjusted)
+     - —
+     - —
+     - :doc:`r08-top-on-final-lane`
