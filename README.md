@@ -29,7 +29,10 @@ stands in `signoff/pending` with its figure:
 - gatesim: the bench run `handshake` fails on the top's netlists and passes
   on the RTL; the cause is not found yet.
 - levels and record: the top was built on lane views older than the
-  signed-off lane; it is to be built again on the lane of run r07.
+  signed-off lane. Built again on the lane of run r07, whose wider outline
+  gives a 770 x 209 um die, the top stops at the gate after global routing:
+  `scan_en` to `u_lane5` misses setup by 104 ps (run r08). `make` from
+  this commit therefore stops there for the top.
 - equiv and rtl failed on the lane scan inputs that the top's chains drive;
   they are now held for the check and pass alone, not yet in a whole run.
 
