@@ -732,6 +732,12 @@ Scan
 ----
 
 Each level has 8 chains, stitched by location after the first global
-placement. Flops are swapped for scan flops after the floorplan. At the top,
+placement. Flops are swapped for scan flops after the floorplan.
+In ``shift`` the hold checks at the SRAM inputs are left out. The SRAMs are
+on no chain, and in shift every register takes its scan input, so nothing
+that a shift cycle writes into an SRAM is read before a functional reset;
+the hclk bus registers that drive them and the state SRAM, clocked late for
+the lanes' write-back, would otherwise need hold buffers that serve no
+test. This rests on that argument; no tool proves it. At the top,
 chain c runs through the top's own segment and then through chain c of
 ``u_lane0`` to ``u_lane7``. No chain ends on a synchronizer's first stage.
