@@ -36,8 +36,12 @@ stands in `signoff/pending` with its figure:
 - equiv and rtl failed on the lane scan inputs that the top's chains drive;
   they are now held for the check and pass alone, not yet in a whole run.
 
-RTL freeze has not been declared. The project's own flat timing, four-state
-and scan shift scripts are not yet run on the final layouts.
+RTL freeze has not been declared. The project's own scripts for flat
+timing across the hierarchy, the four-state simulation after reset and
+restart, and the scan shift simulation through every chain are not in the
+tree yet, so those targets are unchecked. The hold exception at the SRAM
+inputs in shift mode rests on a written argument in the plan, not on a
+proof.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
