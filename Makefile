@@ -40,7 +40,7 @@ REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
 REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
 # Scripts that only report or draw are left out of the stage keys.
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
-    flow/scripts/lane_clock_report.tcl
+    flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
@@ -298,3 +298,56 @@ pictures:
 	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_IMAGE_LEFS)" DEF=$(BUILD)/tr_top/tr_top.final.def IMAGE=doc/images/tr_top.png \
 	    IMAGE_WIDTH=700 UNITS="$(TOP_UNITS)" openroad -gui -exit -no_splash flow/scripts/unit_picture.tcl \
 	    > $(BUILD)/tr_top/unit_picture.log 2>&1
+
+# PROJECT CHECKS
+# The checks that the sign-off command does not run. They read what the flow and sign-off have left in build/,
+# and fail on a missing file instead of rebuilding a level.
+CHECKS_DIR ?= $(BUILD)/checks
+
+.PHONY: four-state scan-shift-tr_lane scan-shift-tr_top flat-timing
+
+# Both levels from an unknown start through a power-on reset and a restart, with the kit's clock selects.
+four-state:
+	sim/four_state/run.sh tr_lane $(CHECKS_DIR)/four_state \
+	    '$(call four_state_sim,four_state_lane_tb,$(CHECKS_DIR)/four_state/tr_lane.f)'
+	sim/four_state/run.sh tr_top $(CHECKS_DIR)/four_state \
+	    '$(call four_state_sim,four_state_top_tb,$(CHECKS_DIR)/four_state/tr_top.f)'
+
+# Every chain of the routed netlist, else of the placed one. The top links the lane's own netlist.
+scan_netlist = $(firstword $(wildcard $(BUILD)/$(1)/$(1).final.v) $(BUILD)/$(1)/$(1).placed.v)
+
+scan-shift-tr_lane:
+	sim/scan/run.sh tr_lane $(CHECKS_DIR)/scan/tr_lane $(call scan_netlist,tr_lane)
+
+scan-shift-tr_top:
+	sim/scan/run.sh tr_top $(CHECKS_DIR)/scan/tr_top $(call scan_netlist,tr_top) $(call scan_netlist,tr_lane)
+
+# Both levels as sign-off leaves them, one corner a session. Until the top has a sign-off run of its own, the
+# flow's routed top stands in with its one extraction, and before routing its placed top, with wires estimated
+# from the placement.
+FLAT := $(CHECKS_DIR)/flat_timing
+FLAT_CORNERS := SS FF
+FLAT_MODES := func constraints/tr_top.func.sdc shift constraints/tr_top.shift.sdc
+FLAT_LANE := $(BUILD)/signoff/tr_lane
+FLAT_TOP_SIGNOFF := $(wildcard $(BUILD)/signoff/tr_top/layout/final.v)
+FLAT_TOP_ROUTED := $(wildcard $(BUILD)/tr_top/tr_top.final.v)
+flat_top = $(if $(FLAT_TOP_SIGNOFF),TOP_STAGE=routed TOP_NETLIST=$(FLAT_TOP_SIGNOFF) \
+    TOP_SPEF=$(BUILD)/signoff/tr_top/parasitics/$(1).spef,$(if $(FLAT_TOP_ROUTED),TOP_STAGE=routed \
+    TOP_NETLIST=$(FLAT_TOP_ROUTED) TOP_SPEF=$(RESULTS.tr_top)/6_final.spef,TOP_STAGE=placed \
+    TOP_NETLIST=$(BUILD)/tr_top/tr_top.placed.v TOP_SPEF=$(FLAT)/tr_top.placed.spef))
+
+flat-timing:
+	rm -rf $(FLAT)
+	mkdir -p $(FLAT)
+ifeq ($(FLAT_TOP_SIGNOFF)$(FLAT_TOP_ROUTED),)
+	LIBS="$(call kit_libs,SS) $(MACRO_LIBS.tr_top)" TOP_ODB=$(RESULTS.tr_top)/3_place.odb \
+	    TOP_SPEF=$(FLAT)/tr_top.placed.spef $(call pnr_script,flow/scripts/flat_timing.tcl,$(FLAT)/estimate.log)
+endif
+	$(foreach corner,$(FLAT_CORNERS),\
+	    LIBS="$(call kit_libs,$(corner)) $(MACRO_LIBS.tr_top)" CORNER=$(corner) MODES="$(FLAT_MODES)" \
+	    LANE_NETLIST=$(FLAT_LANE)/layout/final.v LANE_SPEF=$(FLAT_LANE)/parasitics/$(corner).spef \
+	    $(call flat_top,$(corner)) REPORT=$(FLAT)/$(corner).rpt \
+	    $(call pnr_script,flow/scripts/flat_timing.tcl,$(FLAT)/$(corner).log) &&) true
+	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).rpt) > $(FLAT)/flat_timing.rpt
+	@sed -n "/^SUMMARY/,/^FLAT TIMING [A-Z]*[: ]/p" $(FLAT)/flat_timing.rpt
+	@! grep -q "^FLAT TIMING \(FAIL\|OPEN\)" $(FLAT)/flat_timing.rpt

@@ -1,0 +1,62 @@
+#!/bin/sh
+level=$1                  # tr_top or tr_lane
+out=$2
+shift 2                   # the netlists follow, the level's own first
+models=$(ls "$PLATFORM_DIR"/verilog/stdcell/asap7sc7p5t_*.v)
+if [ -z "$models" ]; then
+    echo "scan-shift: no cell models in $PLATFORM_DIR/verilog/stdcell"
+    exit 1
+fi
+mkdir -p "$out"
+
+# NETLISTS
+# The platform has models of the regular-threshold cells only. The other flavors have the same function, so the
+# copies simulated here name the regular ones.
+netlists=
+count=0
+for netlist in "$@"; do
+    if [ ! -f "$netlist" ]; then
+        echo "scan-shift: $netlist is missing"
+        exit 1
+    fi
+    count=$((count + 1))
+    copy=$out/netlist$count.v
+    sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$copy.flavors"
+
+    # The layout database lets an instance share its name with a net, which Verilog does not, so such an
+    # instance is renamed in the copy.
+    awk 'NR == FNR { if ($1 == "wire" && $2 !~ /^\[/) wires[$2] = 1; next }
+         $1 != "wire" && ($2 in wires) && $3 ~ /^\(/ { $2 = $2 "_cell"; renamed++ }
+         { print }
+         END { if (renamed) printf "scan-shift: %d instances renamed for sharing a net name\n", renamed > "/dev/stderr" }' \
+        "$copy.flavors" "$copy.flavors" > "$copy"
+    rm "$copy.flavors"
+    netlists="$netlists $copy"
+done
+
+# CHAINS
+python3 sim/scan/chains.py --top "$level" --out "$out" --models $models sim/fakeram_*.v \
+    $(for netlist in $netlists; do echo --netlist "$netlist"; done) > "$out/chains.log" 2>&1
+status=$?
+cat "$out/chains.log"
+if [ $status -ne 0 ]; then
+    echo "scan-shift: $level FAILED, the chains could not be traced"
+    exit 1
+fi
+
+# SHIFT
+bench=scan_${level#tr_}_tb
+iverilog -g2005 -o "$out/shift" -s "$bench" -I "$out" -I sim/scan "sim/scan/${level#tr_}_tb.v" $netlists \
+    sim/fakeram_*.v $models > "$out/build.log" 2>&1
+if [ $? -ne 0 ]; then
+    tail -20 "$out/build.log"
+    echo "scan-shift: $level FAILED to build"
+    exit 1
+fi
+vvp -n "$out/shift" > "$out/shift.log" 2>&1
+status=$?
+grep "^SCAN" "$out/shift.log"
+if [ $status -ne 0 ] || ! grep -q "^SCAN PASS" "$out/shift.log"; then
+    echo "scan-shift: $level FAILED (exit $status), log in $out/shift.log"
+    exit 1
+fi
