@@ -36,10 +36,14 @@ stands in `signoff/pending` with its figure:
 - equiv and rtl failed on the lane scan inputs that the top's chains drive;
   they are now held for the check and pass alone, not yet in a whole run.
 
-RTL freeze has not been declared. The project's own scripts for flat
-timing across the hierarchy, the four-state simulation after reset and
-restart, and the scan shift simulation through every chain are not in the
-tree yet, so those targets are unchecked. The hold exception at the SRAM
+RTL freeze has not been declared. The project's own checks (`make
+four-state`, `scan-shift-tr_lane`, `scan-shift-tr_top`, `flat-timing`) pass:
+no unknown control output and equal divider phases after reset and after
+an AHB restart; every chain of both levels shifts correctly (the lane on
+its run r07 netlist, the top on run r06); flat timing of the run r06 top
+with its lanes passes at SS and FF, with the bins crossing at +104.7 ps
+setup (SS) and +66.4 ps hold (FF). They have not yet been run on a top
+built on the final lane. The hold exception at the SRAM
 inputs in shift mode rests on a written argument in the plan, not on a
 proof.
 
