@@ -53,23 +53,7 @@ module four_state_lane_tb;
     );
 
     // FAILURES
-    integer failures = 0;
-    integer cycle = 0;
-
-    always @(posedge clk_smp)
-        cycle = cycle + 1;
-
-    task fail;
-        input [8*96-1:0] text;
-        begin
-            failures = failures + 1;
-            $display("FOUR-STATE FAIL at cycle %0d: %0s", cycle, text);
-            if (failures >= CHECK_LIMIT) begin
-                $display("FOUR-STATE FAIL: %0d failures", failures);
-                $fatal(1);
-            end
-        end
-    endtask
+`include "failures.vh"
 
     // TRAFFIC
     // Inputs change on falling edges. A bin is offered for the one cycle before a clk_smp edge on which the count

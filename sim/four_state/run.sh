@@ -35,6 +35,7 @@ for cell in $(grep -ho "[A-Za-z0-9]*_ASAP7_75t_[A-Z]*" "$rtl"/common/asap7/*.v |
     models="$models $model"
 done
 printf '%s\n' $models | sort -u >> "$list"
+echo "+incdir+sim/four_state" >> "$list"
 echo "sim/four_state/${level#tr_}_tb.v" >> "$list"
 
 # RUN

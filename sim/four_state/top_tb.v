@@ -72,23 +72,7 @@ module four_state_top_tb;
     );
 
     // FAILURES
-    integer failures = 0;
-    integer cycle = 0;
-
-    always @(posedge clk_smp)
-        cycle = cycle + 1;
-
-    task fail;
-        input [8*96-1:0] text;
-        begin
-            failures = failures + 1;
-            $display("FOUR-STATE FAIL at cycle %0d: %0s", cycle, text);
-            if (failures >= CHECK_LIMIT) begin
-                $display("FOUR-STATE FAIL: %0d failures", failures);
-                $fatal(1);
-            end
-        end
-    endtask
+`include "failures.vh"
 
     // TRAFFIC
     // Samples are valid in every cycle. Bins come as 48 valid beats and 16 idle cycles per block, from the
