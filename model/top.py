@@ -288,6 +288,7 @@ class BurstScheduler:
         self.commit_done = 0
         self.readback_coef = 0
         self.readback_state = 0
+        self.readback_state_known = False
 
         # CONTEXT BEATS
         self.beat_run = 0
@@ -303,6 +304,11 @@ class BurstScheduler:
         self.state = [0] * 256
         self.coef_out = None
         self.state_out = None
+        # The SRAMs power up with no defined content: a word is known once written.
+        self.coef_written = [False] * 256
+        self.state_written = [False] * 256
+        self.coef_out_known = False
+        self.state_out_known = False
 
         self.lanes = [BurstLane() for _ in range(LANES)]
 
@@ -357,24 +363,33 @@ class BurstScheduler:
         # SRAMS
         coef_out = None
         state_out = None
+        coef_out_known = self.coef_out_known
+        state_out_known = self.state_out_known
         if self.coef_ce:
             coef_out = self.coef[ram_addr]
+            coef_out_known = self.coef_written[ram_addr]
             if self.coef_we:
                 self.coef[ram_addr] = commit["coef"]
+                self.coef_written[ram_addr] = True
         if self.state_ce:
             state_out = self.state[ram_addr]
+            state_out_known = self.state_written[ram_addr]
             if self.state_we:
                 self.state[ram_addr] = state_wdata
+                self.state_written[ram_addr] = True
 
         # CAPTURE
         ctx_word = self.ctx_word
         if self.data_context:
             if self.coef_out is None or self.state_out is None:
                 raise AssertionError("context read of an idle SRAM")
+            if not (self.coef_out_known and self.state_out_known):
+                raise AssertionError("context read of a word never written")
             ctx_word = (self.state_out << 256) | self.coef_out
         if self.data_commit and self.data_commit_read:
             self.readback_coef = self.coef_out
             self.readback_state = self.state_out
+            self.readback_state_known = self.state_out_known
         self.commit_done = self.data_commit if rst_n else 0
 
         # LANES, with the beat register as it stands before this edge
@@ -528,6 +543,8 @@ class BurstScheduler:
 
         self.coef_out = coef_out
         self.state_out = state_out
+        self.coef_out_known = coef_out_known
+        self.state_out_known = state_out_known
         self.rst_n = ins["core_rst_n"]
 
 
@@ -757,6 +774,7 @@ class Top:
             "commit_done": scheduler.commit_done,
             "readback_coef": scheduler.readback_coef,
             "readback_state": scheduler.readback_state,
+            "readback_state_known": scheduler.readback_state_known,
             "div_phase": self.div_phase(self.cycle),
             "lane_active": sum(lane.active << k for k, lane in enumerate(scheduler.lanes)),
             "lane_start_block": [lane.start_block for lane in scheduler.lanes],

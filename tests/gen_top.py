@@ -529,9 +529,11 @@ def fill_readbacks(run, outs):
         found = next(t for t in range(cycle, len(outs)) if outs[t]["commit_done"] and outs[t]["commit"]["read"]
                      and outs[t]["commit"]["onu"] == onu)
         value = outs[found]["readback_state"]
+        # a word that was never written holds whatever the SRAM powered up with, and is not compared
+        mask = MASK32 if outs[found]["readback_state_known"] else 0
         for word in range(2):
             op, arg, address, _, _ = run.ahb[index + word]
-            run.ahb[index + word] = (op, arg, address, (value >> (32 * word)) & MASK32, MASK32)
+            run.ahb[index + word] = (op, arg, address, (value >> (32 * word)) & MASK32, mask)
 
 
 class Plan:
