@@ -53,5 +53,6 @@ endef
 # SIMULATION
 SIM_EXE := poppy
 
-# $(call four_state_sim,TOP,FILE_LIST): a testbench in four states from an unknown start, kit cells without timing
-four_state_sim = $(SIM_EXE) sim --threads 4 -nospecify --top $(1) -f $(2)
+# $(call cell_sim,TOP,FILE_LIST): a testbench in four states from an unknown start, kit cells without timing; the
+# four-state runs and the scan shift runs
+cell_sim = $(SIM_EXE) sim --threads 4 -nospecify --top $(1) -f $(2)
