@@ -309,18 +309,20 @@ CHECKS_DIR ?= $(BUILD)/checks
 # Both levels from an unknown start through a power-on reset and a restart, with the kit's clock selects.
 four-state:
 	sim/four_state/run.sh tr_lane $(CHECKS_DIR)/four_state \
-	    '$(call four_state_sim,four_state_lane_tb,$(CHECKS_DIR)/four_state/tr_lane.f)'
+	    '$(call cell_sim,four_state_lane_tb,$(CHECKS_DIR)/four_state/tr_lane.f)'
 	sim/four_state/run.sh tr_top $(CHECKS_DIR)/four_state \
-	    '$(call four_state_sim,four_state_top_tb,$(CHECKS_DIR)/four_state/tr_top.f)'
+	    '$(call cell_sim,four_state_top_tb,$(CHECKS_DIR)/four_state/tr_top.f)'
 
 # Every chain of the routed netlist, else of the placed one. The top links the lane's own netlist.
 scan_netlist = $(firstword $(wildcard $(BUILD)/$(1)/$(1).final.v) $(BUILD)/$(1)/$(1).placed.v)
 
 scan-shift-tr_lane:
-	sim/scan/run.sh tr_lane $(CHECKS_DIR)/scan/tr_lane $(call scan_netlist,tr_lane)
+	sim/scan/run.sh tr_lane $(CHECKS_DIR)/scan/tr_lane \
+	    '$(call cell_sim,scan_lane_tb,$(CHECKS_DIR)/scan/tr_lane/shift.f)' $(call scan_netlist,tr_lane)
 
 scan-shift-tr_top:
-	sim/scan/run.sh tr_top $(CHECKS_DIR)/scan/tr_top $(call scan_netlist,tr_top) $(call scan_netlist,tr_lane)
+	sim/scan/run.sh tr_top $(CHECKS_DIR)/scan/tr_top '$(call cell_sim,scan_top_tb,$(CHECKS_DIR)/scan/tr_top/shift.f)' \
+	    $(call scan_netlist,tr_top) $(call scan_netlist,tr_lane)
 
 # Both levels as sign-off leaves them, one corner a session. Until the top has a sign-off run of its own, the
 # flow's routed top stands in with its one extraction, and before routing its placed top, with wires estimated

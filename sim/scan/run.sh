@@ -1,7 +1,8 @@
 #!/bin/sh
 level=$1                  # tr_top or tr_lane
 out=$2
-shift 2                   # the netlists follow, the level's own first
+simulate=$3               # the simulator's command line, reading the file list $out/shift.f
+shift 3                   # the netlists follow, the level's own first
 models=$(ls "$PLATFORM_DIR"/verilog/stdcell/asap7sc7p5t_*.v)
 if [ -z "$models" ]; then
     echo "scan-shift: no cell models in $PLATFORM_DIR/verilog/stdcell"
@@ -45,18 +46,18 @@ if [ $status -ne 0 ]; then
 fi
 
 # SHIFT
-bench=scan_${level#tr_}_tb
-iverilog -g2005 -o "$out/shift" -s "$bench" -I "$out" -I sim/scan "sim/scan/${level#tr_}_tb.v" $netlists \
-    sim/fakeram_*.v $models > "$out/build.log" 2>&1
-if [ $? -ne 0 ]; then
-    tail -20 "$out/build.log"
-    echo "scan-shift: $level FAILED to build"
-    exit 1
-fi
-vvp -n "$out/shift" > "$out/shift.log" 2>&1
+bench=${level#tr_}_tb.v
+{
+    echo "+incdir+$out"
+    echo "+incdir+sim/scan"
+    echo "sim/scan/$bench"
+    printf '%s\n' $netlists sim/fakeram_*.v $models
+} > "$out/shift.f"
+sh -c "$simulate" > "$out/shift.log" 2>&1
 status=$?
 grep "^SCAN" "$out/shift.log"
 if [ $status -ne 0 ] || ! grep -q "^SCAN PASS" "$out/shift.log"; then
+    grep -q "^SCAN" "$out/shift.log" || tail -20 "$out/shift.log"
     echo "scan-shift: $level FAILED (exit $status), log in $out/shift.log"
     exit 1
 fi
