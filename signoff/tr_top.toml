@@ -399,6 +399,14 @@ sources.VSS = [
     ["M9", 696.160, 119.000], ["M9", 696.160, 125.000], ["M9", 696.160, 131.000],
     ["M9", 704.160, 169.000], ["M9", 704.160, 175.000], ["M9", 704.160, 181.000],
     ["M9", 696.160, 169.000], ["M9", 696.160, 175.000], ["M9", 696.160, 181.000],
+    ["M9", 752.160, 19.000], ["M9", 752.160, 25.000], ["M9", 752.160, 31.000],
+    ["M9", 744.160, 19.000], ["M9", 744.160, 25.000], ["M9", 744.160, 31.000],
+    ["M9", 752.160, 69.000], ["M9", 752.160, 75.000], ["M9", 752.160, 81.000],
+    ["M9", 744.160, 69.000], ["M9", 744.160, 75.000], ["M9", 744.160, 81.000],
+    ["M9", 752.160, 119.000], ["M9", 752.160, 125.000], ["M9", 752.160, 131.000],
+    ["M9", 744.160, 119.000], ["M9", 744.160, 125.000], ["M9", 744.160, 131.000],
+    ["M9", 752.160, 169.000], ["M9", 752.160, 175.000], ["M9", 752.160, 181.000],
+    ["M9", 744.160, 169.000], ["M9", 744.160, 175.000], ["M9", 744.160, 181.000],
 ]
 
 [routing]

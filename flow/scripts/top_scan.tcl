@@ -141,3 +141,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 if {[dict size $second_stages]} {
     utl::error FLW 952 "Second synchronizer stages without their first: [join [dict keys $second_stages] {, }]."
 }
+
+# SCAN ENABLE TO THE LANES
+# scan_en comes in at the middle of the north edge and reaches the lanes' pins along the row, up to 390 um
+# away, where each lane allows it 400 ps after its own clock. On the same net as the 6,000 top scan flops the
+# lane pins ended deep in the repair's buffer tree and missed by 104 ps (run r08). They get a net of their own,
+# driven by a buffer at the port, which the placement's repair then buffers along the row.
+set se_net [$block findNet scan_en]
+set se_box [[$block findBTerm scan_en] getBBox]
+set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] scan_en_lanes_root]
+set lane_se_net [odb::dbNet_create $block scan_en_lanes]
+[$root findITerm A] connect $se_net
+[$root findITerm Y] connect $lane_se_net
+set core [$block getCoreArea]
+set root_x [expr {max([$core xMin], min([$core xMax] - [[$root getMaster] getWidth], [$se_box xMin]))}]
+set root_y [expr {[$core yMax] - 2 * [[$root getMaster] getHeight]}]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+set moved 0
+foreach iterm [$se_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "tr_lane"} {
+        $iterm disconnect
+        $iterm connect $lane_se_net
+        incr moved
+    }
+}
+if {$moved != 8} {
+    utl::error FLW 953 "scan_en reaches $moved lane pins, expected 8."
+}
+utl::info FLW 954 "scan_en reaches the eight lanes through scan_en_lanes_root."
