@@ -40,7 +40,8 @@ REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
 REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
 # Scripts that only report or draw are left out of the stage keys.
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
-    flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl
+    flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl flow/scripts/top_clock_report.tcl \
+    flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
@@ -264,14 +265,14 @@ $(call stamp,tr_top,eco): | $(call stamp,tr_top,finish)
 	    $(call pnr_script,flow/scripts/export_layout.tcl,$(BUILD)/tr_top/export_eco.log)
 	$(call mark,tr_top,eco)
 
-# Clock latencies of the routed top and its lanes, by the lanes' slow view, skew across the hierarchy and the
-# threshold mix, held to the specification's targets.
-TOP_TARGETS := SMP_INSERTION_PS=600 DOMAIN_SKEW_PS=100 SLVT_MAX_PCT=32
+# Clock latencies of the routed top and its lanes, by the lanes' slow view, skew across the hierarchy, the
+# threshold mix and the channels between lanes, held to the specification's targets.
+TOP_TARGETS := SMP_INSERTION_PS=600 DIVIDED_INSERTION_PS=710 DOMAIN_SKEW_PS=100 SLVT_MAX_PCT=32 CHANNEL_MAX_UM=12
 
-tr_top-clocks: $(call stamp,tr_top,eco)
+tr_top-clocks: $(call stamp,tr_top,eco) tr_lane-clocks
 	ODB=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef SDC=constraints/tr_top.func.sdc \
 	    LIBS="$(call kit_libs,SS) $(MACRO_LIBS.tr_top) $(LANE_VIEWS)/tr_lane_SS.lib" \
-	    LANE_LIB=$(LANE_VIEWS)/tr_lane_SS.lib $(TOP_TARGETS) \
+	    LANE_LIB=$(LANE_VIEWS)/tr_lane_SS.lib LANE_CLOCK_REPORT=$(BUILD)/tr_lane/clock_report.log $(TOP_TARGETS) \
 	    $(call pnr_script,flow/scripts/top_clock_report.tcl,$(BUILD)/tr_top/clock_report.log)
 	@grep "^FIGURE\|^FAIL\|^CLOCK REPORT" $(BUILD)/tr_top/clock_report.log
 

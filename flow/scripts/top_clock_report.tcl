@@ -47,6 +47,22 @@ puts [format "lane clock pins %.1f to %.1f ps, lane registers %.1f to %.1f ps" [
 figure lane_pin_latency_ps [lindex $lane_pins end] ""
 figure lane_register_latency_ps [lindex $lane_registers end] $::env(SMP_INSERTION_PS)
 
+# The divided clocks start at the lane's clk_smp entry, so their registers lie behind the lane's clock pin by
+# the insertion that the lane's own report measured on its routed layout.
+set file [open $::env(LANE_CLOCK_REPORT)]
+set lane_report [read $file]
+close $file
+set divided {}
+foreach clock {clk_det clk_loop} {
+    if {![regexp "FIGURE ${clock}_insertion_ps (\\S+)" $lane_report -> value]} {
+        puts "FAIL: no ${clock}_insertion_ps in $::env(LANE_CLOCK_REPORT)"
+        exit 1
+    }
+    lappend divided $value
+}
+figure divided_register_latency_ps [expr {[lindex $lane_pins end] + [tcl::mathfunc::max {*}$divided]}] \
+    $::env(DIVIDED_INSERTION_PS)
+
 # TOP REGISTERS
 # Each register is taken by the clock at its pin. The divider flops stand at the root, ahead of the trees, and
 # SRAMs are no registers here.
@@ -103,6 +119,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 figure slvt_share_pct [expr {100.0 * $slvt / $cells}] $::env(SLVT_MAX_PCT)
+
+# CHANNELS
+# The gaps between neighbouring lanes along the row, from the placed instances of the routed top.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "tr_lane"} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box xMax]]
+    }
+}
+if {[llength $boxes] != 8} {
+    puts "FAIL: found [llength $boxes] lanes, expected 8"
+    exit 1
+}
+set boxes [lsort -integer -index 0 $boxes]
+set widest 0
+foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    set widest [expr {max($widest, ([lindex $right 0] - [lindex $left 1]) / double($dbu))}]
+}
+figure lane_channel_um $widest $::env(CHANNEL_MAX_UM)
 
 if {$failures} {
     puts "CLOCK REPORT FAIL: $failures figures miss their limits"
