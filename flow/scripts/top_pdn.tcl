@@ -41,7 +41,22 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 # An SRAM's supplies are M4 stripes across its width. The core's M5 straps, 5.4 um apart, cross a bin SRAM only
 # once each, and through that one strap its drop came to 3%, so every SRAM gets M5 straps of its own, five times
 # as dense, joined to its M4 stripes and to the core's M6 straps.
-define_pdn_grid -name srams -macro -cells {fakeram_.*} -voltage_domains CORE -halo 1.0
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
+define_pdn_grid -name context_srams -macro -cells {fakeram_256x.*} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid context_srams -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid context_srams -layers {M4 M5}
+add_pdn_connect -grid context_srams -layers {M5 M6}
+# A bin SRAM, 6 x 11 um and 1.5 mW, has its supply on M4 only, and above its own M5 straps the current ran along two
+# of the core's M6 straps, 0.288 um wide and 1.3 ohm/um, to the nearest M7 strap up to 10 um away: the drop at
+# u_bin_ram5 came to 2.02% against the top's 2.0% while the cells beside it read 1.25%. The bin SRAMs' grid has
+# M6 and M7 straps of its own over each SRAM, so that the current rises straight to the core's M8 straps. M6
+# straps alone cut the core's M6 over the SRAM without an M7 strap to take over, and the drop rose to 6.0%. The
+# context SRAMs keep the core's M6 and M7: over their column the straps took the tracks of the context words that
+# run east to the far lanes, which then missed setup by 107 ps.
+define_pdn_grid -name bin_srams -macro -cells {fakeram_32x46} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid bin_srams -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid bin_srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid bin_srams -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset 0.5
+add_pdn_connect -grid bin_srams -layers {M4 M5}
+add_pdn_connect -grid bin_srams -layers {M5 M6}
+add_pdn_connect -grid bin_srams -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid bin_srams -layers {M7 M8}

@@ -10,13 +10,20 @@ proc top_gate_failure {message} {
 
 # LATE CLOCKS
 # Long paths that global routing shows to miss setup get their end clocked later, and the repair that follows
-# mends hold and what is left of setup.
+# mends hold and what is left of setup. Each round judges the paths by the global route's parasitics. The repair
+# and the incremental route after it can leave such a path short again (a round that clocked the state SRAM one
+# cell later on +37 ps of slack left it at -69 ps), so up to three rounds are run, until one moves no clock.
 source [file join [file dirname [info script]] top_skew.tcl]
-global_route -start_incremental
-set late [top_late_clocks $::env(TOP_SKEW_MARGIN) $::env(TOP_SKEW_LIMIT) $::env(TOP_SKEW_STEP)]
-detailed_placement
-global_route -end_incremental
-if {$late} {
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set late [top_late_clocks $::env(TOP_SKEW_MARGIN) $::env(TOP_SKEW_LIMIT) $::env(TOP_SKEW_STEP)]
+    detailed_placement
+    global_route -end_incremental
+    if {!$late} {
+        break
+    }
+    utl::info FLW 997 "Late clocks, round $round: $late delay cells."
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_timing_helper

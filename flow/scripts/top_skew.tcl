@@ -3,6 +3,7 @@
 # makes their wires faster. An SRAM at the end of such a path takes its clock later, by delay cells at its
 # clock pin, as far as the paths that start from it leave room. Registers keep their place: scan_en reaches
 # every one of them, and sign-off holds registers on port paths to the mean arrival. Hold repair follows.
+set ::top_late_cells {}
 proc top_late_clocks {margin limit step} {
     set block [ord::get_db_block]
     set moved {}
@@ -31,7 +32,10 @@ proc top_late_clocks {margin limit step} {
         set clock_pin [get_pins $name/[[$clock_term getMTerm] getName]]
         set need [expr {$margin - [$path slack] * 1e12}]
         set onward [lindex [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1] 0]
-        set room [expr {$onward eq "" ? $limit : min($limit, [$onward slack] * 1e12 - $margin)}]
+        # the limit counts the cells that earlier rounds put at this clock pin
+        set done [expr {[dict exists $::top_late_cells $name] ? [dict get $::top_late_cells $name] : 0}]
+        set left [expr {$limit - $done * $step}]
+        set room [expr {$onward eq "" ? $left : min($left, [$onward slack] * 1e12 - $margin)}]
         set count [expr {int(ceil(min($need, $room) / $step))}]
         if {$count < 1} {
             continue
@@ -45,6 +49,7 @@ proc top_late_clocks {margin limit step} {
             set_dont_touch $buffer
         }
         dict set moved $name $count
+        dict set ::top_late_cells $name [expr {$done + $count}]
         utl::info FLW 996 [format "%s misses setup by %.1f ps: clock %d cells later, %.1f ps left on its own paths." \
             $name [expr {-[$path slack] * 1e12}] $count [expr {$room + $margin}]]
     }
