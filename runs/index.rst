@@ -109,3 +109,47 @@ something have a record in this folder.
      - —
      - —
      - :doc:`r08-top-on-final-lane`
+   * - r09
+     - ebef7b1, da41f69
+     - tr_top
+     - sign-off, FAIL on ir (2.077%); drc found no GDS
+     - +0.019
+     - 0
+     - +0.013
+     - 48 (adjusted)
+     - 0
+     - 6,839
+     - :doc:`r09-top-first-whole-run`
+   * - r10
+     - 748342b
+     - tr_lane
+     - sign-off, PASS
+     - +0.034
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 5,117
+     - :doc:`r10-lane-repeat`
+   * - r11
+     - 0bf0b48
+     - tr_top
+     - sign-off, PASS
+     - +0.053
+     - 0
+     - +0.016
+     - 14 (adjusted)
+     - 0
+     - 6,717
+     - :doc:`r11-top-signoff`
+   * - r12
+     - 0bf0b48
+     - both, flat
+     - flat timing, PASS
+     - +0.034
+     - 0
+     - +0.011
+     - —
+     - —
+     - —
+     - :doc:`r12-flat-timing`

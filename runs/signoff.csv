@@ -12,3 +12,17 @@ tr_lane,setup_slack_ns,0.033914
 tr_lane,synth_cells,27823
 tr_lane,timed_endpoints,29002
 tr_lane,wire_length_um,149909
+tr_top,bench_samples_per_cycle,63.933
+tr_top,cell_area_um2,6717.39
+tr_top,core_area_um2,156439
+tr_top,die_area_um2,160647
+tr_top,excepted_endpoints,3420
+tr_top,exceptions,13
+tr_top,hold_slack_ns,0.015616
+tr_top,max_delays_ns,7.2
+tr_top,period_ns,1
+tr_top,power_mw,205.735
+tr_top,setup_slack_ns,0.052661
+tr_top,synth_cells,18740
+tr_top,timed_endpoints,37503
+tr_top,wire_length_um,675793
