@@ -206,17 +206,18 @@ tr_lane-layout-picture: $(call stamp,tr_lane,finish)
 $(call stamp,tr_top,floorplan): | $(call stamp,tr_lane,views)
 
 # BENCH
-# The benches of both levels on the RTL, with their mutants, through the sign-off command.
+# The benches of both levels on the RTL, with their coverage and mutants, through the sign-off command. Coverage
+# is part of CI from the RTL freeze on.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: bench bench-tr_lane bench-tr_top
 bench: bench-tr_lane bench-tr_top
 
 bench-tr_lane:
-	signoff run signoff/tr_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench.tr_lane
+	signoff run signoff/tr_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench.tr_lane
 
 bench-tr_top:
-	signoff run signoff/tr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench.tr_top
+	signoff run signoff/tr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench.tr_top
 
 # The top's constraints judged on its synthesized netlist, so that CI needs no routed lane.
 .PHONY: tr_top-early-synth

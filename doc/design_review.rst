@@ -62,7 +62,9 @@ First review
      - The project's own SRAM models with a plain write in every simulation;
        bin registers load only on read cycles.
      - every bench run spans at least three blocks of bins and passes on
-       the RTL; the lane's runs pass on its netlists too
+       the RTL; gate-level runs of both levels' benches pass on their
+       synthesized and routed netlists (sign-off gatesim, runs r10 and
+       r11)
    * - R6
      - rst_n alone while the FFT streams: the first valid beat after release
        is mid-block in 47 of 48 cases, and the block numbering moves against
@@ -80,15 +82,17 @@ First review
      - high
      - The start pulses inside the core reset, which is held 16 more
        clk_smp cycles. A restart is a core reset with a start inside it.
-     - lane bench restart run: passes; four-state simulation after reset
-       and after restart (project script)
+     - lane bench restart run: passes; the project's four-state
+       simulation (``make four-state``) after power-on reset and after a
+       restart written over AHB: passes at both levels, with every lane's
+       divider phase equal to the top's
    * - R8
      - The 450 ps output budget taken from the port's clock edge leaves
        250 ps missing at 600 ps insertion.
      - none
      - Budgets count from the mean clock arrival at the port registers,
        which the clock plan holds within 50 ps of their mean.
-     - sign-off clocks check at both levels
+     - sign-off clocks check at both levels: passes (runs r10 and r11)
    * - R9
      - A lane's divided branch is about 300 ps longer than its clk_smp
        latency in the timing view, so a top divider balanced like any sink
@@ -96,14 +100,21 @@ First review
      - medium
      - Dividers and muxes at the clk_smp entry of each level, every tree
        built to a stated leaf latency, checked by flat timing.
-     - flat timing run; insertion and skew scripts at both levels
+     - flat timing of the routed hierarchy (``make flat-timing``, run
+       r12): bins crossing +127.8 ps setup at SS and +48.2 ps hold at FF;
+       the project's insertion and skew reports (``make tr_lane-clocks
+       tr_top-clocks``, runs r10 and r11): lane flops at 529.6 ps
+       (clk_smp) and 548.5 ps (divided) from the top's pin, skew across
+       the hierarchy 70.5 ps (clk_smp) and 87.5 ps (clk_det), clk_smp to
+       divided in a lane 22.2 ps; all pass
    * - R10
      - 27,000 x 0.13 um2 x 1.15 is 4,036 um2, which needs 7,475 um2 at 54%,
        not the 6,996 um2 of 66 x 106 um. 467 pins at three M5 tracks need
        67.2 um.
      - medium
      - Lane core near 68 x 110 um, set again from the first synthesis.
-     - floorplan check in CI
+     - floorplan check in CI: passes; the lane came out 78.1 x 124.2 um
+       at 54.0% utilization (runs r07 and r10)
 
 Second review
 -------------

@@ -12,65 +12,78 @@ from three context SRAMs at every burst, and has AHB-Lite registers.
 
 ![Routed top with its eight lanes and eleven SRAMs](doc/images/tr_top.png)
 
-The routed top of run r06: the eight lanes along the south edge, the
+The routed top of run r11: the eight lanes along the south edge, the
 context SRAMs in the west column, the bin SRAMs in the middle of the north
 strip, and the top's units each in their own colour. The routed lane of
-run r07 is in `doc/images/tr_lane.png`.
+run r10 is in `doc/images/tr_lane.png`.
 
 ## Status
 
-The lane is signed off: the whole run of `signoff run signoff/tr_lane.toml`
-on commit c90c172 ends `SIGNOFF PASS tr_lane: 27 passed` (run r07). The top
-is routed and through a whole sign-off run (run r06), which passes timing,
-layout, DRC, LVS, IR drop, crossings, bench, coverage and mutants but fails
-four checks, so the top and the block are not signed off. Each open item
-stands in `signoff/pending` with its figure:
+Both levels are routed, streamed to GDS and signed off, each by a whole
+run of the sign-off command:
 
-- gatesim: the bench run `handshake` fails on the top's netlists and passes
-  on the RTL; the cause is not found yet.
-- levels and record: the top was built on lane views older than the
-  signed-off lane. Built again on the lane of run r07, whose wider outline
-  gives a 770 x 209 um die, the top stops at the gate after global routing:
-  `scan_en` to `u_lane5` misses setup by 104 ps (run r08). `make` from
-  this commit therefore stops there for the top.
-- equiv and rtl failed on the lane scan inputs that the top's chains drive;
-  they are now held for the check and pass alone, not yet in a whole run.
+- `signoff run signoff/tr_lane.toml` ends `SIGNOFF PASS tr_lane: 28
+  passed` (run r10, on a fresh build of commit 748342b, with every figure
+  equal to run r07's).
+- `signoff run signoff/tr_top.toml --record` ends `SIGNOFF PASS tr_top:
+  29 passed` (run r11, commit 0bf0b48), on the lane of run r10; the
+  top's figures are recorded in `runs/signoff.csv`.
 
-RTL freeze has not been declared. The project's own checks (`make
-four-state`, `scan-shift-tr_lane`, `scan-shift-tr_top`, `flat-timing`) pass:
-no unknown control output and equal divider phases after reset and after
-an AHB restart; every chain of both levels shifts correctly (the lane on
-its run r07 netlist, the top on run r06); flat timing of the run r06 top
-with its lanes passes at SS and FF, with the bins crossing at +104.7 ps
-setup (SS) and +66.4 ps hold (FF). They have not yet been run on a top
-built on the final lane. The hold exception at the SRAM
-inputs in shift mode rests on a written argument in the plan, not on a
-proof.
+`signoff/pending` is empty. RTL freeze is declared at commit ea1e9f7, the
+last change to `rtl/`: no run of this pass called for another RTL change.
+From the freeze on, coverage is part of `make ci`, and any later RTL change
+names the report, review row or failing test that needs it.
+
+The project's own checks pass on the layouts of runs r10 and r11:
+
+- `make four-state`: no unknown control output at either level after a
+  power-on reset and after a restart written over AHB, and every lane's
+  divider phase equal to the top's.
+- `make scan-shift-tr_lane scan-shift-tr_top`: every chain of both levels
+  shifts a random pattern without a wrong bit (8 chains of 715 to 716
+  stages in the lane, 6,462 to 6,471 at the top through all eight lanes).
+- `make flat-timing`: both levels' netlists and parasitics at SS and FF in
+  both modes (run r12): bins crossing +127.8 ps setup at SS and +48.2 ps
+  hold at FF, loop-to-sample crossing +528.8 ps and +45.9 ps, worst hold
+  of the hierarchy +11.4 ps at FF inside the lanes.
+- `make tr_lane-clocks tr_top-clocks`: the insertion, skew, utilization,
+  channel and threshold figures in the table below.
+
+Known weaknesses: the hold exception at the SRAM inputs in shift mode
+rests on a written argument in the plan, not on a proof or an assertion;
+three mutants survive at the top (the first stage of the `hresetn`
+synchronizer, a write-back ONU load in `burst_lane`, the core reset in
+`core_regs`' abort), argued unreachable by any input that the
+specification allows; lane hold at FF is +7.1 ps alone and +11.4 ps in
+flat timing; the top's hierarchy skew for clk_det is 87.5 ps of its 100 ps.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, lane | >= 0 | +33.9 ps | r07, c90c172 |
-| hold at SS and FF, lane | >= 0 | +7.1 ps | r07, c90c172 |
-| setup at SS, top | >= 0 | +20.4 ps | r06, 68945b1 |
-| hold at SS and FF, top | >= 0 | +14.6 ps | r06, 68945b1 |
-| lane cells | 27,000 planned, 54,000 locked | 27,823 | r07, c90c172 |
-| top cells (own logic) | 18,000 planned, 36,000 locked | 18,759 | r06, 68945b1 |
-| lane utilization | 54% | 54.0% | r07, c90c172 |
-| channels between lanes | <= 12 um | 10.2 um | r06, 68945b1 |
-| SLVT share of lane cells | <= 32% | 8.8% | r07, c90c172 |
-| insertion at lane flops, clk_smp | <= 600 ps | 511 to 517 ps | r06, 68945b1 |
-| insertion at lane flops, divided clocks | <= 710 ps | about 520 ps (lane pin at 205 ps plus 315 ps in the lane) | r06, r07 |
-| skew within a domain across the hierarchy | <= 100 ps | 50 ps clk_smp, 53 ps clk_det | r06, 68945b1 |
-| skew clk_smp to a divided clock in a lane | <= 80 ps | 22.2 ps | r07, c90c172 |
-| static IR drop | top 2.0%, lane 1.0% | top 1.86%, lane 0.31% | r06, r04 |
-| loop latency | <= 52 ns | 35 ns | lane bench, 103f5e1 |
-| samples per cycle | >= 63.9 | 63.933 | top bench, 103f5e1 |
-| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.0/97.5% | benches, 103f5e1 |
-| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 29/30, 18/20 | benches, 103f5e1 |
+| setup at SS, lane | >= 0 | +33.9 ps | r10, 748342b |
+| hold at SS and FF, lane | >= 0 | +7.1 ps | r10, 748342b |
+| setup at SS, top | >= 0 | +52.7 ps | r11, 0bf0b48 |
+| hold at SS and FF, top | >= 0 | +15.6 ps | r11, 0bf0b48 |
+| setup and hold, flat hierarchy | >= 0 | +34.0 ps SS, +11.4 ps FF | r12, 0bf0b48 |
+| lane cells | 27,000 planned, 54,000 locked | 27,823 | r10, 748342b |
+| top cells (own logic) | 18,000 planned, 36,000 locked | 18,740 | r11, 0bf0b48 |
+| lane utilization | 54% | 54.0% | r10, 748342b |
+| channels between lanes | <= 12 um | 10.0 um | r11, 0bf0b48 |
+| SLVT share of cells | <= 32% | lane 8.8%, top 10.9% | r10, r11 |
+| insertion at lane flops, clk_smp | <= 600 ps | 529.6 ps | r11, 0bf0b48 |
+| insertion at lane flops, divided clocks | <= 710 ps | 548.5 ps | r11, 0bf0b48 |
+| skew within a domain across the hierarchy | <= 100 ps | 70.5 ps clk_smp, 87.5 ps clk_det | r11, 0bf0b48 |
+| skew clk_smp to a divided clock in a lane | <= 80 ps | 22.2 ps | r10, 748342b |
+| static IR drop | top 2.0%, lane 1.0% | top 1.27% VDD, 1.59% VSS; lane 0.31% | r11, r04 |
+| power | none | top 205.7 mW with eight lanes at 17.52 mW | r11, 0bf0b48 |
+| loop latency | <= 52 ns | 35 ns | lane bench, r10 |
+| samples per cycle | >= 63.9 | 63.933 | top bench, r11 |
+| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.0/97.5% | benches, r10, r11 |
+| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 29/30, 18/20 | benches, r10, r11 |
 
-The top's insertion figures count the lane's own tree from its slow view;
-flat timing of the whole hierarchy, which is the judge of the bins crossing
-and of hold across the boundary, is still open.
+The insertion figures at lane flops add the lane's own tree, measured on
+its routed layout, to the latency at each lane's clock pin on the routed
+top (`make tr_top-clocks`). The top's static drop is read with the feed
+points of 16 um bumps on the M9 straps, a VDD column over the bin SRAMs.
 
 ## Layout of the repository
 
@@ -99,7 +112,7 @@ The test command, which CI runs on a clean clone:
     make ci
 
 It runs the benches of both levels through the sign-off command with their
-mutants, the lane's flow through placement with its floorplan and
+coverage and mutants, the lane's flow through placement with its floorplan and
 constraint checks, the early sign-off runs of both levels (the top's on its
 synthesized netlist) and the equivalence of the placed lane with its RTL.
 `make pictures` draws the two layout pictures from the routed levels.
