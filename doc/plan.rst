@@ -701,8 +701,9 @@ Top
 The eight lanes stand at R0 in one row along the south edge, 10 um apart,
 which is 8 x 68 + 7 x 10 = 614 um at the planned lane width. The flow
 derives the die from the lane abstract, a 60 um column, 10.2 um channels on
-the placement grid and an 80 um strip; with the 74.5 um lane of run r06 it
-was 742 x 203 um (3.65:1). West of ``u_lane0`` a 60 um column holds
+the placement grid and an 80 um strip; with the 78.1 um lane of runs r07
+and r10 it is 769.7 x 208.7 um (3.69:1), with lanes at an 88.1 um pitch
+and 10.0 um channels (run r11). West of ``u_lane0`` a 60 um column holds
 both 256x128 SRAMs and the 256x64 upright (84 and 42 um tall), beside the
 burst-map and AHB pins on the west edge. The two 256x128 SRAMs (16.7 x 84
 um) stand side by side with their pins facing each other across the
@@ -723,7 +724,12 @@ Power grid
 The lane has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6.
 The top adds an M7 to M9 mesh over the whole die, joins the lanes' M6 and
 the SRAMs' M4, and is fed at bump points on M9, which sign-off takes as
-sources. The static IR-drop limit of 3% is shared out as 2.0% for the top
+sources. The bumps are 16 um wide, each rail's columns 50 um apart, VDD and
+VSS alternating, with a VDD column over the middle of the bin SRAMs. Every
+SRAM has M5 straps of its own over its M4 rails; the bin SRAMs, which draw
+the densest current, also have M6 and M7 straps of their own, so that their
+current rises straight to the M8 straps (run r11: 1.27% on VDD, 1.59% on
+VSS). The static IR-drop limit of 3% is shared out as 2.0% for the top
 and 1.0% for a lane, because their drops add. SRAM power for the drop is
 1.5 mW (32x46), 3 mW (256x128) and 2 mW (256x64). At the top, each lane
 draws the power measured in its own sign-off run.
@@ -733,6 +739,11 @@ Scan
 
 Each level has 8 chains, stitched by location after the first global
 placement. Flops are swapped for scan flops after the floorplan.
+``scan_en`` reaches the top's scan flops through the repair's buffer tree,
+and the eight lanes' pins through a net of its own, driven by a buffer at
+its pin and buffered along the row: each lane keeps 400 ps of the cycle for
+it after its own clock, and the path from the pin, 390 um away at the far
+lanes, gets the rest.
 In ``shift`` the hold checks at the SRAM inputs are left out. The SRAMs are
 on no chain, and in shift every register takes its scan input, so nothing
 that a shift cycle writes into an SRAM is read before a functional reset;
