@@ -162,8 +162,9 @@ Second review
      - The sign-off tool adds each hardened lane's own measured power at
        its supply pins at the top. The mesh is sized from an estimate until
        the lane's power is measured.
-     - top sign-off ir check, whose power includes each lane's own run
-       (macro power 177.6 mW)
+     - top sign-off ir check, whose power includes each lane's own run:
+       eight lanes at 17.52 mW each in 205.7 mW, drop 1.27% on VDD and
+       1.59% on VSS; passes (run r11)
    * - S5
      - A start read at block 100 for block 1000 is held in the shadow while
        the ONU bursts on another lane and is written back, so the start
