@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run, newest last. WNS and TNS are setup at SS in ns for the
+One row per run, in the order the runs started. The lettered runs were
+numbered after the fact: r08a and r08b came before r09, and r09a to r09e
+between r09 and r11, with r10 beside r09a. WNS and TNS are setup at SS in ns for the
 worst clock, hold is the worst hold slack in ns, overflow is global-route
 overflow, DRC the router's violation count, and area the standard-cell area
 in um2. A dash is a figure the run did not reach. Runs that decided
@@ -109,6 +111,28 @@ something have a record in this folder.
      - —
      - —
      - :doc:`r08-top-on-final-lane`
+   * - r08a
+     - 43081df
+     - tr_lane
+     - sign-off, PASS; GDS rebuilt since
+     - +0.034
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 5,117
+     - :doc:`r08a-lane-first-rebuild`
+   * - r08b
+     - ebef7b1
+     - tr_top
+     - gate-level simulation of the synthesized netlist, 12 runs pass
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - :doc:`r08b-gatesim-handshake`
    * - r09
      - ebef7b1, da41f69
      - tr_top
@@ -120,6 +144,17 @@ something have a record in this folder.
      - 0
      - 6,839
      - :doc:`r09-top-first-whole-run`
+   * - r09a
+     - 57e8d5c (bumps only)
+     - tr_top
+     - --only ir, FAIL (2.021%)
+     - +0.019
+     - 0
+     - +0.013
+     - 48 (adjusted)
+     - —
+     - —
+     - :doc:`r09a-bump-columns`
    * - r10
      - 748342b
      - tr_lane
@@ -131,6 +166,50 @@ something have a record in this folder.
      - 0
      - 5,117
      - :doc:`r10-lane-repeat`
+   * - r09b
+     - not committed
+     - tr_top
+     - global route, stopped by the route gate
+     - -0.107
+     - -15.442
+     - +0.014
+     - 1 (adjusted)
+     - —
+     - —
+     - :doc:`r09b-sram-m6-everywhere`
+   * - r09c
+     - not committed
+     - tr_top
+     - global route, stopped by the route gate
+     - -0.069
+     - -0.648
+     - +0.015
+     - 25 (adjusted)
+     - —
+     - —
+     - :doc:`r09c-bin-m6-gate`
+   * - r09d
+     - not committed
+     - tr_top
+     - sign-off, FAIL on ir (6.04%); stopped in drc
+     - +0.008 (flow)
+     - 0
+     - —
+     - 18 (adjusted)
+     - —
+     - —
+     - :doc:`r09d-bin-m6-whole-run`
+   * - r09e
+     - 57e8d5c
+     - tr_top
+     - sign-off, FAIL on slack (-0.009); stopped in drc
+     - -0.009
+     - -0.009
+     - —
+     - 14 (adjusted)
+     - —
+     - —
+     - :doc:`r09e-eco-one-session`
    * - r11
      - 0bf0b48
      - tr_top

@@ -21,16 +21,15 @@ among the top's stage keys, and changing it made ``make tr_top-clocks``
 rebuild the top while the run was reading its GDS. The report scripts have
 since left the stage keys (commit 748342b).
 
+Before the whole run, ``--only slack,electrical,corners`` on the same
+layout read setup +19.2 ps and hold +13.1 ps, and flat timing passed (bins
+crossing +136.4 ps setup at SS, +46.4 ps hold at FF).
+
 The IR miss is local to the bin SRAMs. Cells beside them read 1.25% and the
 die's mean drop is 0.15%, so the bin SRAMs, 6 x 11 um and 1.5 mW each, add
-about 0.8% between their M4 rails and the mesh. Moving the bump columns so
-that a VDD column runs over the middle of the bin SRAMs took the drop only
-to 2.021% (``--only ir``). Above the SRAMs' own M5 straps the current ran
-along two of the core's M6 straps, 0.288 um wide and 1.3 ohm/um, to the
-nearest M7 strap up to 10 um away. Two layouts followed that were not signed
-off: M6 straps of the SRAM grid over every SRAM took the context SRAMs'
-column too, and the context words to the far lanes missed setup by 107.2 ps
-at global route; M6 straps over the bin SRAMs alone cut the core's M6 there
-with no M7 strap to take over, and a whole run read 6.04% (stopped before
-its DRC). The final run (r11) gives the bin SRAMs M6 and M7 straps of their
-own.
+about 0.8% between their M4 rails and the mesh. Above the SRAMs' own M5
+straps the current ran along two of the core's M6 straps, 0.288 um wide and
+1.3 ohm/um, to the nearest M7 strap up to 10 um away. Runs r09a to r09e
+followed, each on one change: bump columns (r09a), M6 straps over every
+SRAM (r09b), over the bin SRAMs only (r09c, r09d), M6 and M7 straps over
+the bin SRAMs (r09e); run r11 is the last of them with the ECO mended.

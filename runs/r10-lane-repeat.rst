@@ -13,3 +13,14 @@ clk_loop 332.1 ps, divided skew 22.2 ps, utilization 54.0%, SLVT 8.8%.
 
 A GDS carries the time it was written, so every rebuild of the lane gives a
 new GDS and needs this run again before the top's.
+
+Lines from the report, shortened:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS: 0.033914 ns (at least 0), u_farrow.mu_2[2]$_DFF_P_/QN to u_farrow.component[3].lane_sample[0].u_interpolator.r_low_3[16]$_DFF_P_/D
+   PASS  ir           drop/VDD: 0.25729 % (at most 1), 1.8 mV at clkbuf_4_1__f_clk_smp (20.196, 48.87)
+   PASS  drc          gds/wires 0 missing, gds/cells 0 differ, deck ran 258 rules
+   PASS  power        17.52 mW on the run test=latency, mode func, corner TT
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

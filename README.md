@@ -68,17 +68,17 @@ flat timing; the top's hierarchy skew for clk_det is 87.5 ps of its 100 ps.
 | top cells (own logic) | 18,000 planned, 36,000 locked | 18,740 | r11, 0bf0b48 |
 | lane utilization | 54% | 54.0% | r10, 748342b |
 | channels between lanes | <= 12 um | 10.0 um | r11, 0bf0b48 |
-| SLVT share of cells | <= 32% | lane 8.8%, top 10.9% | r10, r11 |
+| SLVT share of cells | <= 32% | lane 8.8%, top 10.9% | r10, 748342b; r11, 0bf0b48 |
 | insertion at lane flops, clk_smp | <= 600 ps | 529.6 ps | r11, 0bf0b48 |
 | insertion at lane flops, divided clocks | <= 710 ps | 548.5 ps | r11, 0bf0b48 |
 | skew within a domain across the hierarchy | <= 100 ps | 70.5 ps clk_smp, 87.5 ps clk_det | r11, 0bf0b48 |
 | skew clk_smp to a divided clock in a lane | <= 80 ps | 22.2 ps | r10, 748342b |
-| static IR drop | top 2.0%, lane 1.0% | top 1.27% VDD, 1.59% VSS; lane 0.31% | r11, r04 |
+| static IR drop | top 2.0%, lane 1.0% | top 1.27% VDD, 1.59% VSS; lane 0.26% VDD, 0.25% VSS | r11, 0bf0b48; r10, 748342b |
 | power | none | top 205.7 mW with eight lanes at 17.52 mW | r11, 0bf0b48 |
-| loop latency | <= 52 ns | 35 ns | lane bench, r10 |
-| samples per cycle | >= 63.9 | 63.933 | top bench, r11 |
-| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.0/97.5% | benches, r10, r11 |
-| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 29/30, 18/20 | benches, r10, r11 |
+| loop latency | <= 52 ns | 35 ns | lane bench in r10, 748342b |
+| samples per cycle | >= 63.9 | 63.933 | top bench in r11, 0bf0b48 |
+| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.0/97.5% | r10, 748342b; r11, 0bf0b48 |
+| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 29/30, 18/20 | r10, 748342b; r11, 0bf0b48 |
 
 The insertion figures at lane flops add the lane's own tree, measured on
 its routed layout, to the latency at each lane's clock pin on the routed
