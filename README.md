@@ -56,6 +56,13 @@ synchronizer, a write-back ONU load in `burst_lane`, the core reset in
 `core_regs`' abort), argued unreachable by any input that the
 specification allows; lane hold at FF is +7.1 ps alone and +11.4 ps in
 flat timing; the top's hierarchy skew for clk_det is 87.5 ps of its 100 ps.
+The top's repairs after the clock tree and at the route gate still run with
+both corners in one session, where the fast corner takes the slow clock
+latencies; the ECO stage over-padded a path that way until it moved to one
+scene a mode and corner (runs r09e, r11), so those repairs likely add more
+hold buffers than sign-off needs. They are to move to scenes at the next
+layout change, as is the bin-SRAM search that `top_bumps.tcl` repeats from
+`top_pins.tcl`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
