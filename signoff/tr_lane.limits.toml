@@ -43,3 +43,7 @@ uncertainty_ns = [0.008, 0.300]
 [[goal]]
 figure = "bench_loop_latency_ns"   # last bin at the lane port to the first output at the new phase
 max = 52
+
+[[goal]]
+figure = "die_area_um2"            # outline at 54% utilization: 5,117 um2 of routed cells, 1.6:1
+max = 9700

@@ -83,3 +83,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"   # complex samples out per clk_smp cycle, all lanes; 64 is full rate
 min = 63.9
+
+[[goal]]
+figure = "die_area_um2"            # eight lanes of the 54% outline, channels and the SRAM column, at 3.5:1
+max = 170000
