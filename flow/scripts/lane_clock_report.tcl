@@ -55,6 +55,7 @@ foreach clock $clocks {
     dict set means $clock $mean
     set insertion_limit [expr {$clock eq "clk_smp" ? $::env(SMP_INSERTION_PS) : $::env(DIVIDED_INSERTION_PS)}]
     figure ${clock}_insertion_ps [lindex $values end] ps $insertion_limit
+    figure ${clock}_min_insertion_ps [lindex $values 0] ps ""
     figure ${clock}_skew_ps [expr {[lindex $values end] - [lindex $values 0]}] ps $::env(DOMAIN_SKEW_PS)
 }
 

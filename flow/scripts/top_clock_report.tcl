@@ -52,13 +52,16 @@ figure lane_register_latency_ps [lindex $lane_registers end] $::env(SMP_INSERTIO
 set file [open $::env(LANE_CLOCK_REPORT)]
 set lane_report [read $file]
 close $file
-set divided {}
-foreach clock {clk_det clk_loop} {
-    if {![regexp "FIGURE ${clock}_insertion_ps (\\S+)" $lane_report -> value]} {
-        puts "FAIL: no ${clock}_insertion_ps in $::env(LANE_CLOCK_REPORT)"
+proc lane_figure {name} {
+    if {![regexp "FIGURE $name (\\S+)" $::lane_report -> value]} {
+        puts "FAIL: no $name in $::env(LANE_CLOCK_REPORT)"
         exit 1
     }
-    lappend divided $value
+    return $value
+}
+set divided {}
+foreach clock {clk_det clk_loop} {
+    lappend divided [lane_figure ${clock}_insertion_ps]
 }
 figure divided_register_latency_ps [expr {[lindex $lane_pins end] + [tcl::mathfunc::max {*}$divided]}] \
     $::env(DIVIDED_INSERTION_PS)
@@ -97,9 +100,21 @@ foreach clock {clk_smp clk_det hclk} {
 }
 
 # ACROSS THE HIERARCHY
-# The top's clk_smp and clk_det registers against the lanes' registers, which exchange data with them.
-foreach clock {clk_smp clk_det} {
-    set all [lsort -real [concat [dict get $latency $clock] $lane_registers]]
+# Each domain's top registers with the eight lanes' registers of the same domain. A lane's divided-clock
+# registers span its own earliest to latest leaf behind its clock pin. clk_loop has no register at the top.
+dict set lane_domain clk_smp $lane_registers
+foreach clock {clk_det clk_loop} {
+    set earliest [lane_figure ${clock}_min_insertion_ps]
+    set latest [lane_figure ${clock}_insertion_ps]
+    set values {}
+    foreach arrival $lane_pins {
+        lappend values [expr {$arrival + $earliest}] [expr {$arrival + $latest}]
+    }
+    dict set lane_domain $clock $values
+}
+dict set latency clk_loop {}
+foreach clock {clk_smp clk_det clk_loop} {
+    set all [lsort -real [concat [dict get $latency $clock] [dict get $lane_domain $clock]]]
     figure ${clock}_hierarchy_skew_ps [expr {[lindex $all end] - [lindex $all 0]}] $::env(DOMAIN_SKEW_PS)
 }
 set top [dict get $latency clk_smp]
