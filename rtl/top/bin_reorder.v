@@ -3,6 +3,7 @@ module bin_reorder (
     input  wire          clk_smp,
     input  wire          clk_det,
     input  wire          core_rst_n,
+    input  wire          scan_mode,
     input  wire [87:0]   bin_in_data,
     input  wire          bin_in_valid,
     input  wire [11:0]   block_count,
@@ -259,75 +260,83 @@ module bin_reorder (
     endgenerate
 
     sram_32x46 u_bin_ram0 (
-        .clk   (clk_det),
-        .ce    (ram_ce[0]),
-        .we    (ram_we[0]),
-        .addr  (ram_addr[4:0]),
-        .wdata (ram_wdata[45:0]),
-        .rdata (ram_rdata[45:0])
+        .clk       (clk_det),
+        .ce        (ram_ce[0]),
+        .we        (ram_we[0]),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr[4:0]),
+        .wdata     (ram_wdata[45:0]),
+        .rdata     (ram_rdata[45:0])
     );
 
     sram_32x46 u_bin_ram1 (
-        .clk   (clk_det),
-        .ce    (ram_ce[1]),
-        .we    (ram_we[1]),
-        .addr  (ram_addr[9:5]),
-        .wdata (ram_wdata[91:46]),
-        .rdata (ram_rdata[91:46])
+        .clk       (clk_det),
+        .ce        (ram_ce[1]),
+        .we        (ram_we[1]),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr[9:5]),
+        .wdata     (ram_wdata[91:46]),
+        .rdata     (ram_rdata[91:46])
     );
 
     sram_32x46 u_bin_ram2 (
-        .clk   (clk_det),
-        .ce    (ram_ce[2]),
-        .we    (ram_we[2]),
-        .addr  (ram_addr[14:10]),
-        .wdata (ram_wdata[137:92]),
-        .rdata (ram_rdata[137:92])
+        .clk       (clk_det),
+        .ce        (ram_ce[2]),
+        .we        (ram_we[2]),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr[14:10]),
+        .wdata     (ram_wdata[137:92]),
+        .rdata     (ram_rdata[137:92])
     );
 
     sram_32x46 u_bin_ram3 (
-        .clk   (clk_det),
-        .ce    (ram_ce[3]),
-        .we    (ram_we[3]),
-        .addr  (ram_addr[19:15]),
-        .wdata (ram_wdata[183:138]),
-        .rdata (ram_rdata[183:138])
+        .clk       (clk_det),
+        .ce        (ram_ce[3]),
+        .we        (ram_we[3]),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr[19:15]),
+        .wdata     (ram_wdata[183:138]),
+        .rdata     (ram_rdata[183:138])
     );
 
     sram_32x46 u_bin_ram4 (
-        .clk   (clk_det),
-        .ce    (ram_ce[4]),
-        .we    (ram_we[4]),
-        .addr  (ram_addr[24:20]),
-        .wdata (ram_wdata[229:184]),
-        .rdata (ram_rdata[229:184])
+        .clk       (clk_det),
+        .ce        (ram_ce[4]),
+        .we        (ram_we[4]),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr[24:20]),
+        .wdata     (ram_wdata[229:184]),
+        .rdata     (ram_rdata[229:184])
     );
 
     sram_32x46 u_bin_ram5 (
-        .clk   (clk_det),
-        .ce    (ram_ce[5]),
-        .we    (ram_we[5]),
-        .addr  (ram_addr[29:25]),
-        .wdata (ram_wdata[275:230]),
-        .rdata (ram_rdata[275:230])
+        .clk       (clk_det),
+        .ce        (ram_ce[5]),
+        .we        (ram_we[5]),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr[29:25]),
+        .wdata     (ram_wdata[275:230]),
+        .rdata     (ram_rdata[275:230])
     );
 
     sram_32x46 u_bin_ram6 (
-        .clk   (clk_det),
-        .ce    (ram_ce[6]),
-        .we    (ram_we[6]),
-        .addr  (ram_addr[34:30]),
-        .wdata (ram_wdata[321:276]),
-        .rdata (ram_rdata[321:276])
+        .clk       (clk_det),
+        .ce        (ram_ce[6]),
+        .we        (ram_we[6]),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr[34:30]),
+        .wdata     (ram_wdata[321:276]),
+        .rdata     (ram_rdata[321:276])
     );
 
     sram_32x46 u_bin_ram7 (
-        .clk   (clk_det),
-        .ce    (ram_ce[7]),
-        .we    (ram_we[7]),
-        .addr  (ram_addr[39:35]),
-        .wdata (ram_wdata[367:322]),
-        .rdata (ram_rdata[367:322])
+        .clk       (clk_det),
+        .ce        (ram_ce[7]),
+        .we        (ram_we[7]),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr[39:35]),
+        .wdata     (ram_wdata[367:322]),
+        .rdata     (ram_rdata[367:322])
     );
 
     // LANE REGISTERS

@@ -2,6 +2,7 @@
 module burst_scheduler (
     input  wire          clk_smp,
     input  wire          core_rst_n,
+    input  wire          scan_mode,
     input  wire [23:0]   bmap_data,
     input  wire          bmap_valid,
     output reg           bmap_ready,
@@ -211,30 +212,33 @@ module burst_scheduler (
 
     // commit_coef is held by the AHB side until commit_done
     sram_256x128 u_coef_ram0 (
-        .clk   (clk_smp),
-        .ce    (coef_ce),
-        .we    (coef_we),
-        .addr  (ram_addr),
-        .wdata (commit_coef[127:0]),
-        .rdata (coef_rdata0)
+        .clk       (clk_smp),
+        .ce        (coef_ce),
+        .we        (coef_we),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr),
+        .wdata     (commit_coef[127:0]),
+        .rdata     (coef_rdata0)
     );
 
     sram_256x128 u_coef_ram1 (
-        .clk   (clk_smp),
-        .ce    (coef_ce),
-        .we    (coef_we),
-        .addr  (ram_addr),
-        .wdata (commit_coef[255:128]),
-        .rdata (coef_rdata1)
+        .clk       (clk_smp),
+        .ce        (coef_ce),
+        .we        (coef_we),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr),
+        .wdata     (commit_coef[255:128]),
+        .rdata     (coef_rdata1)
     );
 
     sram_256x64 u_state_ram (
-        .clk   (clk_smp),
-        .ce    (state_ce),
-        .we    (state_we),
-        .addr  (ram_addr),
-        .wdata (state_wdata),
-        .rdata (state_rdata)
+        .clk       (clk_smp),
+        .ce        (state_ce),
+        .we        (state_we),
+        .scan_mode (scan_mode),
+        .addr      (ram_addr),
+        .wdata     (state_wdata),
+        .rdata     (state_rdata)
     );
 
     // DATA STAGE

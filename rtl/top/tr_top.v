@@ -107,6 +107,7 @@ module tr_top (
         .clk_smp          (smp_clock),
         .clk_det          (clk_det),
         .core_rst_n       (core_rst_n),
+        .scan_mode        (scan_mode),
         .bin_in_data      (bin_in_data),
         .bin_in_valid     (bin_in_valid),
         .block_count      (block_count),
@@ -141,6 +142,7 @@ module tr_top (
     burst_scheduler u_scheduler (
         .clk_smp          (smp_clock),
         .core_rst_n       (core_rst_n),
+        .scan_mode        (scan_mode),
         .bmap_data        (bmap_data),
         .bmap_valid       (bmap_valid),
         .beat0            (beat0),
