@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
 DIRECTIONS = ("input", "output", "inout")
@@ -267,12 +268,61 @@ class Tracer:
         return self.chains[key]
 
 
+def reference(path):
+    """A hierarchical name in Verilog, with each part escaped where it needs to be."""
+    parts = []
+    for part in path:
+        if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", part):
+            parts.append(part)
+        else:
+            parts.append("\\%s " % part)
+    return ".".join(parts)
+
+
+def memories(modules, module_name, masters, path=()):
+    """(instance path, master) of every SRAM below a module, in netlist order."""
+    found = []
+    for name, (cell, _) in modules[module_name].instances.items():
+        if cell in masters:
+            found.append((path + (name,), cell))
+        elif cell in modules:
+            found += memories(modules, cell, masters, path + (name,))
+    return found
+
+
+def write_memories(out, masters, srams):
+    with open("%s/srams.vh" % out, "w") as handle:
+        handle.write("localparam SRAMS = %d;\n" % len(srams))
+        handle.write("localparam SRAM_MASTERS = \"%s\";\n" % " ".join(masters))
+        handle.write("localparam SRAM_BITS = %d;\n" % max(len(srams), 1))
+        if not srams:
+            handle.write("wire [SRAM_BITS-1:0] sram_ce = 1'b0;\n")
+            handle.write("wire [SRAM_BITS-1:0] sram_we = 1'b0;\n")
+            handle.write("function [8*80-1:0] sram_name(input integer index);\n")
+            handle.write("    sram_name = \"\";\n")
+            handle.write("endfunction\n")
+            return
+        handle.write("wire [SRAM_BITS-1:0] sram_ce;\n")
+        handle.write("wire [SRAM_BITS-1:0] sram_we;\n")
+        for index, (path, _) in enumerate(srams):
+            handle.write("assign sram_ce[%d] = dut.%s.ce_in;\n" % (index, reference(path)))
+            handle.write("assign sram_we[%d] = dut.%s.we_in;\n" % (index, reference(path)))
+        handle.write("function [8*80-1:0] sram_name(input integer index);\n")
+        handle.write("    case (index)\n")
+        for index, (path, _) in enumerate(srams):
+            handle.write("        %d: sram_name = \"%s\";\n" % (index, "/".join(path)))
+        handle.write("        default: sram_name = \"\";\n")
+        handle.write("    endcase\n")
+        handle.write("endfunction\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--memories", nargs="+", required=True, help="master names of the SRAMs")
     options = parser.parse_args()
 
     modules = parse(options.netlist)
@@ -325,6 +375,14 @@ def main():
                      % (32 * count - 1, ", ".join("32'd%d" % length for length in reversed(lengths))))
         handle.write("localparam [%d:0] INVERTED = %d'b%s;\n"
                      % (count - 1, count, "".join(str(bit) for bit in reversed(inverted))))
+
+    # SRAMS
+    srams = memories(modules, options.top, options.memories)
+    write_memories(options.out, options.memories, srams)
+    found = Counter(cell for _, cell in srams)
+    report.append("SRAMs: %s" % (", ".join("%d %s" % (found[master], master) for master in options.memories
+                                           if found[master]) or "none of " + ", ".join(options.memories)))
+
     print("\n".join(report))
     if problems:
         print("\n".join(problems))

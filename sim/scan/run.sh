@@ -35,8 +35,10 @@ for netlist in "$@"; do
     netlists="$netlists $copy"
 done
 
-# CHAINS
-python3 sim/scan/chains.py --top "$level" --out "$out" --models $models sim/fakeram_*.v \
+# CHAINS AND SRAMS
+# The SRAMs are found by the masters that sim/ has models of.
+masters=$(for model in sim/fakeram_*.v; do basename "$model" .v; done)
+python3 sim/scan/chains.py --top "$level" --out "$out" --models $models sim/fakeram_*.v --memories $masters \
     $(for netlist in $netlists; do echo --netlist "$netlist"; done) > "$out/chains.log" 2>&1
 status=$?
 cat "$out/chains.log"

@@ -55,6 +55,8 @@ module scan_top_tb;
 
     wire shift_clock = scan_clk;
 
+    // The top holds every SRAM of the design, so a netlist in which none is found fails.
+`define SCAN_SRAMS_REQUIRED
 `include "shift_check.vh"
 
 endmodule
