@@ -33,10 +33,11 @@ set_output_delay {*}$scan -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 
 # SRAMS
-set sram_inputs [get_pins {*u_macro/addr_in[*] *u_macro/wd_in[*] *u_macro/ce_in *u_macro/we_in}]
-# The SRAMs are on no chain, and in shift every register takes its scan input, so nothing that a shift cycle
-# writes into an SRAM is ever read. Hold at their inputs is left out here, since the bus registers that write
-# them run on the hclk tree, and the state SRAM is clocked late on purpose for its write-back from the lanes.
+# Every SRAM wrapper gates ce_in and we_in with scan_mode, so the case analysis above holds them at 0 and
+# every SRAM is deselected in shift. A deselected SRAM ignores its address and data, so hold at addr_in and
+# wd_in is left out. The scan shift simulation asserts in every shift cycle that each SRAM's ce_in and we_in
+# are low while scan_mode is high (sim/scan/shift_check.vh).
+set sram_inputs [get_pins {*u_macro/addr_in[*] *u_macro/wd_in[*]}]
 set_false_path -hold -to $sram_inputs
 
 # OTHER PORTS

@@ -744,11 +744,13 @@ and the eight lanes' pins through a net of its own, driven by a buffer at
 its pin and buffered along the row: each lane keeps 400 ps of the cycle for
 it after its own clock, and the path from the pin, 390 um away at the far
 lanes, gets the rest.
-In ``shift`` the hold checks at the SRAM inputs are left out. The SRAMs are
-on no chain, and in shift every register takes its scan input, so nothing
-that a shift cycle writes into an SRAM is read before a functional reset;
-the hclk bus registers that drive them and the state SRAM, clocked late for
-the lanes' write-back, would otherwise need hold buffers that serve no
-test. This rests on that argument; no tool proves it. At the top,
+Every SRAM wrapper gates its select and write enable with ``scan_mode``, so
+all SRAMs are deselected in ``shift`` and the case analysis holds their
+``ce_in`` and ``we_in`` at 0. A deselected SRAM ignores its address and
+data, so hold at those pins is not checked in ``shift``. Otherwise the
+hclk bus registers and the state SRAM, which is clocked late for the lanes'
+write-back, would need hold buffers that serve no test. The scan shift
+simulation of the top asserts in every shift cycle that no SRAM is
+selected. At the top,
 chain c runs through the top's own segment and then through chain c of
 ``u_lane0`` to ``u_lane7``. No chain ends on a synchronizer's first stage.
