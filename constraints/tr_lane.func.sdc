@@ -20,8 +20,11 @@ set_clock_uncertainty -setup 120 [get_clocks clk_loop]
 set_clock_uncertainty -hold 8 [get_clocks clk_loop]
 
 # MODE
-# The clock selects pass the dividers in functional mode. scan_en stays free, so that the scan paths get hold repair.
+# The clock selects pass the dividers in functional mode. The chip's test controller holds
+# scan_en low in this mode, so it has no budget here. The scan flops' checks at their scan inputs carry no
+# condition in the cell library, so the scan paths keep their checks in this mode as well.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # VARIATION
 set_timing_derate -early -cell_delay 0.95
@@ -52,7 +55,7 @@ set_input_delay {*}$smp -max 250 $context_inputs
 set_input_delay {*}$smp -min 0 $context_inputs
 
 # CONTROL
-set control_inputs [get_ports {div_start rst_n scan_en}]
+set control_inputs [get_ports {div_start rst_n}]
 set_input_delay {*}$smp -max 400 $control_inputs
 set_input_delay {*}$smp -min 0 $control_inputs
 

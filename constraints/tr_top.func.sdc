@@ -19,9 +19,11 @@ set_clock_uncertainty -setup 150 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # MODE
-# In functional mode the clock selects pass clk_smp, hclk and the divider. scan_en stays free, so that shift
-# paths get hold repair.
+# In functional mode the clock selects pass clk_smp, hclk and the divider. The chip's test controller holds
+# scan_en low in this mode, so it has no budget here. The scan flops' checks at their scan inputs carry no
+# condition in the cell library, so the scan paths keep their checks in this mode as well.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # VARIATION
 set_timing_derate -early -cell_delay 0.95
@@ -61,14 +63,6 @@ set_output_delay {*}$smp -max 400 [get_ports bmap_ready]
 set_output_delay {*}$smp -min 0 [get_ports bmap_ready]
 
 # SCAN PORTS
-# scan_en is static in this mode and timed only so that shift paths get hold repair. Its buffer tree must reach
-# the far lanes within their own budget for it, so the outside takes only 20 ps.
-set_input_delay {*}$smp -max 20 [get_ports scan_en]
-set_input_delay {*}$smp -min 0 [get_ports scan_en]
-# scan_en also reaches the scan enables of the hclk registers in the far west, where the clk_smp to hclk bound
-# below would count it from the clk_smp registers' mean arrival. It is static in this mode, so two clk_smp
-# periods bound it there.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
 set_input_delay {*}$smp -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$smp -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$smp -max 200 [get_ports {scan_out[*]}]

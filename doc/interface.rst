@@ -82,7 +82,8 @@ Top ports
      - in
      -
      -
-     - test mode and shift enable
+     - test mode and shift enable, both held low in functional mode and
+       high through shift, so neither has a budget
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - scan_clk
@@ -376,7 +377,7 @@ across the boundary is judged by flat timing of the whole hierarchy.
    * - ``smp_in_*``, ``ctx_*``, ``burst_start``, ``burst_end``, ``scan_in``
      - clk_smp
      - 250 ps input
-   * - ``div_start``, ``rst_n``, ``scan_en``
+   * - ``div_start``, ``rst_n``
      - clk_smp
      - 400 ps input, for their buffer trees along the row
    * - ``bin_data``, ``bin_valid``
@@ -389,3 +390,6 @@ across the boundary is judged by flat timing of the whole hierarchy.
    * - scan ports in ``shift``
      - scan_clk
      - 2 ns of the 10 ns period
+   * - ``scan_mode``, ``scan_en``
+     - static
+     - none, held low in functional mode and high in ``shift``

@@ -20,7 +20,7 @@ sdc = ["constraints/tr_lane.shift.sdc"]
 # of the period that the top may take outside the lane pin, counted from the mean clock arrival:
 #   inputs on clk_smp: 60 ps clock to output of the top register at SS, 40 ps for its buffer and 40 um of
 #     wire, and the 100 ps of skew allowed within a domain across the hierarchy: 200 ps, given 250
-#   control inputs (div_start, rst_n, scan_en): the same, with 150 ps more for their buffer trees along the
+#   control inputs (div_start, rst_n): the same, with 150 ps more for their buffer trees along the
 #     row of lanes: 400 ps
 #   bins, launched by clk_smp registers into the lane's clk_det: 60 ps clock to output, up to 300 um of
 #     buffered wire from the middle of the strip at about 0.8 ps/um, and 100 ps of skew: 400 ps, given 500
@@ -49,11 +49,6 @@ input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 

@@ -32,15 +32,10 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
 # PORT BUDGETS
-# The specification budgets the functional interfaces. The scan ports are timed too. In func, scan_en is left
-# free so that shift paths get hold repair. It reaches about 6,000 top flops through the repair's buffer tree,
-# and the eight lanes through a net of its own from a buffer at its pin; each lane allows 400 ps after its own
-# clock for it, so the outside gets only 20 ps. scan_in and scan_out meet a top flop or u_lane7 next to their pins and get 200 ps. In shift every
-# port is timed on scan_clk, and the outside takes 2 ns of its 10 ns period.
-[[timing.port]]
-name = "scan_en"
-modes = ["func"]
-input_ns = [0.0, 0.02]
+# The specification budgets the functional interfaces. scan_en is held low by case analysis in func and high in
+# shift, so it has no budget in either mode. scan_in and scan_out meet a top flop or u_lane7 next to their pins
+# and get 200 ps in func. In shift every port is timed on scan_clk, and the outside takes 2 ns of its 10 ns
+# period.
 
 # hresetn is released on an hclk edge and the hclk logic takes it as a synchronous reset, so it keeps the
 # specification's AHB-Lite input budget.
