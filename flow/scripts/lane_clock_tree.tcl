@@ -105,23 +105,11 @@ foreach divider $dividers {
 }
 
 # SCAN CLOCK TAPS
-# In shift the muxes pass clk_smp to the divided trees. Each mux takes it from the point of the clk_smp root
-# chain that is as late as its divider's output, so that the divided leaves keep their place in shift too.
+source [file join [file dirname [info script]] shift_taps.tcl]
 foreach iterm $mux_inputs {
     set mux [$iterm getInst]
     set divided_input [lindex $dividers [lsearch -exact -index 1 $dividers $mux] 3]
-    set target [get_property [get_pins [$mux getName]/[[$divided_input getMTerm] getName]] arrival_max_rise]
-    set best $pin_net
-    set best_gap $target
-    foreach output $chain {
-        set gap [expr {abs([get_property [get_pins [[$output getInst] getName]/Y] arrival_max_rise] - $target)}]
-        if {$gap < $best_gap} {
-            set best [$output getNet]
-            set best_gap $gap
-        }
-    }
-    $iterm connect $best
-    utl::info FLW 953 "Clock mux [$mux getName] takes clk_smp in shift from net [$best getName]."
+    connect_shift_tap $iterm [get_pins [$mux getName]/[[$divided_input getMTerm] getName]] $chain $pin_net
 }
 foreach divider $dividers {
     set_dont_touch [lmap inst [lrange $divider 1 2] {$inst getName}]

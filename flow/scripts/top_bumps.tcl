@@ -8,21 +8,11 @@ set die [$block getDieArea]
 set pad [expr {8 * $dbu}]
 set points {}
 
-# The eight bin SRAMs stand in two columns in the middle of the north strip and draw the densest current of the
-# die. On the 770 um die a VSS column of bumps fell over them, 23 um from either VDD column, and the drop at
-# u_bin_ram5 came to 2.08% against the top's 2.0%. The columns are therefore set so that one VDD column runs
-# over the middle of the bin SRAMs.
-set bins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_32x46"} {
-        set box [$inst getBBox]
-        lappend bins [$box xMin] [$box xMax]
-    }
-}
-if {[llength $bins] != 16} {
-    error "found [expr {[llength $bins] / 2}] bin SRAMs, expected 8"
-}
-set centre [expr {([tcl::mathfunc::min {*}$bins] + [tcl::mathfunc::max {*}$bins]) / 2.0 / $dbu}]
+# The bin SRAMs draw the densest current of the die. On the 770 um die a VSS column of bumps fell over them,
+# 23 um from either VDD column, and the drop at u_bin_ram5 came to 2.08% against the top's 2.0%. The columns are
+# therefore set so that one VDD column runs over the middle of the bin SRAMs.
+source $::env(TOP_SCRIPTS)/top_bins.tcl
+set centre [top_bin_centre $block]
 set vdd_first [expr {fmod($centre, 50.0)}]
 if {$vdd_first < 16.0} {
     set vdd_first [expr {$vdd_first + 50.0}]

@@ -300,8 +300,7 @@ foreach divider $::top_dividers {
 }
 
 # SCAN CLOCK TAPS
-# In shift the divided clocks' selects pass clk_smp. Each takes it from the point of the clk_smp root chain
-# that is as late as its divider's output, so that the divided leaves keep their place in shift too.
+source [file join [file dirname [info script]] shift_taps.tcl]
 foreach entry $::top_detached {
     lassign $entry role iterm net
     if {$role ne "shift"} {
@@ -309,18 +308,7 @@ foreach entry $::top_detached {
     }
     set select [$iterm getInst]
     set divided_input [lindex $::top_dividers [lsearch -exact -index 1 $::top_dividers $select] 3]
-    set target [get_property [get_pins [$select getName]/[[$divided_input getMTerm] getName]] arrival_max_rise]
-    set best $smp_root
-    set best_gap $target
-    foreach output $smp_chain {
-        set gap [expr {abs([get_property [get_pins [[$output getInst] getName]/Y] arrival_max_rise] - $target)}]
-        if {$gap < $best_gap} {
-            set best [$output getNet]
-            set best_gap $gap
-        }
-    }
-    $iterm connect $best
-    utl::info FLW 985 "Clock select [$select getName] takes clk_smp in shift from net [$best getName]."
+    connect_shift_tap $iterm [get_pins [$select getName]/[[$divided_input getMTerm] getName]] $smp_chain $smp_root
 }
 
 # HCLK ROOT
@@ -344,11 +332,9 @@ estimate_parasitics -placement
 
 # REPAIR
 # Port delays count from the mean arrival at the registers, which exists only now, so the constraints are read
-# again before repair. Every input register needs hold delay from the clock derates alone, so hold repair may
-# add more buffers than its default share.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_SOURCE)
-set_propagated_clock [all_clocks]
+# again before repair, on every scene. Every input register needs hold delay from the clock derates alone, so
+# hold repair may add more buffers than its default share.
+source $::env(TOP_SCRIPTS)/repair_scenes.tcl
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 detailed_placement

@@ -1,7 +1,5 @@
 # ROUTED TOP
-# Both modes at both corners, each a scene of its own, so that a corner's delays and a mode's constraints stay
-# apart: with the two corners in one session the fast corner took the slow clock latencies, and hold repair in
-# shift alone put five buffers on scan_in[7], which then missed the functional budget by 9 ps at sign-off.
+# Both modes at both corners, each a scene of its own, as in the flow's repairs.
 foreach lib [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]] {
     read_liberty $lib
 }
@@ -9,36 +7,35 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
-foreach {mode sdc} [list func $::env(SDC_SOURCE) shift $::env(TOP_SHIFT_SDC)] {
-    set_mode $mode
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-}
 read_spef -name routed $::env(RESULTS_DIR)/6_final.spef
+# Each mode's scenes exist before its constraints are read, since the port delays count from the clock arrivals
+# that they time.
 set ::scenes {}
-foreach mode {func shift} {
+foreach {mode sdc} [list func $::env(SDC_SOURCE) shift $::env(SHIFT_SDC)] {
+    set_mode $mode
     foreach {corner libs} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
         define_scene ${mode}_$corner -mode $mode -liberty $libs -spef routed
         lappend ::scenes ${mode}_$corner
     }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
 }
+set_mode func
 proc top_eco_report {when} {
     foreach scene $::scenes {
         foreach {kind delay} {setup max hold min} {
             set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
             if {$path ne ""} {
-                utl::info FLW 981 [format "%s, %s: %s %.1f ps at %s" $when $scene $kind [expr {[$path slack] * 1e12}] \
+                utl::info FLW 987 [format "%s, %s: %s %.1f ps at %s" $when $scene $kind [expr {[$path slack] * 1e12}] \
                     [get_full_name [$path endpoint]]]
             }
         }
     }
 }
 
-# SHIFT HOLD
-# The functional flow sees hclk and clk_smp as unrelated and leaves hold across them to the crossings' own
-# logic. In shift both trees carry scan_clk, so the paths from the bus registers into the context SRAMs and from
-# scan_in into the chain heads are timed there. Hold is mended on the routed wires, in every scene at once, so
-# that no hold cell breaks functional setup.
+# LAST HOLD MISSES
+# The flow's repairs judge hold by the global routes. What the extracted wires of the routed top still miss, in
+# either mode, is mended here in every scene at once, so that no hold cell breaks setup in another.
 top_eco_report "before the ECO"
 remove_fillers
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)

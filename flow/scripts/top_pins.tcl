@@ -47,14 +47,8 @@ for {set i 0} {$i < 88} {incr i} {
 lappend middle clk_smp scan_clk rst_n scan_mode scan_en
 set spacing 0.192
 set width [expr {([llength $middle] + 1) * $spacing}]
-set bins_x {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_32x46"} {
-        set box [$inst getBBox]
-        lappend bins_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    }
-}
-set target [expr {([tcl::mathfunc::min {*}$bins_x] + [tcl::mathfunc::max {*}$bins_x]) / 2}]
+source $::env(TOP_SCRIPTS)/top_bins.tcl
+set target [top_bin_centre $block]
 set word_x [lsort -real [dict values $words]]
 set best {}
 foreach a [lrange $word_x 0 end-1] b [lrange $word_x 1 end] {

@@ -136,10 +136,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr index
     }
     $lane_input connect $previous
-    utl::info FLW 951 "Chain $chain: $length top stages ($bus_count on hclk), then u_lane0."
+    utl::info FLW 955 "Chain $chain: $length top stages ($bus_count on hclk), then u_lane0."
 }
 if {[dict size $second_stages]} {
-    utl::error FLW 952 "Second synchronizer stages without their first: [join [dict keys $second_stages] {, }]."
+    utl::error FLW 956 "Second synchronizer stages without their first: [join [dict keys $second_stages] {, }]."
 }
 
 # SCAN ENABLE TO THE LANES
@@ -168,6 +168,6 @@ foreach iterm [$se_net getITerms] {
     }
 }
 if {$moved != 8} {
-    utl::error FLW 953 "scan_en reaches $moved lane pins, expected 8."
+    utl::error FLW 957 "scan_en reaches $moved lane pins, expected 8."
 }
-utl::info FLW 954 "scan_en reaches the eight lanes through scan_en_lanes_root."
+utl::info FLW 958 "scan_en reaches the eight lanes through scan_en_lanes_root."

@@ -6,9 +6,11 @@ export VERILOG_FILES = $(PROJECT_DIR)/build/synth/tr_lane/tr_lane.v
 export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/tr_lane.func.sdc
 export SDC_SOURCE = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/tr_lane.shift.sdc
 
 # LIBRARIES
-# Flops and clock buffers take the first threshold named. Repair is done at both corners.
+# Flops and clock buffers take the first threshold named. Repair after the tree and at global route works on
+# both modes at both corners.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -46,5 +48,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 # Detailed routing starts only from a global route without overflow that misses setup by 10 ps at most.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/repair_scenes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/lane_route_gate.tcl
 export LANE_ROUTE_SETUP_MISS = 10

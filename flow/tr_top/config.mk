@@ -6,6 +6,7 @@ export VERILOG_FILES = $(PROJECT_DIR)/build/synth/tr_top/tr_top.v
 export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/tr_top.func.sdc
 export SDC_SOURCE = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/tr_top.shift.sdc
 export TOP_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
 # The top shares the machine with other runs, so its steps keep to eight threads.
@@ -83,6 +84,7 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/repair_scenes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_gate.tcl
 export TOP_ROUTE_MISS = 10
 export TOP_ROUTE_OVERFLOW = 100
@@ -97,7 +99,6 @@ export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/tr_lane/orfs/results/asap7/tr_lane/base/6_final.gds
 
 # ECO
-# Shift-mode hold is mended on the routed top, and the result is the flow's variant eco.
-export TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/tr_top.shift.sdc
+# The last hold misses of either mode are mended on the routed top, and the result is the flow's variant eco.
 export TOP_ECO_HOLD_MARGIN = 10
 export TOP_ECO_RESULTS = $(WORK_HOME)/results/asap7/tr_top/eco
