@@ -29,14 +29,16 @@ SRAMS := fakeram_32x46 fakeram_256x128 fakeram_256x64
 kit_wrappers := $(wildcard rtl/common/asap7/*.v)
 common_rtl := $(filter-out $(patsubst rtl/common/asap7/%,rtl/common/%,$(kit_wrappers)),$(wildcard rtl/common/*.v)) \
     $(kit_wrappers)
-RTL.tr_lane := $(wildcard rtl/lane/*.v) $(common_rtl)
+# The lane holds no SRAM, so the SRAM wrappers are no input of its stages.
+lane_rtl := $(filter-out rtl/common/sram_%,$(common_rtl))
+RTL.tr_lane := $(wildcard rtl/lane/*.v) $(lane_rtl)
 RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(common_rtl)
 BLACKBOXES.tr_lane :=
 BLACKBOXES.tr_top := tr_lane
 MACRO_LIBS.tr_lane :=
 MACRO_LIBS.tr_top := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 # The equivalence check compares with the RTL as simulated, wrappers included.
-REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
+REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(filter-out rtl/common/sram_%,$(wildcard rtl/common/*.v))
 REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
 # Scripts that only report or draw are left out of the stage keys.
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
@@ -301,12 +303,28 @@ pictures:
 	    IMAGE_WIDTH=700 UNITS="$(TOP_UNITS)" openroad -gui -exit -no_splash flow/scripts/unit_picture.tcl \
 	    > $(BUILD)/tr_top/unit_picture.log 2>&1
 
+# SIGN-OFF
+# From the committed files: both levels to GDS, each level's sign-off run with its record, then the project's own
+# checks. The lane's run goes on while the top is laid out, and the top's run reads the lane's. Every check runs
+# even where an earlier one failed, and the target fails if any did.
+OWN_CHECKS := tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop
+
+.PHONY: signoff signoff-tr_lane signoff-tr_top
+signoff:
+	status=0; $(MAKE) -k -j2 signoff-tr_top || status=1; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+
+signoff-tr_lane: $(call stamp,tr_lane,views)
+	signoff run signoff/tr_lane.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-tr_top: $(call stamp,tr_top,eco) signoff-tr_lane
+	signoff run signoff/tr_top.toml -j $(SIGNOFF_JOBS) --record
+
 # PROJECT CHECKS
 # The checks that the sign-off command does not run. They read what the flow and sign-off have left in build/,
 # and fail on a missing file instead of rebuilding a level.
 CHECKS_DIR ?= $(BUILD)/checks
 
-.PHONY: four-state scan-shift-tr_lane scan-shift-tr_top flat-timing
+.PHONY: four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop
 
 # Both levels from an unknown start through a power-on reset and a restart, with the kit's clock selects.
 four-state:
@@ -355,3 +373,9 @@ endif
 	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).rpt) > $(FLAT)/flat_timing.rpt
 	@sed -n "/^SUMMARY/,/^FLAT TIMING [A-Z]*[: ]/p" $(FLAT)/flat_timing.rpt
 	@! grep -q "^FLAT TIMING \(FAIL\|OPEN\)" $(FLAT)/flat_timing.rpt
+
+# The top's outline against 3.5:1 and the static drop of both levels added per rail, from the routed top and
+# both sign-off reports.
+outline-drop:
+	sim/check_outline_drop.py $(BUILD)/tr_top/tr_top.final.def $(BUILD)/signoff/tr_lane/report.json \
+	    $(BUILD)/signoff/tr_top/report.json
