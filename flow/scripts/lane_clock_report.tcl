@@ -115,6 +115,7 @@ foreach clock $clocks {
         }
     }
     if {![llength $values]} {
+        puts "NOTE no port meets a $clock register, so $clock has no port-register band"
         continue
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
