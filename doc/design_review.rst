@@ -295,3 +295,56 @@ the sizes and the reset sequence were found sound.
      - The two 256x128 SRAMs stand side by side and the 256x64 under one of
        them, 126 um in all.
      - top floorplan (run r03)
+
+Surviving mutants
+-----------------
+
+Two mutants that the sign-off mutant check leaves alive at the top change
+no output under any input sequence that the interface note allows. Each is
+argued from the cycle counts below, which the top bench runs confirm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``capture`` inverted as the enable of ``wb_onu <= armed_onu`` in
+       ``burst_lane``, so that ``wb_onu`` follows ``armed_onu`` in every
+       cycle but the capture. ``wb_onu`` is read only in the cycle after the
+       lane's write-back grant, and ``armed_onu`` changes only at the lane's
+       own context-read grant. A lane captures its state at block cycle 3
+       of its end block and its write-back is granted by cycle 11, while
+       context reads are granted from cycle 17 to 52, so the mutant writes
+       the same address. Only a jump of the block cycle could bring a read
+       forward, and that needs a ``TIMEBASE`` write with bursts scheduled or
+       a bin stream off its 48-and-16 pattern, which the interface note
+       excludes.
+     - none
+     - None, an equivalent mutant.
+     - every top bench run passes with the mutant applied; over those runs
+       captures fall at block cycle 3, write-back grants at 4 to 11 and
+       read grants at 17 to 52
+   * - M2
+     - ``core_rst_n`` stuck at 0 in ``abort`` in ``core_regs``, so that a
+       commit is also dropped in the first cycle after the core reset ends.
+       This differs only for a ``COMMIT`` request that executes in that
+       cycle. The hclk side sends a new core request only after its
+       synchronizer shows the core out of reset, at least one hclk cycle
+       later. A request sent before it saw the reset is released at the
+       latest when a waiting commit is dropped, two cycles into the reset,
+       and executes by cycle 20 of the reset, while a core reset lasts at
+       least 23 cycles. In silicon a synchronizer that resolves one hclk
+       cycle late could move that request into the first cycle after the
+       reset, where the design executes it and the mutant would drop it and
+       hold later staging, ``COMMIT`` and ``CONTROL`` accesses until
+       ``hresetn``.
+     - none
+     - None, an equivalent mutant in simulation.
+     - every top bench run passes with the mutant applied; a one-cycle
+       ``rst_n`` pulse swept over 16 cycles across a waiting commit gave
+       the latest execution at cycle 20 of a 23-cycle core reset

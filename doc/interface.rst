@@ -359,6 +359,19 @@ Resets
      - context beats, ``burst_start`` and ``burst_end`` are not taken while
        it is low; a transfer in the first cycle with it high is taken
 
+Resets close together
+---------------------
+
+Whether both resets are asserted together is decided in each clock domain.
+``TIMEBASE`` is cleared at a clk_smp edge at which both resets are seen low
+on the clk_smp side. ``rst_n`` is seen there as soon as it falls, but
+``hresetn`` passes a two-flop synchronizer, so it still counts as low at the
+first two clk_smp edges after its release. An ``rst_n`` that falls before
+the second of those edges therefore clears ``TIMEBASE``, and one that falls
+after it keeps it. The staging registers are cleared only at an hclk edge
+with both resets low, so an ``rst_n`` that falls after ``hresetn`` is
+released keeps them in either case.
+
 
 Lane port budgets
 -----------------

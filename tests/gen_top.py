@@ -818,7 +818,8 @@ def aligned_again(sim, after):
 
 
 def hclk_reset(sim):
-    """hresetn alone in mid-traffic, with an AHB access and a burst-map transfer as it ends."""
+    """hresetn alone in mid-traffic, with an AHB access and a burst-map transfer as it ends, and then rst_n just
+    after hresetn."""
     run = sim.run
     yield from power_on(sim, timebase=9)
     onus = onu_set(6, first=80, seed="hreset")
@@ -873,7 +874,41 @@ def hclk_reset(sim):
     run.read(COEF_STAGE + 8, 0x600DF00D)
     at = run.deadline()
     yield lambda: sim.now >= at
+
+    # rst_n falling just after hresetn is released, first just after the second clk_smp edge that follows the
+    # release, which keeps TIMEBASE, then just before it, which clears TIMEBASE and the model's block offset
+    staged = 0x5EED_0A0A
+    run.write(STATE_STAGE, staged)
+    for late, timebase in ((1, 9), (0, 0)):
+        fall = rst_n_after_hresetn(sim, late)
+        if not timebase:
+            run.effect(fall, lambda model: setattr(model.model, "block_offset", 0))
+        run.until(fall + 80)
+        run.read(TIMEBASE, timebase, 0x3F | 0xF << 8)
+        run.read(STATE_STAGE, staged)
+        run.deadline()
+        yield lambda: sim.now > fall + 80
+    at = run.deadline()
+    yield lambda: sim.now >= at
     yield from finish(sim)
+
+
+def rst_n_after_hresetn(sim, late):
+    """An hresetn pulse over three hclk edges, then rst_n low for four cycles. rst_n falls just before the second
+    clk_smp edge after the release, or late cycles after that. Returns the cycle in which rst_n falls.
+
+    hresetn rises 1 ns after the hclk edge that the bench takes 0.3 ns after the clk_smp edge of a cycle 5k + 2,
+    so the second clk_smp edge after it is that of the cycle three later.
+    """
+    run = sim.run
+    run.deadline()
+    edge = hclk_edge(run.clock + 10)
+    run.until(edge)
+    run.hreset(3)
+    fall = edge + 5 * 3 + 3 + late
+    run.at(fall, OP_RESET, 0)
+    run.at(fall + 4, OP_RESET, 1)
+    return fall
 
 
 def reset_phases(sim):
