@@ -83,7 +83,8 @@ Top ports
      -
      -
      - test mode and shift enable, both held low in functional mode and
-       high through shift, so neither has a budget
+       high through shift, so neither has a budget. While ``scan_mode`` is
+       high no SRAM is selected, and every SRAM keeps its contents.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - scan_clk

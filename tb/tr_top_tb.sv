@@ -8,6 +8,7 @@ module tr_top_tb;
   localparam int LANES = 8;
   localparam int OFFERS = 64;
   localparam real HCLK_NS = 5.0;
+  localparam real SCAN_NS = 10.0;
 
   // clk_smp event codes
   localparam logic [7:0] OP_VALID = 8'd1;
@@ -16,6 +17,7 @@ module tr_top_tb;
   localparam logic [7:0] OP_STREAM = 8'd4;
   localparam logic [7:0] OP_MAP = 8'd5;
   localparam logic [7:0] OP_REBASE = 8'd6;
+  localparam logic [7:0] OP_SCAN = 8'd7;
 
   // AHB program codes
   localparam logic [7:0] AHB_WRITE = 8'd1;
@@ -137,6 +139,20 @@ module tr_top_tb;
     forever #(HCLK_NS / 2.0) hclk = ~hclk;
   end
 
+  // scan_clk runs only in scan mode, with its edges clear of both other clocks
+  logic scan_clock_on = 1'b0;
+
+  initial begin
+    #0.25;
+    forever begin
+      #(SCAN_NS / 2.0);
+      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+    end
+  end
+
+  // In scan mode the slave runs on scan_clk, so the AHB master follows it there.
+  wire bus_clock = scan_mode ? scan_clk : hclk;
+
   // ERRORS
   int errors = 0;
 
@@ -230,6 +246,16 @@ module tr_top_tb;
     return rebase_from >= 0 && now >= rebase_from && (!rebased || now < rebase_resume);
   endfunction
 
+  // SCAN MODE
+  // Outputs are not compared from the start of scan mode until the cycle given with it, after the resets that
+  // follow. The burst map offers left at its end are dropped.
+  int quiet_from = -1;
+  int quiet_to = -1;
+
+  function automatic logic quiet(input int now);
+    return quiet_from >= 0 && now >= quiet_from && now < quiet_to;
+  endfunction
+
   // INPUTS
   task automatic drive(input int t);
     logic [127:0] entry;
@@ -264,6 +290,17 @@ module tr_top_tb;
           rebase_resume = int'(entry[87:64]);
           rebase_to = int'(entry[63:32]);
           rebase_fall = int'(entry[31:0]);
+        end
+        OP_SCAN: begin
+          scan_mode = entry[64];
+          scan_en = entry[64];
+          scan_clock_on = entry[64];
+          if (entry[64]) begin
+            quiet_from = t;
+            quiet_to = int'(entry[31:0]);
+          end else begin
+            offer_head = offer_tail;
+          end
         end
         default: fail($sformatf("cycle %0d: unknown event %0d", t, entry[95:88]));
       endcase
@@ -360,7 +397,7 @@ module tr_top_tb;
 
     if (t < check_from)
       return;
-    if (suspended(t - shift)) begin
+    if (suspended(t - shift) || quiet(t - shift)) begin
       for (int k = 0; k < LANES; k++) begin
         hash[k] = HASH_START;
         window_words[k] = 0;
@@ -401,7 +438,7 @@ module tr_top_tb;
   task automatic hreset_cut(input logic [31:0] address, input int reset_cycles);
     hresetn = 1'b0;
     repeat (reset_cycles) begin
-      @(posedge hclk);
+      @(posedge bus_clock);
       #1;
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail($sformatf("AHB %h: ready %b response %b after an edge with hresetn low",
@@ -425,7 +462,7 @@ module tr_top_tb;
       ahb_htrans = 2'b10;
       ahb_hwrite = write;
       ahb_hsize = size;
-      @(posedge hclk);
+      @(posedge bus_clock);
       #1;
     end
     ahb_idle();
@@ -444,7 +481,7 @@ module tr_top_tb;
     if (cut_at_once)
       hreset_cut(address, reset_cycles);
     else forever begin
-      @(posedge hclk);
+      @(posedge bus_clock);
       if (abort_after >= 0 && waited == abort_after) begin
         #1;
         ahb_hwdata = '0;
@@ -486,7 +523,7 @@ module tr_top_tb;
     logic [31:0]  rdata;
     logic         error;
     ahb_idle();
-    @(posedge hclk);
+    @(posedge bus_clock);
     #1;
     for (int index = 0; index < ahb_count; index++) begin
       entry = run[ahb_base + index];
@@ -516,7 +553,7 @@ module tr_top_tb;
         end
         AHB_UNTIL: begin
           while (cycle - shift < int'(entry[95:64]))
-            @(posedge hclk);
+            @(posedge bus_clock);
           #1;
         end
         AHB_DEADLINE: begin
@@ -525,7 +562,7 @@ module tr_top_tb;
         end
         AHB_RESET: begin
           hresetn = 1'b0;
-          repeat (int'(entry[95:64])) @(posedge hclk);
+          repeat (int'(entry[95:64])) @(posedge bus_clock);
           #1;
           hresetn = 1'b1;
         end
@@ -540,12 +577,12 @@ module tr_top_tb;
           ahb_haddr = entry[95:64];
           ahb_htrans = entry[100] ? 2'b00 : 2'b10;
           ahb_hwrite = 1'b1;
-          @(posedge hclk);
+          @(posedge bus_clock);
           #1;
           ahb_idle();
           ahb_hwdata = entry[63:32];
           hready_low = 1'b0;
-          @(posedge hclk);
+          @(posedge bus_clock);
           if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
             fail($sformatf("AHB step %0d: ready %b response %b after an ignored transfer", index, ahb_hreadyout, ahb_hresp));
           #1;

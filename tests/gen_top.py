@@ -21,6 +21,7 @@ OP_LANE = 3
 OP_STREAM = 4
 OP_MAP = 5
 OP_REBASE = 6
+OP_SCAN = 7
 
 # AHB program codes
 AHB_WRITE = 1
@@ -47,6 +48,9 @@ COEF_STAGE = 0x20
 STATE_STAGE = 0x40
 COMMIT = 0x48
 ID_VALUE = 0x44545201
+
+# clk_smp cycles in one scan_clk cycle
+SCAN_CYCLES = 10
 
 # clk_smp cycles that an AHB step may take, with margin (measured: 10 for a staging access, 30 for a core one)
 HCLK_CYCLES = 5
@@ -140,6 +144,7 @@ class TopRun:
         self.effects = []
         self.throughput = False
         self.rebase = None         # (from, resume, deadline)
+        self.scan = None           # (first cycle in scan mode, first of the port reset after it, first checked)
         self.check_from = 32
         self.race = []             # (lane, first cycle, last cycle, group) of bursts that may see either context
         self.readbacks = []        # (AHB step, cycle, ONU) of loop states read back
@@ -233,6 +238,8 @@ class Replay:
                 self.stream = dict(start=t, blocks=arg)
             elif op == OP_MAP:
                 self.offers.append(data & 0xFFFFFF)
+            elif op == OP_SCAN and not arg & 1:
+                self.offers = []
 
         data = 0
         for k in range(16):
@@ -292,6 +299,11 @@ class Sim:
             if (other if self.alternative else cycle) == t:
                 call(self.model)
         ins = self.replay.drive(t)
+        # The model stands still in scan mode and wakes in the port reset that ends it.
+        if self.run.scan and self.run.scan[0] <= t < self.run.scan[1]:
+            self.outs.append(dict(self.outs[-1]))
+            self.t += 1
+            return
         accepted = ins["bmap_valid"] and self.ready
         out = self.model.step(dict(ins), t)
         if accepted:
@@ -347,6 +359,8 @@ def expected(run, sim, alternative=None):
         resume = fall + run.rebase[1]
 
     def suspended(t):
+        if run.scan is not None and run.scan[0] <= t < run.scan[2]:
+            return True
         return run.rebase is not None and t >= run.rebase[0] and t < resume
 
     def signatures(outputs):
@@ -418,6 +432,8 @@ def write_run(run, streams):
 
     events = []
     for cycle, op, arg, data in sorted(run.events, key=lambda item: item[0]):
+        if op == OP_SCAN and arg & 1:
+            data = run.scan[2]
         if op == OP_REBASE:
             arg = streams["resume"]
             data = (run.rebase[2] & MASK32) << 32 | streams["fall"]
@@ -1330,6 +1346,65 @@ def handshake(sim):
     yield from finish(sim)
 
 
+def scan_hold(sim):
+    """Context SRAM words kept through scan mode, in which AHB commits and burst ends would write them."""
+    run = sim.run
+    yield from power_on(sim)
+    onus = onu_set(6, first=110, seed="scan")
+    ready = program(sim, onus)
+    yield from aligned(sim)
+    yield lambda: sim.now >= ready
+    base = sim.block() + 3
+    plan = Plan(sim)
+    for lane in range(4):
+        plan.burst(2 * lane, onus[lane], base, 4)
+    yield from run_plan(plan, base + 2)
+
+    # The bins stop after one more stream block, so that the block counter runs on alone and the ends of the four
+    # bursts fall in scan mode.
+    stop = sim.now + (sim.stream_at - sim.now) % 64
+    run.at(stop, OP_STREAM, 1)
+    yield lambda: sim.now >= stop + 64 and sim.block() >= base + 3
+    assert sim.block() == base + 3, "scan mode would begin after the burst ends"
+    start = sim.now + 2
+    fall = start + 300 * SCAN_CYCLES
+    run.scan = (start, fall, fall + 100)
+    run.at(start, OP_SCAN, 1)
+
+    # staging writes and commits on scan_clk, answered as they may be
+    coefficients = coefficient_word(onus[4].profile % 15 + 1)
+    run.until(start + 5)
+    for index in range(8):
+        run.write(COEF_STAGE + 4 * index, (coefficients >> (32 * index)) & MASK32, resp=ANY)
+    run.write(COMMIT, commit_word(onus[4].number, 0), resp=ANY)
+    for onu in (onus[5], onus[0]):
+        word = Onu(onu.number, onu.profile, (onu.phase + 1.5) % 4, -onu.freq).state()
+        run.write(STATE_STAGE, word & MASK32, resp=ANY)
+        run.write(STATE_STAGE + 4, word >> 32, resp=ANY)
+        run.write(COMMIT, commit_word(onu.number, 1), resp=ANY)
+    run.write(COMMIT, commit_word(onus[1].number, 1, read=True), resp=ANY)
+    run.ahb_step(AHB_DEADLINE, 0, fall - 10 * SCAN_CYCLES)
+
+    # both resets, the port reset still in scan mode
+    run.at(fall, OP_RESET, 0)
+    run.at(fall + 20, OP_SCAN, 0)
+    run.until(fall + 30)
+    run.hreset(4)
+    run.at(fall + 60, OP_RESET, 1)
+
+    # every word as it was before scan mode
+    run.until(fall + 140)
+    for onu in onus:
+        read_state(sim, onu.number, run.clock)
+        run.write(COMMIT, commit_word(onu.number, 0, read=True))
+        word = onu.coefficients()
+        for index in range(8):
+            run.read(COEF_STAGE + 4 * index, (word >> (32 * index)) & MASK32, 0xFFFF if index == 7 else MASK32)
+    done = run.deadline()
+    yield lambda: sim.now >= done
+    yield from finish(sim)
+
+
 def scenarios():
     return {
         "workload": (lambda: TopRun("workload", 9000), workload),
@@ -1344,6 +1419,7 @@ def scenarios():
         "restart": (lambda: TopRun("restart", 9000), restart),
         "slips": (lambda: TopRun("slips", 20000), slips),
         "handshake": (lambda: TopRun("handshake", 12000, block_offset=7), handshake),
+        "scan_hold": (lambda: TopRun("scan_hold", 12000), scan_hold),
     }
 
 
