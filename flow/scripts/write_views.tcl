@@ -7,10 +7,11 @@ source $::env(PROJECT_DIR)/flow/scripts/set_rc.tcl
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
-# The top adds the lane's clock latency from the model's own arcs, so the source latency stays out.
+# The level above adds the block's clock latency from the model's own arcs, so the source latency stays out.
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name tr_lane_$::env(CORNER) $::env(OUT)/tr_lane_$::env(CORNER).lib
+set level [[ord::get_db_block] getName]
+write_timing_model -library_name ${level}_$::env(CORNER) $::env(OUT)/${level}_$::env(CORNER).lib
 if {$::env(CORNER) eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $::env(OUT)/tr_lane.lef
+    write_abstract_lef -bloat_occupied_layers $::env(OUT)/$level.lef
 }
