@@ -1,0 +1,547 @@
+Dykhtau-TR integration notes
+============================
+
+Dykhtau-TR is handed to the chip as one hard macro, ``tr_top``, which the
+chip places four times, once per PON port. Each copy holds eight hardened
+lanes (``tr_lane``, ``u_lane0`` to ``u_lane7`` from west to east) in a row
+along its south edge, and the shared logic with its 11 SRAMs in a strip
+along the north edge. It runs on clk_smp (1 GHz) and hclk (200 MHz, AHB-Lite),
+and on scan_clk (100 MHz) in scan shift. The lane is delivered as well, for
+flat timing, ECOs and checks that look inside the top.
+
+The figures that depend on the layout are kept in one table at the end
+(`Figures as built`_), each with the run that made it. The layouts are
+being rebuilt, and the table will follow them run by run. The rules and
+budgets in the other sections are part of the design.
+
+Hand-off views
+--------------
+
+``make views`` writes both levels' views from the routed databases that
+sign-off judged, into ``build/tr_lane/handoff/`` and
+``build/tr_top/handoff/``. It reads what the flow and sign-off have left and
+fails on a missing file instead of rebuilding a level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - how it is made
+   * - GDS
+     - ``tr_lane.gds``, ``tr_top.gds``
+     - The lane's is the flow's stream, checked and copied. The top's is
+       merged again from the flow's stream, the lane's GDS and the kit's
+       cells, because the flow's stream holds the kit cells and vias that
+       the lane also uses twice over.
+   * - abstract
+     - ``tr_lane.lef``, ``tr_top.lef``
+     - The router's abstract of the routed database, with pins, both supply
+       pins and all layers in use blocked over the whole outline.
+   * - timing views
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - One router session per corner, in functional mode, from the
+       constraints without their driving cells and with the routed
+       parasitics. The lane's are the views that the top was laid out and
+       signed off with.
+   * - netlist
+     - ``tr_lane.v``, ``tr_top.v``
+     - The routed database without fillers, taps and decaps. The top's
+       netlist instantiates ``tr_lane`` and the SRAMs as cells.
+   * - parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - The router's extraction with the kit's rules. The rules have one
+       model, so the three files are equal, as they are at sign-off.
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The constraints of both modes as signed off.
+   * - read-back
+     - ``readback.rpt``
+     - See below.
+
+``make views`` checks each GDS with KLayout. It must have one top cell of
+the level's name, kit cells equal to the kit's GDS shape for shape, a
+``tr_lane`` in the top equal to the lane's GDS, and no empty cell but the
+three SRAM masters. Those are ``fakeram_32x46``, ``fakeram_256x128`` and
+``fakeram_256x64``, which the kit gives as abstract and typical Liberty
+only. They stay empty cells of those names in ``tr_top.gds``, and the
+chip's merge must supply the memories' layout under them.
+
+The read-back links each level's netlist in a fresh router session per
+corner, against the kit's views, the SRAMs' and the lane's abstract and
+timing views, and the level's abstract. It then fails on any of the
+following:
+
+- an instance without a timing view, or an abstract or timing view pin that
+  is no port of the netlist, or the reverse
+- an abstract without two supply pins or without obstructions
+- a net with loads that the parasitics leave out
+- a worst setup or hold slack, in either mode at any corner, more than
+  10 ps from the level's sign-off run. The read-back times with the
+  router's extraction and timer, sign-off with its own.
+
+A missing file, a link error or a figure missing from the sign-off report
+stops it. We saw it fail on a netlist with an unknown cell, on a missing
+parasitics file and on an abstract with one pin renamed, and the GDS check
+fail on the flow's stream of the top, for its doubled cells. On the
+databases of runs r10 and r11 both pass, the read-back at all three
+corners.
+
+Not done: the views of the layouts now being rebuilt, a chip-level DRC or
+LVS with these views, and timing views of the shift mode (shift is timed
+from the netlist, the parasitics and the shift constraints).
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``tr_top``
+     - ``tr_lane``
+   * - orientation
+     - R0, with the neighbouring equalizers to the north
+     - R0 in the top
+   * - pins
+     - north edge on M5, west edge and ``scan_out`` on the east edge on M4
+     - north edge on M5
+   * - signal routing inside
+     - M2 to M7
+     - M2 to M6
+   * - power grid
+     - M7 to M9 mesh over the die, supply pins on M9
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - blocked in the abstract
+     - M1 to M9 over the whole outline
+     - M1 to M6 over the whole outline
+
+Nothing of the chip may route over ``tr_top``. The chip's wires reach the
+pins from outside the outline, on M5 at the north edge and on M4 at the west
+and east edges, and its supplies reach the block only at the M9 pins under
+the bumps. Inside, the top routes over its lanes on M7 and runs its mesh
+over them.
+
+Place each copy with its origin on a multiple of 0.432 um in x and 2.16 um
+in y. That keeps its M5 and M4 pins on the kit's tracks and its rows on the
+site grid, as the top does for its lanes. The abstract and the read-back
+were made at R0 only.
+
+Pin order
+---------
+
+The abstract is the reference for the pins' positions. The order follows
+the neighbouring equalizers' bit order and is part of the design.
+
+``tr_top``, north edge, M5, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins, in order
+     - position
+   * - lane k, k = 0 to 7
+     - ``smp_in_data[128k]`` to ``[128k+127]``, then ``smp_out_valid[k]``
+       and ``smp_out_data[128k]`` to ``[128k+127]``
+     - above lane k, each bit at the x of the lane pin that it feeds or
+       comes from
+   * - middle
+     - ``smp_in_valid``, ``bin_in_valid``, ``bin_in_data[0]`` to ``[87]``,
+       ``clk_smp``, ``scan_clk``, ``rst_n``, ``scan_mode``, ``scan_en``
+     - 0.192 um apart, in the gap between lane 3's input and output words,
+       over the bin SRAMs
+
+``tr_top``, west edge, M4, south to north, 0.192 um apart from 10 um above
+the south edge: ``scan_in[0]`` to ``[7]``, ``hclk``, ``hresetn``,
+``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_htrans[0]`` to ``[1]``,
+``ahb_hsize[0]`` to ``[2]``, ``ahb_hburst[0]`` to ``[2]``, ``ahb_hprot[0]``
+to ``[3]``, ``ahb_haddr[0]`` to ``[31]``, ``ahb_hwdata[0]`` to ``[31]``,
+``ahb_hrdata[0]`` to ``[31]``, ``ahb_hreadyout``, ``ahb_hresp``,
+``bmap_data[0]`` to ``[23]``, ``bmap_valid``, ``bmap_ready``.
+
+``tr_top``, east edge, M4, south to north, 0.192 um apart from 4 um above
+``u_lane7``'s north edge: ``scan_out[0]`` to ``[7]``, where the chains leave
+the last lane.
+
+``tr_lane``, north edge, M5, west to east, 0.144 um apart (three tracks):
+``smp_in_data[0]`` to ``[127]``, ``smp_in_valid``, ``bin_data[0]`` to
+``[45]``, ``bin_valid``, ``ctx_data[0]`` to ``[63]``, ``ctx_valid``,
+``ctx_index[0]`` to ``[2]``, ``burst_start``, ``burst_end``, ``div_start``,
+``rst_n``, ``clk_smp``, ``scan_mode``, ``scan_en``, ``scan_in[0]`` to
+``[7]``, ``scan_out[0]`` to ``[7]``, ``state_data[0]`` to ``[63]``,
+``state_valid``, ``div_phase[0]`` to ``[1]``, ``status[0]`` to ``[3]``,
+``smp_out_valid``, ``smp_out_data[0]`` to ``[127]``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - mode
+     - what it clocks
+   * - clk_smp
+     - ``clk_smp``
+     - 1.0 ns
+     - func
+     - the top's registers and SRAMs, the top's ÷2 (clk_det), and the
+       lanes' ``clk_smp`` pins, from which each lane makes its clk_det
+       (÷2) and clk_loop (÷4)
+   * - hclk
+     - ``hclk``
+     - 5.0 ns, asynchronous to clk_smp
+     - func
+     - the AHB-Lite slave
+   * - scan_clk
+     - ``scan_clk``
+     - 10.0 ns
+     - shift
+     - all registers, through the clock selects at the clk_smp and hclk
+       roots, with the dividers held
+
+The clock latencies as built are in `Figures as built`_, as the mean
+arrival at each level's port registers from its clock pin, and at the
+lanes' registers from the top's ``clk_smp`` pin. The timing views carry the
+insertion as clock tree path arcs. Sign-off takes 3% of each period as
+setup uncertainty, 8 ps of hold uncertainty and 5% on-chip variation on
+cells and wires, 10% on the SRAMs.
+
+Port budgets and loads
+----------------------
+
+A budget is the delay that the chip may take outside the block, counted
+from the clock edge as it reaches the block's port registers on
+average. When the chip's clock is referred to the block's pin, add the
+mean arrival from `Figures as built`_. All minimum delays are zero. Inputs are
+timed behind a ``BUFx4_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tr_top`` ports
+     - clock
+     - budget
+     - load
+   * - ``smp_in_data``, ``smp_in_valid``
+     - clk_smp
+     - 500 ps input
+     -
+   * - ``bin_in_data``, ``bin_in_valid``
+     - clk_smp
+     - 450 ps input
+     -
+   * - ``smp_out_data``, ``smp_out_valid``
+     - clk_smp
+     - 450 ps output
+     - 5 fF
+   * - ``bmap_data``, ``bmap_valid``
+     - clk_smp
+     - 400 ps input
+     -
+   * - ``bmap_ready``
+     - clk_smp
+     - 400 ps output
+     - 5 fF
+   * - AHB-Lite inputs and ``hresetn``
+     - hclk
+     - 2.2 ns input
+     -
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - hclk
+     - 2.0 ns output
+     - 10 fF
+   * - ``scan_in``
+     - clk_smp in func
+     - 200 ps input
+     -
+   * - ``scan_out``
+     - clk_smp in func
+     - 200 ps output
+     - 5 fF
+   * - ``rst_n``
+     - none
+     - 1 ns from the pin to its synchronizers, no hold check
+     -
+   * - ``scan_mode``, ``scan_en``
+     - none
+     - static, held low in func and high in shift
+     -
+   * - all ports in shift
+     - scan_clk
+     - 2 ns of the 10 ns period, input and output
+     - 5 fF
+
+``hresetn`` is released on an hclk edge and is a synchronous reset of the
+hclk logic, so it keeps the AHB-Lite budget. Into clk_smp it reaches only
+its reset synchronizer, within 4.2 ns of the hclk edge, the 2.2 ns outside
+included, and with no hold check. The timing views leave out exceptions
+that name an end or a through point, so they give ``hresetn`` a hold check
+against clk_smp that sign-off does not make. Time ``rst_n`` and ``hresetn``
+at the chip by this table rather than by the views' arcs.
+
+The lane's budgets are those that the top meets inside itself. They matter
+only for flat timing or an ECO that looks inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tr_lane`` ports
+     - clock at the lane
+     - budget
+   * - ``smp_in_*``, ``ctx_*``, ``burst_start``, ``burst_end``,
+       ``scan_in``
+     - clk_smp
+     - 250 ps input
+   * - ``div_start``, ``rst_n``
+     - clk_smp
+     - 400 ps input
+   * - ``bin_data``, ``bin_valid``
+     - launched on clk_smp, taken on the lane's clk_det
+     - 500 ps input
+   * - all outputs
+     - clk_smp
+     - 200 ps output, 8 fF
+   * - scan ports in shift
+     - scan_clk
+     - 2 ns of the 10 ns period
+
+The constraint files begin with ``source /opt/signoff/sdc.tcl``, the
+sign-off command's helper, for one procedure: ``at_mean_arrival CLOCK``.
+With ``::clock_tree_built`` set to 1 it returns ``-clock CLOCK
+-reference_pin PIN``, where PIN is the port register's clock pin nearest
+the mean arrival, and before the tree it returns ``-clock CLOCK``. Where
+the helper is not installed, replace that line with
+``proc at_mean_arrival {clock} {list -clock $clock}`` and add the mean
+arrivals from `Figures as built`_ to the port delays that use it.
+The constraints name the level's ports and leaf pins. In a flat run of
+the chip, the generated clocks need the copy's instance path in front of
+``u_clocks.u_det_mux.u_mux/Y``, and each lane's clk_det and clk_loop are
+generated at its ``u_clocks.u_det_mux.u_mux/Y`` and
+``u_clocks.u_loop_mux.u_mux/Y`` with the top's ``clk_smp`` as source.
+
+Start-up and resets
+-------------------
+
+One start register in the top restarts all 17 dividers (the top's ÷2 and
+each lane's ÷2 and ÷4) on one clk_smp edge. The cycle-level schedule of
+each reset is in the interface note (*Dykhtau-TR interfaces*, section
+*Resets*). At power-on the chip drives the pins in this order:
+
+#. ``scan_mode`` and ``scan_en`` low, and they stay low in functional mode.
+#. ``rst_n`` and ``hresetn`` low together. Only both together clear
+   ``TIMEBASE`` and the staging registers.
+#. ``clk_smp`` and ``hclk`` running. Both must run before either reset is
+   released, since the releases pass two-flop synchronizers and the start
+   sequencer runs on clk_smp.
+#. ``hresetn`` high on an hclk edge after at least two hclk edges low, and
+   ``rst_n`` high at any time, since it is asynchronous. Either may be
+   released first.
+
+The start pulses at S, the first clk_smp edge after the synchronized
+release of ``rst_n``. All divider counts are 0 at S+4, the core reset ends
+at S+20 and the lanes' at S+22. Until the hclk side sees the core out of
+reset, core registers answer ERROR. The chip then writes ``TIMEBASE``,
+commits the ONU contexts, offers burst-map entries (the first is taken in
+the second cycle after the core reset ends) and starts bins and samples.
+
+A restart is a write of 1 to ``CONTROL`` bit 0 (``RESTART``) over AHB-Lite.
+``rst_n`` and ``hresetn`` stay high and both clocks keep running. The write
+completes with OKAY, and the core is then held in reset for 25 clk_smp
+cycles with the start at the fifth, so the schedule above follows from that
+S. ``TIMEBASE``, the staging registers and the SRAMs keep their contents. A
+restart waits behind a commit in flight and never cuts it.
+
+Each lane returns its ÷4 count on ``div_phase``. From S+4 on it counts 0,
+1, 2, 3 in each lane and equals the top's count in each cycle. clk_det
+rises where the count becomes 0 or 2 and clk_loop where it becomes 0. The
+lane ports are inside the top, so the chip sees the phases through
+``STATUS``: bits 7:0 (lane k differs from the top) read 0, bits 11:10 give
+the top's count, and the sticky ``ERRORS`` bits 7:0 stay clear. The
+project's four-state simulation of both levels shows each lane's phase
+equal to the top's after a power-on reset and after a restart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what the chip sees
+   * - ``rst_n``
+     - The core, the divided clocks and the lanes reset and restart as above.
+       Queues, contexts in flight and ``ERRORS`` are cleared, ``TIMEBASE``,
+       staging and SRAM contents are kept. ``bmap_ready`` and
+       ``smp_out_valid`` are low and core registers answer ERROR until the
+       core is out of reset.
+   * - ``hresetn``
+     - The AHB-Lite slave returns to ready. The core and its dividers run
+       on, a commit in flight finishes, and a request that had already
+       crossed into clk_smp may take effect.
+   * - ``CONTROL.RESTART``
+     - As ``rst_n``, without touching the pins.
+
+Scan
+----
+
+Each level has eight chains. At the top, chain c enters at ``scan_in[c]``
+on the west edge, runs through the top's segment and then through chain
+c of ``u_lane0`` to ``u_lane7``, and leaves at ``scan_out[c]`` on the east
+edge. No chain ends on a synchronizer's first stage. The chain lengths and
+which chains invert are in `Figures as built`_. The kit's scan flops have
+an inverting output only, so a chain inverts its data where it passes an
+odd number of inverting stages.
+
+In shift the chip drives ``scan_mode`` and ``scan_en`` high and clocks
+``scan_clk`` at up to 100 MHz, with 2 ns of each period for its paths to
+``scan_in`` and from ``scan_out``. ``scan_mode`` puts scan_clk on the top's
+clk_smp and hclk roots, lets each lane's clock selects pass the lane's clock
+pin, and holds the dividers. The reset synchronizers pass ``rst_n`` and
+``hresetn`` straight from the pins, and the shift constraints time the
+other ports as a plain input or output on scan_clk. ``scan_en`` has no
+timing in either mode, so change it only while scan_clk is stopped.
+
+Each SRAM wrapper gates its select and write enable with ``scan_mode``,
+so all 11 SRAMs are deselected while ``scan_mode`` is high and keep their
+contents through a shift. The scan shift simulation asserts this in each
+shift cycle. The layouts of runs r10 and r11 were made before this change.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. Sign-off
+takes SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and
+0 C. Supplies enter the top at 16 um bumps on M9, VDD and VSS columns
+alternating, each rail's columns 50 um apart and its rows 50 um apart, with
+a VDD column over the middle of the bin SRAMs. The abstract's supply pins
+are the two M9 straps under each bump, and sign-off feeds each rail at
+three points along each of those straps. The chip's bumps must land on
+the bump positions in `Figures as built`_.
+
+The static drop limit of 3% per rail is shared out as 2.0% for the top and
+1.0% for each lane, because their drops add. Sign-off reads the top's drop
+from ideal supplies at the bump points, so the chip's package and its
+grid above the bumps are outside this budget.
+
+Power
+-----
+
+The power figure is the top's sign-off figure at TT from the sustained
+workload of the top's testbench, at full throughput. Activity comes from a
+simulation without cell delays, so glitch power is left out. Each lane counts with the power of its sign-off run
+on the lane's testbench, not with its share of the workload.
+
+Estimates
+---------
+
+The SRAM models are typical-only, so these figures are estimates:
+
+- the SRAMs' share of power, and with it the top's total
+- the static drop, which takes the SRAMs at 1.5 mW (32x46), 3 mW (256x128)
+  and 2 mW (256x64)
+- slack at SS and FF on paths that start or end at an SRAM, and the
+  arcs of the top's timing views through those paths, which sign-off
+  covers with 10% derate each way on the SRAM cells.
+
+Figures as built
+----------------
+
+Run r10 is the lane's sign-off, r11 the top's on that lane, r12 flat timing
+of both. Slack is at SS for setup and at FF for hold unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tr_lane``
+     - ``tr_top``
+     - run
+   * - outline
+     - 78.084 x 124.2 um
+     - 769.716 x 208.71 um
+     - r10, r11
+   * - north pins, x
+     - 5.484 to 72.588 um
+     - 78.060 to 762.060 um
+     - r10, r11
+   * - middle group of north pins, x
+     -
+     - 366.924 to 384.972 um
+     - r11
+   * - west pins, y
+     -
+     - 9.996 to 38.412 um
+     - r11
+   * - east pins, y
+     -
+     - 130.380 to 131.724 um
+     - r11
+   * - bump centres
+     -
+     - VDD at x = 34.912 + 50k um, VSS at x = 59.912 + 50k um (k = 0 to
+       14), at y = 25, 75, 125 and 175 um, so 60 bumps and 120 pin shapes a
+       rail
+     - r11
+   * - clk_smp at the level's port registers, SS / TT / FF
+     - 302.3 / 217.6 / 169.5 ps
+     - 434.5 / 316.9 / 248.5 ps
+     - r10, r11
+   * - clk_det at the level's port registers, SS / TT / FF
+     - 288.2 / 211.6 / 168.7 ps
+     - 419.9 / 303.0 / 237.6 ps
+     - r10, r11
+   * - clk_loop at the lane's port registers, SS / TT / FF
+     - 306.4 / 220.8 / 172.4 ps
+     -
+     - r10
+   * - hclk at the top's port registers, SS / TT / FF
+     -
+     - 1030.1 / 737.9 / 572.5 ps
+     - r11
+   * - scan_clk at the level's port registers in shift, SS
+     - 299.4 ps
+     - 462.2 ps
+     - r10, r11
+   * - lane registers from the top's ``clk_smp`` pin, SS
+     -
+     - 529.6 ps clk_smp, 548.5 ps divided clocks
+     - r11
+   * - worst slack, setup / hold
+     - +33.9 / +7.1 ps
+     - +52.7 / +15.6 ps
+     - r10, r11
+   * - worst slack across the hierarchy, setup / hold
+     -
+     - +34.0 / +11.4 ps
+     - r12
+   * - read-back against sign-off, largest difference
+     - 3.3 ps
+     - 1.5 ps
+     - r10, r11 databases
+   * - scan chains 0 to 7, stages
+     - 716, 715, 716, 716, 715, 716, 715, 716
+     - 6470, 6463, 6470, 6470, 6462, 6471, 6462, 6470, of which 742 or 743
+       in the top's segment
+     - r10, r11 netlists
+   * - inverting chains
+     - 1, 4, 6
+     - 1, 5
+     - r10, r11 netlists
+   * - static drop, VDD / VSS
+     - 0.26% / 0.25%
+     - 1.27% / 1.59%
+     - r10, r11
+   * - static drop of top and lane added, VDD / VSS
+     -
+     - 1.52% / 1.84%
+     - r10, r11
+   * - power at TT
+     - 17.52 mW, on the lane testbench's latency run
+     - 205.7 mW on the sustained workload, of which the top's logic
+       25.3 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 17.52 mW
+     - r10, r11
+   * - samples per clk_smp cycle on the workload
+     -
+     - 63.933
+     - r11
