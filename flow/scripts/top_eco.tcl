@@ -8,19 +8,18 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_spef -name routed $::env(RESULTS_DIR)/6_final.spef
-# Each mode's scenes exist before its constraints are read, since the port delays count from the clock arrivals
-# that they time.
+# One mode a scene, the fast ones read first, as in the flow's repairs.
 set ::scenes {}
-foreach {mode sdc} [list func $::env(SDC_SOURCE) shift $::env(SHIFT_SDC)] {
-    set_mode $mode
-    foreach {corner libs} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
-        define_scene ${mode}_$corner -mode $mode -liberty $libs -spef routed
+foreach corner {fast slow} libs [list $::env(FAST_LIB_FILES) $::env(SLOW_LIB_FILES)] {
+    foreach mode {func shift} sdc [list $::env(SDC_SOURCE) $::env(SHIFT_SDC)] {
+        set_mode ${mode}_$corner
+        define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libs -spef routed
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
         lappend ::scenes ${mode}_$corner
     }
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
 }
-set_mode func
+set_mode func_slow
 proc top_eco_report {when} {
     foreach scene $::scenes {
         foreach {kind delay} {setup max hold min} {

@@ -1,16 +1,28 @@
 # GLOBAL ROUTE GATE
-# Detailed routing of the top takes most of a run, so it starts only from a global route whose setup and hold
-# miss by no more than TOP_ROUTE_MISS at either corner, and whose overflow stays within TOP_ROUTE_OVERFLOW
-# tracks. Overflow counts against capacity less the layer adjustment, so a few tracks of it still find free
-# tracks in detailed routing. A route that fails the gate is kept for a look.
+# Detailed routing of the top takes most of a run, so it starts only from a global route whose setup misses by
+# no more than TOP_ROUTE_MISS, and whose overflow stays within TOP_ROUTE_OVERFLOW tracks. Overflow counts
+# against capacity less the layer adjustment, so a few tracks of it still find free tracks in detailed routing.
+# A route that fails the gate is kept for a look.
 proc top_gate_failure {message} {
     write_db $::env(RESULTS_DIR)/5_1_grt-gate.odb
     utl::error FLW 991 $message
 }
 
+# REPAIR AT GLOBAL ROUTE
+# Setup and the electrical rules are repaired on the global routes, and hold is left to the ECO on the routed
+# top. On the global routes the hold at the lanes' inputs reads about 60 ps worse than on the placement
+# estimates before and on the extracted wires after, so a hold repair here padded thousands of paths that the
+# routed top did not need.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+detailed_placement
+global_route -end_incremental
+
 # LATE CLOCKS
 # Long paths that global routing shows to miss setup get their end clocked later, and the repair that follows
-# mends hold and what is left of setup. Each round judges the paths by the global route's parasitics. The repair
+# mends what is left of setup. Each round judges the paths by the global route's parasitics. The repair
 # and the incremental route after it can leave such a path short again (a round that clocked the state SRAM one
 # cell later on +37 ps of slack left it at -69 ps), so up to three rounds are run, until one moves no clock.
 source [file join [file dirname [info script]] top_skew.tcl]
@@ -26,7 +38,7 @@ for {set round 1} {$round <= 3} {incr round} {
     utl::info FLW 997 "Late clocks, round $round: $late delay cells."
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_timing_helper
+    repair_timing_helper -setup
     detailed_placement
     global_route -end_incremental
 }
@@ -64,7 +76,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
             [get_full_name [$path endpoint]]]
     }
 }
-if {min($setup, $hold) < -$::env(TOP_ROUTE_MISS)} {
-    top_gate_failure [format "Timing misses by %.1f ps at global route, more than %s ps." \
-        [expr {-min($setup, $hold)}] $::env(TOP_ROUTE_MISS)]
+if {$setup < -$::env(TOP_ROUTE_MISS)} {
+    top_gate_failure [format "Setup misses by %.1f ps at global route, more than %s ps." [expr {-$setup}] \
+        $::env(TOP_ROUTE_MISS)]
 }

@@ -85,6 +85,8 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/repair_scenes.tcl
+# The stock repair at global route would mend hold too, so the gate script repairs setup there instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_gate.tcl
 export TOP_ROUTE_MISS = 10
 export TOP_ROUTE_OVERFLOW = 100
@@ -99,6 +101,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/tr_lane/orfs/results/asap7/tr_lane/base/6_final.gds
 
 # ECO
-# The last hold misses of either mode are mended on the routed top, and the result is the flow's variant eco.
-export TOP_ECO_HOLD_MARGIN = 10
+# Hold misses of either mode that the extracted wires show are mended on the routed top, with the margin that
+# the tree's repair keeps, and the result is the flow's variant eco.
+export TOP_ECO_HOLD_MARGIN = 15
 export TOP_ECO_RESULTS = $(WORK_HOME)/results/asap7/tr_top/eco
