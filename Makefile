@@ -43,7 +43,8 @@ REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(wildcard rt
 # Scripts that only report or draw are left out of the stage keys.
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
     flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl flow/scripts/top_clock_report.tcl \
-    flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl
+    flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl flow/scripts/write_parasitics.tcl \
+    flow/scripts/handoff_gds.py flow/scripts/readback_views.tcl
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
@@ -190,7 +191,7 @@ tr_lane-clocks: $(call stamp,tr_lane,finish)
 	ODB=$(RESULTS.tr_lane)/6_final.odb SPEF=$(RESULTS.tr_lane)/6_final.spef SDC=constraints/tr_lane.func.sdc \
 	    LIBS="$(call kit_libs,SS)" $(LANE_TARGETS) \
 	    $(call pnr_script,flow/scripts/lane_clock_report.tcl,$(BUILD)/tr_lane/clock_report.log)
-	@grep "^FIGURE\|^FAIL\|^CLOCK REPORT" $(BUILD)/tr_lane/clock_report.log
+	@grep "^FIGURE\|^FAIL\|^NOTE\|^CLOCK REPORT" $(BUILD)/tr_lane/clock_report.log
 
 # The lane's own figures and views first, then the whole sign-off run.
 .PHONY: tr_lane-signoff
@@ -303,11 +304,102 @@ pictures:
 	    IMAGE_WIDTH=700 UNITS="$(TOP_UNITS)" openroad -gui -exit -no_splash flow/scripts/unit_picture.tcl \
 	    > $(BUILD)/tr_top/unit_picture.log 2>&1
 
+# HAND-OFF VIEWS
+# Both levels for chip integration, from the routed databases that sign-off judged: GDS, abstract, timing views,
+# netlist, parasitics and the constraints of both modes, then a read-back of each level's set. Like the project
+# checks, the rules read what the flow and sign-off have left and fail on a missing file instead of rebuilding a
+# level. HANDOFF_ROOT puts the views elsewhere, for instance beside a kept copy of a build given as BUILD.
+HANDOFF_ROOT := $(BUILD)
+HANDOFF.tr_lane := $(HANDOFF_ROOT)/tr_lane/handoff
+HANDOFF.tr_top := $(HANDOFF_ROOT)/tr_top/handoff
+HANDOFF_CORNERS := SS TT FF
+# The read-back times with the router's extraction and timer, sign-off with its own. They agreed within 4 ps on
+# the signed-off layouts, so a larger difference means that a view does not belong to its layout.
+HANDOFF_TOLERANCE_PS := 10
+KIT_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+HANDOFF_SCRIPTS := flow/scripts/export_layout.tcl flow/scripts/write_parasitics.tcl flow/scripts/write_views.tcl \
+    flow/scripts/handoff_gds.py flow/scripts/readback_views.tcl
+
+# What the read-back links each level against, by corner.
+HANDOFF_LEFS.tr_lane := $(KIT_LEFS)
+HANDOFF_LEFS.tr_top := $(KIT_LEFS) $(SRAM_LEFS) $(HANDOFF.tr_lane)/tr_lane.lef
+HANDOFF_LIBS.tr_lane = $(call kit_libs,$(1))
+HANDOFF_LIBS.tr_top = $(call kit_libs,$(1)) $(MACRO_LIBS.tr_top) $(HANDOFF.tr_lane)/tr_lane_$(1).lib
+
+# $(call handoff_gds,LEVEL,GDS,MERGE,BLOCKS,ABSTRACTS): the level's GDS, merged again where MERGE is 1, and checked
+handoff_gds = klayout -b -r flow/scripts/handoff_gds.py -rd gds=$(2) -rd out=$(HANDOFF.$(1))/$(1).gds -rd top=$(1) \
+    -rd kit="$(KIT_GDS)" -rd merge=$(3) -rd blocks="$(4)" -rd abstracts="$(5)" > $(HANDOFF.$(1))/logs/gds.log 2>&1 \
+    || { tail -25 $(HANDOFF.$(1))/logs/gds.log; exit 1; }
+
+# $(call handoff_layout,LEVEL,ODB): the netlist without physical cells, the parasitics and both modes' constraints.
+# The kit's extraction rules have one model, so the three corners get the same parasitics, as at sign-off.
+define handoff_layout
+ODB=$(2) NETLIST=$(HANDOFF.$(1))/$(1).v \
+    $(call pnr_script,flow/scripts/export_layout.tcl,$(HANDOFF.$(1))/logs/netlist.log)
+ODB=$(2) SPEF=$(HANDOFF.$(1))/$(1)_SS.spef \
+    $(call pnr_script,flow/scripts/write_parasitics.tcl,$(HANDOFF.$(1))/logs/parasitics.log)
+cp $(HANDOFF.$(1))/$(1)_SS.spef $(HANDOFF.$(1))/$(1)_TT.spef
+cp $(HANDOFF.$(1))/$(1)_SS.spef $(HANDOFF.$(1))/$(1)_FF.spef
+cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF.$(1))
+endef
+
+# $(call readback,LEVEL): a fresh session a corner links the netlist against the views, reads both modes with the
+# parasitics and compares the worst slack with the level's sign-off run
+define readback
+$(foreach corner,$(HANDOFF_CORNERS),\
+    LEVEL=$(1) CORNER=$(corner) LEFS="$(HANDOFF_LEFS.$(1))" LIBS="$(call HANDOFF_LIBS.$(1),$(corner))" \
+    NETLIST=$(HANDOFF.$(1))/$(1).v VIEW_LEF=$(HANDOFF.$(1))/$(1).lef VIEW_LIB=$(HANDOFF.$(1))/$(1)_$(corner).lib \
+    SPEF=$(HANDOFF.$(1))/$(1)_$(corner).spef \
+    MODES="func $(HANDOFF.$(1))/$(1).func.sdc shift $(HANDOFF.$(1))/$(1).shift.sdc" \
+    SIGNOFF_REPORT=$(BUILD)/signoff/$(1)/report.json TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+    REPORT=$(HANDOFF.$(1))/logs/readback_$(corner).rpt \
+    $(call pnr_script,flow/scripts/readback_views.tcl,$(HANDOFF.$(1))/logs/readback_$(corner).log) &&) true
+cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF.$(1))/logs/readback_$(corner).rpt) > $(HANDOFF.$(1))/logs/readback.rpt
+@grep "^READ-BACK\|^FAULT\|^func\|^shift" $(HANDOFF.$(1))/logs/readback.rpt
+@test `grep -c "^READ-BACK PASS" $(HANDOFF.$(1))/logs/readback.rpt` -eq $(words $(HANDOFF_CORNERS))
+mv $(HANDOFF.$(1))/logs/readback.rpt $(HANDOFF.$(1))/readback.rpt
+endef
+
+.PHONY: views tr_lane-handoff tr_top-handoff
+views: tr_lane-handoff tr_top-handoff
+tr_lane-handoff: $(HANDOFF.tr_lane)/readback.rpt
+tr_top-handoff: $(HANDOFF.tr_top)/readback.rpt
+
+# The lane's abstract and timing views are those that the top was laid out and signed off with.
+$(HANDOFF.tr_lane)/readback.rpt: $(RESULTS.tr_lane)/6_final.odb $(RESULTS.tr_lane)/6_final.gds \
+    $(LANE_VIEWS)/tr_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/tr_lane_$(corner).lib) \
+    constraints/tr_lane.func.sdc constraints/tr_lane.shift.sdc $(BUILD)/signoff/tr_lane/report.json $(HANDOFF_SCRIPTS)
+	rm -rf $(HANDOFF.tr_lane)
+	mkdir -p $(HANDOFF.tr_lane)/logs
+	$(call handoff_gds,tr_lane,$(RESULTS.tr_lane)/6_final.gds,0,,)
+	cp $(LANE_VIEWS)/tr_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/tr_lane_$(corner).lib) \
+	    $(HANDOFF.tr_lane)
+	$(call handoff_layout,tr_lane,$(RESULTS.tr_lane)/6_final.odb)
+	$(call readback,tr_lane)
+
+# The top's GDS is merged again, since the flow's stream holds the kit cells and vias that the lane shares with
+# it twice over. The SRAMs are abstracts in the kit and stay empty cells. Each corner's timing view is written
+# in a session of its own, from constraints without the driving cells.
+$(HANDOFF.tr_top)/readback.rpt: $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(HANDOFF.tr_lane)/readback.rpt \
+    constraints/tr_top.func.sdc constraints/tr_top.shift.sdc $(BUILD)/signoff/tr_top/report.json $(HANDOFF_SCRIPTS)
+	rm -rf $(HANDOFF.tr_top)
+	mkdir -p $(HANDOFF.tr_top)/logs
+	$(call handoff_gds,tr_top,$(TOP_ECO)/6_final.gds,1,tr_lane=$(HANDOFF.tr_lane)/tr_lane.gds,$(SRAMS))
+	$(call handoff_layout,tr_top,$(TOP_ECO)/6_final.odb)
+	grep -v "^set_driving_cell" constraints/tr_top.func.sdc > $(HANDOFF.tr_top)/logs/tr_top.views.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	    ODB=$(TOP_ECO)/6_final.odb SPEF=$(HANDOFF.tr_top)/tr_top_$(corner).spef \
+	    SDC=$(HANDOFF.tr_top)/logs/tr_top.views.sdc LIBS="$(call HANDOFF_LIBS.tr_top,$(corner))" CORNER=$(corner) \
+	    OUT=$(HANDOFF.tr_top) \
+	    $(call pnr_script,flow/scripts/write_views.tcl,$(HANDOFF.tr_top)/logs/views_$(corner).log) &&) true
+	$(call readback,tr_top)
+
 # SIGN-OFF
 # From the committed files: both levels to GDS, each level's sign-off run with its record, then the project's own
-# checks. The lane's run goes on while the top is laid out, and the top's run reads the lane's. Every check runs
-# even where an earlier one failed, and the target fails if any did.
-OWN_CHECKS := tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop
+# checks and the hand-off views. The lane's run goes on while the top is laid out, and the top's run reads the
+# lane's. Every check runs even where an earlier one failed, and the target fails if any did.
+OWN_CHECKS := tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop views
 
 .PHONY: signoff signoff-tr_lane signoff-tr_top
 signoff:
