@@ -133,4 +133,14 @@ module sample_buffer #(
     assign status_overflow = overflow;
     assign status_draining = draining;
 
+    // WRITE POINTER CHECKS
+    // The pointer advances in the clk_smp cycle after every accepted word, holds otherwise, and restarts at
+    // entry 0 after reset. Its paths carry no multicycle exception.
+    write_pointer_step: assert property (@(posedge clk) rst_n && write_accept |=>
+        write_pointer == {$past(write_pointer[EB_DEPTH-2:0]), $past(write_pointer[EB_DEPTH-1])});
+    write_pointer_hold: assert property (@(posedge clk) rst_n && !write_accept |=>
+        write_pointer == $past(write_pointer));
+    write_pointer_reset: assert property (@(posedge clk) !rst_n |=>
+        write_pointer == {{(EB_DEPTH-1){1'b0}}, 1'b1});
+
 endmodule
