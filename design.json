@@ -14,7 +14,7 @@
   "clocks": [
     {"port": "clk_smp", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "hclk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -1011,7 +1011,7 @@ def commit_race(sim):
 
 
 def registers(sim):
-    """Every register read and written, with the ERROR cases."""
+    """Every register read and written, with the ERROR cases, then the context SRAMs held through scan mode."""
     run = sim.run
     run.at(0, OP_RESET, 0)
     run.at(10, OP_RESET, 1)
@@ -1104,7 +1104,64 @@ def registers(sim):
     run.fills.append((len(run.ahb) - 1, at + 40, lane_status))
     run.deadline()
     yield from wait_block(sim, base + 6)
+    yield from scan_hold(sim)
     yield from finish(sim)
+
+
+def scan_hold(sim):
+    """Context SRAM words kept through scan mode, in which AHB commits and burst ends would write them."""
+    run = sim.run
+    onus = onu_set(6, first=110, seed="scan")
+    ready = program(sim, onus)
+    yield lambda: sim.now >= ready
+    base = sim.block() + 3
+    plan = Plan(sim)
+    for lane in range(4):
+        plan.burst(2 * lane, onus[lane], base, 4)
+    yield from run_plan(plan, base + 2)
+
+    # The bins stop after one more stream block, so that the block counter runs on alone and the ends of the four
+    # bursts fall in scan mode.
+    stop = sim.now + (sim.stream_at - sim.now) % 64
+    run.at(stop, OP_STREAM, 1)
+    yield lambda: sim.now >= stop + 64 and sim.block() >= base + 3
+    assert sim.block() == base + 3, "scan mode would begin after the burst ends"
+    start = sim.now + 2
+    fall = start + 300 * SCAN_CYCLES
+    run.scan = (start, fall, fall + 100)
+    run.at(start, OP_SCAN, 1)
+
+    # staging writes and commits on scan_clk, answered as they may be
+    coefficients = coefficient_word(onus[4].profile % 15 + 1)
+    run.until(start + 5)
+    for index in range(8):
+        run.write(COEF_STAGE + 4 * index, (coefficients >> (32 * index)) & MASK32, resp=ANY)
+    run.write(COMMIT, commit_word(onus[4].number, 0), resp=ANY)
+    for onu in (onus[5], onus[0]):
+        word = Onu(onu.number, onu.profile, (onu.phase + 1.5) % 4, -onu.freq).state()
+        run.write(STATE_STAGE, word & MASK32, resp=ANY)
+        run.write(STATE_STAGE + 4, word >> 32, resp=ANY)
+        run.write(COMMIT, commit_word(onu.number, 1), resp=ANY)
+    run.write(COMMIT, commit_word(onus[1].number, 1, read=True), resp=ANY)
+    run.ahb_step(AHB_DEADLINE, 0, fall - 10 * SCAN_CYCLES)
+
+    # both resets, the port reset still in scan mode
+    run.at(fall, OP_RESET, 0)
+    run.at(fall + 20, OP_SCAN, 0)
+    run.until(fall + 30)
+    run.hreset(4)
+    run.at(fall + 60, OP_RESET, 1)
+
+    # every word as it was before scan mode
+    run.until(fall + 140)
+    for onu in onus:
+        read_state(sim, onu.number, run.clock)
+        run.write(COMMIT, commit_word(onu.number, 0, read=True))
+        word = onu.coefficients()
+        for index in range(8):
+            run.read(COEF_STAGE + 4 * index, (word >> (32 * index)) & MASK32, 0xFFFF if index == 7 else MASK32)
+    done = run.deadline()
+    yield lambda: sim.now >= done
 
 
 def restart(sim):
@@ -1346,65 +1403,6 @@ def handshake(sim):
     yield from finish(sim)
 
 
-def scan_hold(sim):
-    """Context SRAM words kept through scan mode, in which AHB commits and burst ends would write them."""
-    run = sim.run
-    yield from power_on(sim)
-    onus = onu_set(6, first=110, seed="scan")
-    ready = program(sim, onus)
-    yield from aligned(sim)
-    yield lambda: sim.now >= ready
-    base = sim.block() + 3
-    plan = Plan(sim)
-    for lane in range(4):
-        plan.burst(2 * lane, onus[lane], base, 4)
-    yield from run_plan(plan, base + 2)
-
-    # The bins stop after one more stream block, so that the block counter runs on alone and the ends of the four
-    # bursts fall in scan mode.
-    stop = sim.now + (sim.stream_at - sim.now) % 64
-    run.at(stop, OP_STREAM, 1)
-    yield lambda: sim.now >= stop + 64 and sim.block() >= base + 3
-    assert sim.block() == base + 3, "scan mode would begin after the burst ends"
-    start = sim.now + 2
-    fall = start + 300 * SCAN_CYCLES
-    run.scan = (start, fall, fall + 100)
-    run.at(start, OP_SCAN, 1)
-
-    # staging writes and commits on scan_clk, answered as they may be
-    coefficients = coefficient_word(onus[4].profile % 15 + 1)
-    run.until(start + 5)
-    for index in range(8):
-        run.write(COEF_STAGE + 4 * index, (coefficients >> (32 * index)) & MASK32, resp=ANY)
-    run.write(COMMIT, commit_word(onus[4].number, 0), resp=ANY)
-    for onu in (onus[5], onus[0]):
-        word = Onu(onu.number, onu.profile, (onu.phase + 1.5) % 4, -onu.freq).state()
-        run.write(STATE_STAGE, word & MASK32, resp=ANY)
-        run.write(STATE_STAGE + 4, word >> 32, resp=ANY)
-        run.write(COMMIT, commit_word(onu.number, 1), resp=ANY)
-    run.write(COMMIT, commit_word(onus[1].number, 1, read=True), resp=ANY)
-    run.ahb_step(AHB_DEADLINE, 0, fall - 10 * SCAN_CYCLES)
-
-    # both resets, the port reset still in scan mode
-    run.at(fall, OP_RESET, 0)
-    run.at(fall + 20, OP_SCAN, 0)
-    run.until(fall + 30)
-    run.hreset(4)
-    run.at(fall + 60, OP_RESET, 1)
-
-    # every word as it was before scan mode
-    run.until(fall + 140)
-    for onu in onus:
-        read_state(sim, onu.number, run.clock)
-        run.write(COMMIT, commit_word(onu.number, 0, read=True))
-        word = onu.coefficients()
-        for index in range(8):
-            run.read(COEF_STAGE + 4 * index, (word >> (32 * index)) & MASK32, 0xFFFF if index == 7 else MASK32)
-    done = run.deadline()
-    yield lambda: sim.now >= done
-    yield from finish(sim)
-
-
 def scenarios():
     return {
         "workload": (lambda: TopRun("workload", 9000), workload),
@@ -1415,11 +1413,10 @@ def scenarios():
         "back_to_back": (lambda: TopRun("back_to_back", 9000), back_to_back),
         "reset_phases": (lambda: TopRun("reset_phases", 9000), reset_phases),
         "commit_race": (lambda: TopRun("commit_race", 9000), commit_race),
-        "registers": (lambda: TopRun("registers", 9000, block_offset=21, fft_delay=1), registers),
+        "registers": (lambda: TopRun("registers", 16000, block_offset=21, fft_delay=1), registers),
         "restart": (lambda: TopRun("restart", 9000), restart),
         "slips": (lambda: TopRun("slips", 20000), slips),
         "handshake": (lambda: TopRun("handshake", 12000, block_offset=7), handshake),
-        "scan_hold": (lambda: TopRun("scan_hold", 12000), scan_hold),
     }
 
 
