@@ -12,11 +12,15 @@ proc top_gate_failure {message} {
 # Setup and the electrical rules are repaired on the global routes, and hold is left to the ECO on the routed
 # top. On the global routes the hold at the lanes' inputs reads about 60 ps worse than on the placement
 # estimates before and on the extracted wires after, so a hold repair here padded thousands of paths that the
-# routed top did not need.
+# routed top did not need. Setup repair mends hold misses too, so it gets a margin below zero that leaves
+# those alone.
+proc top_setup_repair {} {
+    repair_timing -setup -setup_margin 0 -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -repair_tns 100 -verbose
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup
+top_setup_repair
 detailed_placement
 global_route -end_incremental
 
@@ -38,7 +42,7 @@ for {set round 1} {$round <= 3} {incr round} {
     utl::info FLW 997 "Late clocks, round $round: $late delay cells."
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_timing_helper -setup
+    top_setup_repair
     detailed_placement
     global_route -end_incremental
 }

@@ -90,6 +90,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_gate.tcl
 export TOP_ROUTE_MISS = 10
 export TOP_ROUTE_OVERFLOW = 100
+# Hold misses of the global routes within this margin are left to the ECO on the routed top.
+export TOP_ROUTE_HOLD_MARGIN = -80
 # An SRAM at the end of a setup miss at global route is clocked up to TOP_SKEW_LIMIT ps later, until the miss
 # has TOP_SKEW_MARGIN ps of slack, in cells of about TOP_SKEW_STEP ps each.
 export TOP_SKEW_MARGIN = 50
