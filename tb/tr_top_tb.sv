@@ -292,8 +292,9 @@ module tr_top_tb;
           rebase_fall = int'(entry[31:0]);
         end
         OP_SCAN: begin
+          // scan_en stays low: on the netlists the chains would shift the bus logic, and the transfers in scan
+          // mode serve only to drive the SRAMs' selects
           scan_mode = entry[64];
-          scan_en = entry[64];
           scan_clock_on = entry[64];
           if (entry[64]) begin
             quiet_from = t;
