@@ -232,3 +232,58 @@ something have a record in this folder.
      - —
      - —
      - :doc:`r12-flat-timing`
+   * - r13
+     - 75b2947
+     - tr_lane
+     - sign-off, FAIL (record only)
+     - +0.024
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 5,099
+     - :doc:`r13-lane-scenes`
+   * - r14
+     - 75b2947
+     - tr_top
+     - ECO, flow's report
+     - +0.030
+     - 0
+     - +0.015
+     - 27 (adjusted)
+     - —
+     - —
+     - :doc:`r14-top-scenes`
+   * - r15
+     - 75b2947, gate and ECO of 7172afa
+     - tr_top
+     - ECO, flow's report
+     - +0.095
+     - 0
+     - +0.015
+     - 45 (adjusted)
+     - —
+     - —
+     - :doc:`r15-top-hold-after-routing`
+   * - r16
+     - f70e5a9
+     - tr_lane
+     - sign-off, FAIL (record only)
+     - +0.012
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 5,106
+     - :doc:`r16-both-levels-scenes`
+   * - r16
+     - f70e5a9
+     - tr_top
+     - sign-off without DRC and LVS, FAIL (gatesim, bench's)
+     - +0.078
+     - 0
+     - +0.015
+     - 32 (adjusted)
+     - 0
+     - 6,897
+     - :doc:`r16-both-levels-scenes`
