@@ -348,3 +348,84 @@ argued from the cycle counts below, which the top bench runs confirm.
      - every top bench run passes with the mutant applied; a one-cycle
        ``rst_n`` pulse swept over 16 cycles across a waiting commit gave
        the latest execution at cycle 20 of a 23-cycle core reset
+
+Closure review
+--------------
+
+Both levels had passed sign-off in separate runs when the hand-off
+constraints and the repair flow that those passes rested on were read
+again. The faults below were fixed at their cause, and both levels were
+rebuilt and signed off in one ``make signoff`` from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The functional constraints timed ``scan_en`` at 1 GHz with 20 ps
+       left to the outside of the top (400 ps at the lane) and a 2 ns
+       max-delay exception into hclk, which no chip's test controller
+       delivers, to get hold repair on the shift paths.
+     - medium
+     - ``scan_en`` is held low by case analysis in func at both levels,
+       as ``scan_mode`` is, and has no budget in either mode. The scan
+       paths get their hold repair in shift, on scan_clk (F2).
+     - runs r13 (lane) and r16 (top); sign-off run of r17
+   * - F2
+     - The repairs after the tree and at the route gate ran both corners
+       in one session, and shift was mended only by the top's ECO (run
+       r09e over-padded ``scan_in[7]`` that way).
+     - medium
+     - Both levels repair on one scene per mode and corner, each a mode of
+       its own with the fast ones read first, so that the port delays'
+       reference register is the one sign-off takes. The top leaves hold
+       at global route to its ECO on the extracted wires. The shift-tap
+       search of the two tree scripts and the bin-SRAM search of the pin
+       and bump scripts are one procedure each.
+     - runs r13 to r16: top hold buffers 14,318 (r11), 20,462 (r14, two
+       corners a mode), 15,377 (r16)
+   * - F3
+     - The shift constraints dropped hold at every SRAM input inside
+       scan_clk on a written argument, while scan data drives each SRAM's
+       select and write enable.
+     - medium
+     - Every SRAM wrapper gates ce and we with ``scan_mode``, so case
+       analysis holds each SRAM deselected in shift, and the remaining
+       exception at address and data rests on it. The scan shift
+       simulation asserts that no SRAM is selected in any shift cycle.
+     - ``make scan-shift-tr_top``: fails on the netlist of run r11
+       (every SRAM selected, 31,003 selects in 6,727 cycles), passes on
+       run r16's; top bench registers run (SRAM words kept through scan
+       mode)
+   * - F4
+     - Three targets had no measurement: skew within clk_loop across the
+       hierarchy, the elastic buffer's one-cycle write pointer, and the
+       top's aspect ratio with the two levels' static drop added per rail.
+     - low
+     - clk_loop joins the top clock report; the sample buffer asserts
+       that its write pointer advances in the cycle after every accepted
+       word; ``make outline-drop`` holds the top to 3.5:1 within 10% and
+       the summed drop to 3% a rail.
+     - ``make tr_top-clocks`` and ``make outline-drop`` in r17; every
+       lane bench run (a copy that skips the update on a pair take fails
+       all ten runs)
+   * - F5
+     - Three top mutants survived: the first stage of the ``hresetn``
+       synchronizer, a write-back ONU load in ``burst_lane`` and the core
+       reset in ``core_regs``' abort.
+     - low
+     - The hreset run now releases ``rst_n`` just after and just before
+       the second clk_smp edge after an ``hresetn`` release, which catches
+       the first. The other two are argued equivalent (M1, M2 above).
+     - top bench hreset run; mutant check in r17
+   * - F6
+     - No single command rebuilt both levels and judged them together.
+     - low
+     - ``make signoff`` builds both levels to GDS, signs each off with
+       ``--record``, and runs every own check and the hand-off views.
+     - run r17, from a fresh clone with an empty ``build/``
