@@ -77,8 +77,9 @@ mark = rm -f $(BUILD)/$(1)/stamps/$(2).* && touch $(call stamp,$(1),$(2))
 RESULTS.tr_lane := $(BUILD)/tr_lane/orfs/results/asap7/tr_lane/base
 RESULTS.tr_top := $(BUILD)/tr_top/orfs/results/asap7/tr_top/base
 
-# $(call orfs,LEVEL,TARGETS)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+# $(call orfs,LEVEL,TARGETS): the flow's steps one after another, even under make -j, since its do- targets
+# name no order among themselves
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
     WORK_HOME=$(BUILD)/$(1)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOLS) $(2)
 
 define level_rules
