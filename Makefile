@@ -43,8 +43,8 @@ REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(wildcard rt
 # Scripts that only report or draw are left out of the stage keys.
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
     flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl flow/scripts/top_clock_report.tcl \
-    flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl flow/scripts/write_parasitics.tcl \
-    flow/scripts/handoff_gds.py flow/scripts/readback_views.tcl
+    flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl flow/scripts/handoff_gds.py \
+    flow/scripts/readback_views.tcl
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
@@ -314,13 +314,13 @@ HANDOFF_ROOT := $(BUILD)
 HANDOFF.tr_lane := $(HANDOFF_ROOT)/tr_lane/handoff
 HANDOFF.tr_top := $(HANDOFF_ROOT)/tr_top/handoff
 HANDOFF_CORNERS := SS TT FF
-# The read-back times with the router's extraction and timer, sign-off with its own. They agreed within 4 ps on
-# the signed-off layouts, so a larger difference means that a view does not belong to its layout.
+# The read-back times sign-off's parasitics with the router's timer, sign-off with its own, so a difference of
+# more than a few ps means that a view does not belong to its layout.
 HANDOFF_TOLERANCE_PS := 10
 KIT_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
-HANDOFF_SCRIPTS := flow/scripts/export_layout.tcl flow/scripts/write_parasitics.tcl flow/scripts/write_views.tcl \
-    flow/scripts/handoff_gds.py flow/scripts/readback_views.tcl
+HANDOFF_SCRIPTS := flow/scripts/export_layout.tcl flow/scripts/write_views.tcl flow/scripts/handoff_gds.py \
+    flow/scripts/readback_views.tcl
 
 # What the read-back links each level against, by corner.
 HANDOFF_LEFS.tr_lane := $(KIT_LEFS)
@@ -334,14 +334,12 @@ handoff_gds = klayout -b -r flow/scripts/handoff_gds.py -rd gds=$(2) -rd out=$(H
     || { tail -25 $(HANDOFF.$(1))/logs/gds.log; exit 1; }
 
 # $(call handoff_layout,LEVEL,ODB): the netlist without physical cells, the parasitics and both modes' constraints.
-# The kit's extraction rules have one model, so the three corners get the same parasitics, as at sign-off.
+# The parasitics are sign-off's own extraction. The router's read setup at SS 12.6 ps apart from sign-off's on the
+# top of run r17. The kit's extraction rules have one model, so the three corners get the same file.
 define handoff_layout
 ODB=$(2) NETLIST=$(HANDOFF.$(1))/$(1).v \
     $(call pnr_script,flow/scripts/export_layout.tcl,$(HANDOFF.$(1))/logs/netlist.log)
-ODB=$(2) SPEF=$(HANDOFF.$(1))/$(1)_SS.spef \
-    $(call pnr_script,flow/scripts/write_parasitics.tcl,$(HANDOFF.$(1))/logs/parasitics.log)
-cp $(HANDOFF.$(1))/$(1)_SS.spef $(HANDOFF.$(1))/$(1)_TT.spef
-cp $(HANDOFF.$(1))/$(1)_SS.spef $(HANDOFF.$(1))/$(1)_FF.spef
+$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/signoff/$(1)/parasitics/SS.spef $(HANDOFF.$(1))/$(1)_$(corner).spef &&) true
 cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF.$(1))
 endef
 
