@@ -10,9 +10,9 @@ and on scan_clk (100 MHz) in scan shift. The lane is delivered as well, for
 flat timing, ECOs and checks that look inside the top.
 
 The figures that depend on the layout are kept in one table at the end
-(`Figures as built`_), each with the run that made it. The layouts are
-being rebuilt, and the table will follow them run by run. The rules and
-budgets in the other sections are part of the design.
+(`Figures as built`_), each with the run that made it. They come from run
+r17, which rebuilt both levels from a clean checkout and signed them off.
+The rules and budgets in the other sections are part of the design.
 
 Hand-off views
 --------------
@@ -40,8 +40,8 @@ fails on a missing file instead of rebuilding a level.
        pins and all layers in use blocked over the whole outline.
    * - timing views
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - One router session per corner, in functional mode, from the
-       constraints without their driving cells and with the routed
+     - One router session per corner, in functional mode only, from the
+       constraints without their driving cells and with the hand-off
        parasitics. The lane's are the views that the top was laid out and
        signed off with.
    * - netlist
@@ -50,8 +50,9 @@ fails on a missing file instead of rebuilding a level.
        netlist instantiates ``tr_lane`` and the SRAMs as cells.
    * - parasitics
      - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - The router's extraction with the kit's rules. The rules have one
-       model, so the three files are equal, as they are at sign-off.
+     - Sign-off's own extraction of the routed level, as it was timed. The
+       kit has one set of extraction rules, so one file serves SS, TT and
+       FF, and the three files are copies of it.
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - The constraints of both modes as signed off.
@@ -77,19 +78,27 @@ following:
 - an abstract without two supply pins or without obstructions
 - a net with loads that the parasitics leave out
 - a worst setup or hold slack, in either mode at any corner, more than
-  10 ps from the level's sign-off run. The read-back times with the
-  router's extraction and timer, sign-off with its own.
+  10 ps from the level's sign-off run. The read-back times the hand-off
+  parasitics with the router's timer, sign-off with its own.
 
 A missing file, a link error or a figure missing from the sign-off report
 stops it. We saw it fail on a netlist with an unknown cell, on a missing
 parasitics file and on an abstract with one pin renamed, and the GDS check
-fail on the flow's stream of the top, for its doubled cells. On the
-databases of runs r10 and r11 both pass, the read-back at all three
-corners.
+fail on the flow's stream of the top, for its doubled cells. In run r17 it
+also failed on the top at SS, where the hand-off still carried the
+router's extraction and setup read 12.6 ps apart from sign-off. With
+sign-off's extraction the top's read-back passes at all three corners. On
+the databases of run r17 both levels pass the GDS check and the read-back.
 
-Not done: the views of the layouts now being rebuilt, a chip-level DRC or
-LVS with these views, and timing views of the shift mode (shift is timed
-from the netlist, the parasitics and the shift constraints).
+The lane's hand-off of run r17 was written before the change to sign-off's
+extraction, and ``make views`` did not write it again. Its parasitics are
+still the router's extraction, and its read-back figure in
+`Figures as built`_ was made with them.
+
+Not done: the lane's views written again with sign-off's extraction, a
+chip-level DRC or LVS with these views, and timing views of the shift mode
+(shift is timed from the netlist, the parasitics and the shift
+constraints).
 
 Outline and placement
 ---------------------
@@ -405,7 +414,14 @@ timing in either mode, so change it only while scan_clk is stopped.
 Each SRAM wrapper gates its select and write enable with ``scan_mode``,
 so all 11 SRAMs are deselected while ``scan_mode`` is high and keep their
 contents through a shift. The scan shift simulation asserts this in each
-shift cycle. The layouts of runs r10 and r11 were made before this change.
+shift cycle. The layouts of run r17 include this deselection, and were
+made with the functional constraints that hold ``scan_en`` low by case
+analysis.
+
+After a scan session the chip must assert both ``rst_n`` and ``hresetn``
+before functional use, because the chains leave every register with
+shifted data. Note that the timing views of both levels, the lane's
+included, describe the functional mode only.
 
 Supplies and IR drop
 --------------------
@@ -447,8 +463,10 @@ The SRAM models are typical-only, so these figures are estimates:
 Figures as built
 ----------------
 
-Run r10 is the lane's sign-off, r11 the top's on that lane, r12 flat timing
-of both. Slack is at SS for setup and at FF for hold unless stated.
+Run r17 is one ``make signoff`` from a clean checkout. It built and signed
+off the lane and then the top on that lane, and ran flat timing, the scan
+checks and the read-back. Slack is at SS for setup and at FF for hold
+unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -460,88 +478,88 @@ of both. Slack is at SS for setup and at FF for hold unless stated.
    * - outline
      - 78.084 x 124.2 um
      - 769.716 x 208.71 um
-     - r10, r11
+     - r17
    * - north pins, x
      - 5.484 to 72.588 um
      - 78.060 to 762.060 um
-     - r10, r11
+     - r17
    * - middle group of north pins, x
      -
      - 366.924 to 384.972 um
-     - r11
+     - r17
    * - west pins, y
      -
      - 9.996 to 38.412 um
-     - r11
+     - r17
    * - east pins, y
      -
      - 130.380 to 131.724 um
-     - r11
+     - r17
    * - bump centres
      -
      - VDD at x = 34.912 + 50k um, VSS at x = 59.912 + 50k um (k = 0 to
        14), at y = 25, 75, 125 and 175 um, so 60 bumps and 120 pin shapes a
        rail
-     - r11
+     - r17
    * - clk_smp at the level's port registers, SS / TT / FF
-     - 302.3 / 217.6 / 169.5 ps
-     - 434.5 / 316.9 / 248.5 ps
-     - r10, r11
+     - 312.3 / 225.8 / 176.2 ps
+     - 435.6 / 319.5 / 251.8 ps
+     - r17
    * - clk_det at the level's port registers, SS / TT / FF
-     - 288.2 / 211.6 / 168.7 ps
-     - 419.9 / 303.0 / 237.6 ps
-     - r10, r11
+     - 310.8 / 227.3 / 180.5 ps
+     - 453.7 / 322.7 / 248.3 ps
+     - r17
    * - clk_loop at the lane's port registers, SS / TT / FF
-     - 306.4 / 220.8 / 172.4 ps
+     - 313.8 / 225.7 / 175.8 ps
      -
-     - r10
+     - r17
    * - hclk at the top's port registers, SS / TT / FF
      -
-     - 1030.1 / 737.9 / 572.5 ps
-     - r11
+     - 1014.7 / 734.0 / 573.3 ps
+     - r17
    * - scan_clk at the level's port registers in shift, SS
-     - 299.4 ps
-     - 462.2 ps
-     - r10, r11
+     - 311.4 ps
+     - 462.6 ps
+     - r17
    * - lane registers from the top's ``clk_smp`` pin, SS
      -
-     - 529.6 ps clk_smp, 548.5 ps divided clocks
-     - r11
+     - 545.4 ps clk_smp, 560.5 ps divided clocks
+     - r17
    * - worst slack, setup / hold
-     - +33.9 / +7.1 ps
-     - +52.7 / +15.6 ps
-     - r10, r11
+     - +11.6 / +11.6 ps
+     - +77.7 / +14.7 ps
+     - r17
    * - worst slack across the hierarchy, setup / hold
      -
-     - +34.0 / +11.4 ps
-     - r12
+     - +11.4 / +11.6 ps
+     - r17
    * - read-back against sign-off, largest difference
-     - 3.3 ps
-     - 1.5 ps
-     - r10, r11 databases
+     - 4.5 ps, with the router's extraction
+     - 0.5 ps, with sign-off's extraction
+     - r17 databases
    * - scan chains 0 to 7, stages
      - 716, 715, 716, 716, 715, 716, 715, 716
      - 6470, 6463, 6470, 6470, 6462, 6471, 6462, 6470, of which 742 or 743
        in the top's segment
-     - r10, r11 netlists
+     - r17 netlists
    * - inverting chains
      - 1, 4, 6
      - 1, 5
-     - r10, r11 netlists
+     - r17 netlists
    * - static drop, VDD / VSS
-     - 0.26% / 0.25%
-     - 1.27% / 1.59%
-     - r10, r11
+     - 0.32% / 0.25%
+     - 1.27% / 1.53%
+     - r17
    * - static drop of top and lane added, VDD / VSS
      -
-     - 1.52% / 1.84%
-     - r10, r11
+     - 1.58% / 1.79%
+     - r17
    * - power at TT
-     - 17.52 mW, on the lane testbench's latency run
-     - 205.7 mW on the sustained workload, of which the top's logic
-       25.3 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 17.52 mW
-     - r10, r11
+     - 17.55 mW, on the lane testbench's latency run
+     - 205.5 mW on the sustained workload, of which the top's logic
+       24.8 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 17.55 mW
+     - r17
    * - samples per clk_smp cycle on the workload
      -
      - 63.933
-     - r11
+     - r17
