@@ -87,16 +87,11 @@ parasitics file and on an abstract with one pin renamed, and the GDS check
 fail on the flow's stream of the top, for its doubled cells. In run r17 it
 also failed on the top at SS, where the hand-off still carried the
 router's extraction and setup read 12.6 ps apart from sign-off. With
-sign-off's extraction the top's read-back passes at all three corners. On
-the databases of run r17 both levels pass the GDS check and the read-back.
+sign-off's extraction both levels' hand-off, written again on the databases
+of run r17, pass the GDS check and the read-back at all three corners.
 
-The lane's hand-off of run r17 was written before the change to sign-off's
-extraction, and ``make views`` did not write it again. Its parasitics are
-still the router's extraction, and its read-back figure in
-`Figures as built`_ was made with them.
-
-Not done: the lane's views written again with sign-off's extraction, a
-chip-level DRC or LVS with these views, and timing views of the shift mode
+Not done: a chip-level DRC or LVS with these views, and timing views of the
+shift mode
 (shift is timed from the netlist, the parasitics and the shift
 constraints).
 
@@ -534,9 +529,9 @@ unless stated.
      - +11.4 / +11.6 ps
      - r17
    * - read-back against sign-off, largest difference
-     - 4.5 ps, with the router's extraction
-     - 0.5 ps, with sign-off's extraction
-     - r17 databases
+     - 1.3 ps
+     - 0.5 ps
+     - r17 databases, with sign-off's extraction
    * - scan chains 0 to 7, stages
      - 716, 715, 716, 716, 715, 716, 715, 716
      - 6470, 6463, 6470, 6470, 6462, 6471, 6462, 6470, of which 742 or 743
