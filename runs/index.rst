@@ -287,3 +287,14 @@ something have a record in this folder.
      - 0
      - 6,897
      - :doc:`r16-both-levels-scenes`
+   * - r17
+     - 3d46ca1
+     - both
+     - make signoff, SIGNOFF PASS at both levels, views read-back FAIL (fixed in 8a92af4)
+     - +0.012 lane, +0.078 top
+     - 0
+     - +0.012 lane, +0.015 top
+     - 0 lane, 32 (adjusted) top
+     - 0
+     - 5,106 lane, 6,897 top
+     - :doc:`r17-make-signoff`

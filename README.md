@@ -12,97 +12,109 @@ from three context SRAMs at every burst, and has AHB-Lite registers.
 
 ![Routed top with its eight lanes and eleven SRAMs](doc/images/tr_top.png)
 
-The routed top of run r11: the eight lanes along the south edge, the
+The routed top of run r17: the eight lanes along the south edge, the
 context SRAMs in the west column, the bin SRAMs in the middle of the north
-strip, and the top's units each in their own colour. The routed lane of
-run r10 is in `doc/images/tr_lane.png`.
+strip, and the top's units each in their own colour. The routed lane is in
+`doc/images/tr_lane.png`.
 
 ## Status
 
-Both levels are routed, streamed to GDS and signed off, each by a whole
-run of the sign-off command:
+Release 1.0 is the tag `v1.0`. @RELEASE@
 
-- `signoff run signoff/tr_lane.toml` ends `SIGNOFF PASS tr_lane: 28
-  passed` (run r10, on a fresh build of commit 748342b, with every figure
-  equal to run r07's).
-- `signoff run signoff/tr_top.toml --record` ends `SIGNOFF PASS tr_top:
-  29 passed` (run r11, commit 0bf0b48), on the lane of run r10; the
-  top's figures are recorded in `runs/signoff.csv`.
+One `make signoff` from a fresh clone with an empty `build/` (run r17,
+commit 3d46ca1, 1 h 49 min of wall time) built both levels to GDS and ended:
 
-`signoff/pending` is empty. RTL freeze is declared at commit ea1e9f7, the
-last change to `rtl/`: no run of this pass called for another RTL change.
-From the freeze on, coverage is part of `make ci`, and any later RTL change
-names the report, review row or failing test that needs it.
+- `SIGNOFF PASS tr_lane: 27 passed`
+- `SIGNOFF PASS tr_top: 29 passed`
+- the own checks passing: clock reports of both levels, four-state
+  simulation, scan shift through every chain of both levels with the SRAMs
+  deselected in every shift cycle, flat timing across the hierarchy, and
+  the outline and summed static drop
+- the hand-off read-back of the top failing at SS, 12.6 ps apart from
+  sign-off with the router's own parasitics. The hand-off now carries
+  sign-off's (commit 8a92af4), which changes no stage of the layout, and
+  `make views` on the same build then passed at every corner of both
+  levels, within 1.3 ps of sign-off.
 
-The project's own checks pass on the layouts of runs r10 and r11:
+`signoff/pending` is empty; nothing is open. The figures of that run are
+recorded in `runs/signoff.csv`, and `runs/r17-make-signoff.rst` has its
+record. The RTL has been frozen since commit ea1e9f7 but for two changes
+that the design review's closure rows call for: the SRAM wrappers deselect
+their macro while `scan_mode` is high (F3), and the sample buffer asserts
+that its write pointer advances in the cycle after every word (F4).
 
-- `make four-state`: no unknown control output at either level after a
-  power-on reset and after a restart written over AHB, and every lane's
-  divider phase equal to the top's.
-- `make scan-shift-tr_lane scan-shift-tr_top`: every chain of both levels
-  shifts a random pattern without a wrong bit (8 chains of 715 to 716
-  stages in the lane, 6,462 to 6,471 at the top through all eight lanes).
-- `make flat-timing`: both levels' netlists and parasitics at SS and FF in
-  both modes (run r12): bins crossing +127.8 ps setup at SS and +48.2 ps
-  hold at FF, loop-to-sample crossing +528.8 ps and +45.9 ps, worst hold
-  of the hierarchy +11.4 ps at FF inside the lanes.
-- `make tr_lane-clocks tr_top-clocks`: the insertion, skew, utilization,
-  channel and threshold figures in the table below.
-
-Known weaknesses: the hold exception at the SRAM inputs in shift mode
-rests on a written argument in the plan, not on a proof or an assertion;
-three mutants survive at the top (the first stage of the `hresetn`
-synchronizer, a write-back ONU load in `burst_lane`, the core reset in
-`core_regs`' abort), argued unreachable by any input that the
-specification allows; lane hold at FF is +7.1 ps alone and +11.4 ps in
-flat timing; the top's hierarchy skew for clk_det is 87.5 ps of its 100 ps.
-The top's repairs after the clock tree and at the route gate still run with
-both corners in one session, where the fast corner takes the slow clock
-latencies; the ECO stage over-padded a path that way until it moved to one
-scene a mode and corner (runs r09e, r11), so those repairs likely add more
-hold buffers than sign-off needs. They are to move to scenes at the next
-layout change, as is the bin-SRAM search that `top_bumps.tcl` repeats from
-`top_pins.tcl`.
-
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| setup at SS, lane | >= 0 | +33.9 ps | r10, 748342b |
-| hold at SS and FF, lane | >= 0 | +7.1 ps | r10, 748342b |
-| setup at SS, top | >= 0 | +52.7 ps | r11, 0bf0b48 |
-| hold at SS and FF, top | >= 0 | +15.6 ps | r11, 0bf0b48 |
-| setup and hold, flat hierarchy | >= 0 | +34.0 ps SS, +11.4 ps FF | r12, 0bf0b48 |
-| lane cells | 27,000 planned, 54,000 locked | 27,823 | r10, 748342b |
-| top cells (own logic) | 18,000 planned, 36,000 locked | 18,740 | r11, 0bf0b48 |
-| lane utilization | 54% | 54.0% | r10, 748342b |
-| channels between lanes | <= 12 um | 10.0 um | r11, 0bf0b48 |
-| SLVT share of cells | <= 32% | lane 8.8%, top 10.9% | r10, 748342b; r11, 0bf0b48 |
-| insertion at lane flops, clk_smp | <= 600 ps | 529.6 ps | r11, 0bf0b48 |
-| insertion at lane flops, divided clocks | <= 710 ps | 548.5 ps | r11, 0bf0b48 |
-| skew within a domain across the hierarchy | <= 100 ps | 70.5 ps clk_smp, 87.5 ps clk_det | r11, 0bf0b48 |
-| skew clk_smp to a divided clock in a lane | <= 80 ps | 22.2 ps | r10, 748342b |
-| static IR drop | top 2.0%, lane 1.0% | top 1.27% VDD, 1.59% VSS; lane 0.26% VDD, 0.25% VSS | r11, 0bf0b48; r10, 748342b |
-| power | none | top 205.7 mW with eight lanes at 17.52 mW | r11, 0bf0b48 |
-| loop latency | <= 52 ns | 35 ns | lane bench in r10, 748342b |
-| samples per cycle | >= 63.9 | 63.933 | top bench in r11, 0bf0b48 |
-| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.0/97.5% | r10, 748342b; r11, 0bf0b48 |
-| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 29/30, 18/20 | r10, 748342b; r11, 0bf0b48 |
+| target | limit | measured, run r17 |
+|---|---|---|
+| setup at SS, lane / top | >= 0 | +11.6 ps / +77.7 ps |
+| hold at SS and FF, lane / top | >= 0 | +11.6 ps / +14.7 ps |
+| setup and hold across the hierarchy, flat | >= 0 | +11.4 ps SS, +11.6 ps FF |
+| lane cells | 27,000 planned, 54,000 locked | 27,823 |
+| top cells (own logic) | 18,000 planned, 36,000 locked | 18,748 |
+| lane die area | <= 9,700 um2 | 9,698 um2 |
+| top die area | <= 170,000 um2 | 160,647 um2 |
+| top aspect ratio | about 3.5:1 (own check: 3.15 to 3.85) | 3.69:1, 769.7 x 208.7 um |
+| lane utilization | 54% | 53.9% |
+| channels between lanes | <= 12 um | 10.0 um |
+| SLVT share of cells | <= 32% | lane 10.1%, top 10.9% |
+| insertion at lane flops, clk_smp | <= 600 ps | 545.4 ps |
+| insertion at lane flops, divided clocks | <= 710 ps | 560.5 ps |
+| skew within a domain across the hierarchy | <= 100 ps | clk_smp 81.2, clk_det 75.9, clk_loop 16.8 ps |
+| skew clk_smp to a divided clock in a lane | <= 80 ps | 7.6 ps |
+| static IR drop, each level | top 2.0%, lane 1.0% | top 1.27% VDD, 1.53% VSS; lane 0.32% VDD, 0.25% VSS |
+| static IR drop, levels added per rail | <= 3% | 1.58% VDD, 1.79% VSS |
+| power | none | top 205.6 mW with eight lanes at 17.55 mW (estimate: typical SRAM models) |
+| loop latency | <= 52 ns | 35 ns |
+| samples per cycle | >= 63.9 | 63.933 |
+| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.4/98.5% |
+| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 30/30, 18/20 |
+| elastic buffer write pointer, one clk_smp cycle | every word | assertions in every lane bench run |
 
 The insertion figures at lane flops add the lane's own tree, measured on
 its routed layout, to the latency at each lane's clock pin on the routed
-top (`make tr_top-clocks`). The top's static drop is read with the feed
-points of 16 um bumps on the M9 straps, a VDD column over the bin SRAMs.
+top (`make tr_top-clocks`). The static drop is read with the feed points
+of 16 um bumps on the M9 straps. SRAM power and timing rest on the kit's
+typical-only SRAM models, so figures that include them are estimates.
+
+Known weaknesses, none of them a missed target:
+
+- Lane setup at SS is +11.6 ps, and the worst setup across the hierarchy
+  (+11.4 ps) lies inside the lanes.
+- The top holds 15,377 hold buffers. About 5,500 delay the sample inputs,
+  whose hold counts from a reference register with 5% OCV on a 500 ps
+  clock path; about 6,700 pad the inputs of the state SRAM, clocked 12
+  cells late for the write-back path from the far lanes (runs r14 to r16).
+- Two top mutants survive as equivalent mutants (M1, M2 in the design
+  review); M2 rests on the simulation's clock phases. A mutant that removes
+  only the ce or only the we gate of an SRAM wrapper would survive, since
+  neither changes an SRAM word; none was drawn.
+- The repairs read the fast corners' port delays from the register that
+  sign-off takes, but the slow corners' from one chosen for both corners,
+  up to about 10 ps off at SS (run r14's record).
+- The scan chains' outputs are on the east edge of the top, not the north
+  or west; the SRAMs are abstracts in the kit and stay empty cells in the
+  top's GDS.
+
+## Hand-off
+
+`make views` writes each level's GDS (the top's with the lanes and kit
+cells merged; the SRAMs stay abstracts), LEF abstract, Liberty at SS, TT
+and FF, netlist without physical cells, SPEF and the SDC of both modes
+under `build/LEVEL/handoff/`, and reads each set back in a fresh session a
+corner against the level's sign-off run. `doc/integration.rst` is the
+integrator's note: outline, pin orders, clocks, budgets, start-up and
+resets, scan, supplies and bumps, power, and which figures are estimates.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), interface, design review |
+| `doc/` | the plan (specification, floorplan, clocking), interface, integration notes, design review |
 | `rtl/` | lane, top and common wrappers, one module per file |
 | `model/` | cycle- and bit-exact reference models of the lane and the top |
 | `tb/`, `tests/` | testbenches, case generators and generated cases |
-| `sim/` | simulation models of the SRAMs and the project's own simulations |
+| `sim/` | simulation models of the SRAMs and the project's own simulations and checks |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | floorplan, pins, power grid, scan, clock tree and routing scripts |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO and hand-off scripts |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -110,20 +122,29 @@ points of 16 um bumps on the M9 straps, a VDD column over the bin SRAMs.
 ## Building and testing
 
 Required: the sign-off command `signoff`, OpenROAD-flow-scripts with the
-ASAP7 platform, Verilator, Python 3 with NumPy, and the team's synthesis,
-layout, simulation and equivalence tools that `tools/README.rst` lists with
-their versions.
+ASAP7 platform, KLayout, Verilator, Python 3 with NumPy, and the team's
+synthesis, layout, simulation and equivalence tools that `tools/README.rst`
+lists with their versions. `build/` may be a link to a cache folder;
+nothing under it is committed.
 
 The test command, which CI runs on a clean clone:
 
     make ci
 
 It runs the benches of both levels through the sign-off command with their
-coverage and mutants, the lane's flow through placement with its floorplan and
-constraint checks, the early sign-off runs of both levels (the top's on its
-synthesized netlist) and the equivalence of the placed lane with its RTL.
-`make pictures` draws the two layout pictures from the routed levels.
+coverage and mutants, the lane's flow through placement with its floorplan
+and constraint checks, the early sign-off runs of both levels (the top's on
+its synthesized netlist) and the equivalence of the placed lane with its
+RTL, in about 19 minutes.
 
-`make tr_lane-signoff` builds the lane to GDS and signs it off. The make
-file redoes a stage only when the content of its inputs changes. `build/`
-may be a link to a cache folder; nothing under it is committed.
+    make signoff
+
+builds both levels from the committed files, runs the sign-off command on
+each with `--record`, then every own check and `make views`; it fails if
+any of them fails. It takes about 110 minutes on 15 cores. Its parts
+run alone too: `make tr_lane-finish`, `make tr_top-eco`, `make
+tr_lane-clocks tr_top-clocks`, `make four-state`, `make scan-shift-tr_lane
+scan-shift-tr_top`, `make flat-timing`, `make outline-drop` and `make
+views`. `make pictures` draws the two layout pictures from the routed
+levels. The make file redoes a stage only when the content of its inputs
+changes.
