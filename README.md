@@ -19,7 +19,8 @@ strip, and the top's units each in their own colour. The routed lane is in
 
 ## Status
 
-Release 1.0 is the tag `v1.0`. @RELEASE@
+Release 1.0 is to be tagged `v1.0` on commit b07d2cb once the release runs of both levels
+(`signoff run ... --release`, run r18) pass on run r17's build; the lane's has passed.
 
 One `make signoff` from a fresh clone with an empty `build/` (run r17,
 commit 3d46ca1, 1 h 49 min of wall time) built both levels to GDS and ended:
