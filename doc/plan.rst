@@ -741,9 +741,10 @@ Each level has 8 chains, stitched by location after the first global
 placement. Flops are swapped for scan flops after the floorplan.
 ``scan_en`` reaches the top's scan flops through the repair's buffer tree,
 and the eight lanes' pins through a net of its own, driven by a buffer at
-its pin and buffered along the row: each lane keeps 400 ps of the cycle for
-it after its own clock, and the path from the pin, 390 um away at the far
-lanes, gets the rest.
+its pin and buffered along the row. It is static: the chip's test
+controller holds it low in functional mode and high through shift, and the
+constraints of both modes hold it so by case analysis, so it has no timing
+budget. The scan paths get their hold repair in ``shift``, on scan_clk.
 Every SRAM wrapper gates its select and write enable with ``scan_mode``, so
 all SRAMs are deselected in ``shift`` and the case analysis holds their
 ``ce_in`` and ``we_in`` at 0. A deselected SRAM ignores its address and
