@@ -298,3 +298,14 @@ something have a record in this folder.
      - 0
      - 5,106 lane, 6,897 top
      - :doc:`r17-make-signoff`
+   * - r18
+     - b07d2cb
+     - both
+     - release runs, SIGNOFF PASS at both levels
+     - +0.012 lane, +0.078 top
+     - 0
+     - +0.012 lane, +0.015 top
+     - 0 lane, 32 (adjusted) top
+     - 0
+     - 5,106 lane, 6,897 top
+     - :doc:`r18-release`

@@ -19,8 +19,11 @@ strip, and the top's units each in their own colour. The routed lane is in
 
 ## Status
 
-Release 1.0 is to be tagged `v1.0` on commit b07d2cb once the release runs of both levels
-(`signoff run ... --release`, run r18) pass on run r17's build; the lane's has passed.
+Release 1.0 is the tag `v1.0`. Its release runs (run r18) passed at both
+levels on run r17's build, with the checkout at commit b07d2cb, where every
+layout stage was up to date: `SIGNOFF PASS tr_lane: 28 passed` and
+`SIGNOFF PASS tr_top: 30 passed` with `--release`. The commits from
+b07d2cb to the tag change only documents and run records.
 
 One `make signoff` from a fresh clone with an empty `build/` (run r17,
 commit 3d46ca1, 1 h 49 min of wall time) built both levels to GDS and ended:
