@@ -314,9 +314,9 @@ HANDOFF_ROOT := $(BUILD)
 HANDOFF.tr_lane := $(HANDOFF_ROOT)/tr_lane/handoff
 HANDOFF.tr_top := $(HANDOFF_ROOT)/tr_top/handoff
 HANDOFF_CORNERS := SS TT FF
-# The read-back times sign-off's parasitics with the router's timer, sign-off with its own, so a difference of
-# more than a few ps means that a view does not belong to its layout.
-HANDOFF_TOLERANCE_PS := 10
+# The read-back times sign-off's parasitics with the router's timer, sign-off with its own. They agreed within
+# 1.3 ps on run r17's layouts, so a difference of more than 5 ps means that a view does not belong to its layout.
+HANDOFF_TOLERANCE_PS := 5
 KIT_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 HANDOFF_SCRIPTS := flow/scripts/export_layout.tcl flow/scripts/write_views.tcl flow/scripts/handoff_gds.py \
@@ -368,7 +368,8 @@ tr_top-handoff: $(HANDOFF.tr_top)/readback.rpt
 # The lane's abstract and timing views are those that the top was laid out and signed off with.
 $(HANDOFF.tr_lane)/readback.rpt: $(RESULTS.tr_lane)/6_final.odb $(RESULTS.tr_lane)/6_final.gds \
     $(LANE_VIEWS)/tr_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/tr_lane_$(corner).lib) \
-    constraints/tr_lane.func.sdc constraints/tr_lane.shift.sdc $(BUILD)/signoff/tr_lane/report.json $(HANDOFF_SCRIPTS)
+    constraints/tr_lane.func.sdc constraints/tr_lane.shift.sdc $(BUILD)/signoff/tr_lane/report.json \
+    $(BUILD)/signoff/tr_lane/parasitics/SS.spef $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF.tr_lane)
 	mkdir -p $(HANDOFF.tr_lane)/logs
 	$(call handoff_gds,tr_lane,$(RESULTS.tr_lane)/6_final.gds,0,,)
@@ -381,7 +382,8 @@ $(HANDOFF.tr_lane)/readback.rpt: $(RESULTS.tr_lane)/6_final.odb $(RESULTS.tr_lan
 # it twice over. The SRAMs are abstracts in the kit and stay empty cells. Each corner's timing view is written
 # in a session of its own, from constraints without the driving cells.
 $(HANDOFF.tr_top)/readback.rpt: $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(HANDOFF.tr_lane)/readback.rpt \
-    constraints/tr_top.func.sdc constraints/tr_top.shift.sdc $(BUILD)/signoff/tr_top/report.json $(HANDOFF_SCRIPTS)
+    constraints/tr_top.func.sdc constraints/tr_top.shift.sdc $(BUILD)/signoff/tr_top/report.json \
+    $(BUILD)/signoff/tr_top/parasitics/SS.spef $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF.tr_top)
 	mkdir -p $(HANDOFF.tr_top)/logs
 	$(call handoff_gds,tr_top,$(TOP_ECO)/6_final.gds,1,tr_lane=$(HANDOFF.tr_lane)/tr_lane.gds,$(SRAMS))
