@@ -3,7 +3,8 @@ Runs
 
 One row per run, in the order the runs started. The lettered runs were
 numbered after the fact: r08a and r08b came before r09, and r09a to r09e
-between r09 and r11, with r10 beside r09a. WNS and TNS are setup at SS in ns for the
+between r09 and r11, with r10 beside r09a; r16a and r17a are first starts of r16 and r17 that
+stopped. WNS and TNS are setup at SS in ns for the
 worst clock, hold is the worst hold slack in ns, overflow is global-route
 overflow, DRC the router's violation count, and area the standard-cell area
 in um2. A dash is a figure the run did not reach. Runs that decided
@@ -265,6 +266,17 @@ something have a record in this folder.
      - —
      - —
      - :doc:`r15-top-hold-after-routing`
+   * - r16a
+     - 7172afa
+     - both
+     - lane to its views, top stopped by hand at floorplan, to add the global route's hold margin
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - :doc:`r16-both-levels-scenes`
    * - r16
      - f70e5a9
      - tr_lane
@@ -287,6 +299,17 @@ something have a record in this folder.
      - 0
      - 6,897
      - :doc:`r16-both-levels-scenes`
+   * - r17a
+     - c006705
+     - both
+     - make signoff, stopped: top floorplan read 1_synth.odb before it was written (ORD-0007)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - :doc:`r17-make-signoff`
    * - r17
      - 3d46ca1
      - both

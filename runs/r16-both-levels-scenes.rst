@@ -42,6 +42,10 @@ LVS, coverage and mutants; each failed only what the table says.
      - 205.7 mW
      - 205.6 mW
 
+A first start (r16a, commit 7172afa) built the lane and its views and was
+stopped by hand at the top's floorplan, to add the hold margin at global
+route that run r15 called for; r16 took that lane as it stood.
+
 The top's hold buffers by stage: 8,197 after the tree (9,897 in run r14
 with both corners in one mode), 81 at global route, 6,715 in the ECO. Most
 of the ECO's lie on the inputs of the state SRAM, whose clock the late-clock

@@ -23,7 +23,9 @@ Release 1.0 is the tag `v1.0`. Its release runs (run r18) passed at both
 levels on run r17's build, with the checkout at commit b07d2cb, where every
 layout stage was up to date: `SIGNOFF PASS tr_lane: 28 passed` and
 `SIGNOFF PASS tr_top: 30 passed` with `--release`. The commits from
-b07d2cb to the tag change only documents and run records.
+b07d2cb to the tag change only documents and run records. After the tag,
+the read-back's bound went from 10 to 5 ps and the hand-off rules follow
+sign-off's parasitics file; `make views` on run r17's build passes with both.
 
 One `make signoff` from a fresh clone with an empty `build/` (run r17,
 commit 3d46ca1, 1 h 49 min of wall time) built both levels to GDS and ended:
@@ -47,7 +49,7 @@ that the design review's closure rows call for: the SRAM wrappers deselect
 their macro while `scan_mode` is high (F3), and the sample buffer asserts
 that its write pointer advances in the cycle after every word (F4).
 
-| target | limit | measured, run r17 |
+| target | limit | measured, run r17, commit 3d46ca1 |
 |---|---|---|
 | setup at SS, lane / top | >= 0 | +11.6 ps / +77.7 ps |
 | hold at SS and FF, lane / top | >= 0 | +11.6 ps / +14.7 ps |
