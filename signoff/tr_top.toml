@@ -118,13 +118,6 @@ from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers pass the pins straight through, and the registers they reach only shift"
 
-# LANE OUTPUTS
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.state_data"]
-to = ["u_scheduler.u_state_ram.u_macro.wd_in"]
-reason = "bits 63:45 of a lane's loop state are tied to zero in the lane, so its timing view gives them no clock"
-
 # HCLK AND CLK_SMP
 [[crossing]]
 scheme = "synchroniser"

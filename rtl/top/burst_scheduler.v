@@ -12,7 +12,9 @@ module burst_scheduler (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [3:0]    fft_delay,        // bin_reorder labels the bins, the scheduler needs no delay
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [511:0]  state_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [511:0]  state_data,       // bits 63:45 of each lane's word are zero
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [7:0]    state_valid,
     input  wire          commit_valid,
     input  wire [7:0]    commit_onu,
@@ -194,6 +196,20 @@ module burst_scheduler (
         op_read_onu <= read_onu;
     end
 
+    // WRITE-BACK COPY
+    // Each lane's returned state is copied into a register of the top, so
+    // that the long way across the die to the state SRAM starts from the top's
+    // clock. The copy lags state_data by one cycle. The SRAM takes a write-back
+    // at the third edge after its state_valid at the earliest, and the lane
+    // holds the state until its next burst_end, so every write takes the word
+    // it took without the copy.
+    reg [359:0] state_copy;
+
+    always @(posedge clk_smp) begin
+        for (i = 0; i < 8; i = i + 1)
+            state_copy[45*i +: 45] <= state_data[64*i +: 45];
+    end
+
     reg [7:0]  ram_addr;
     reg [63:0] state_wdata;
 
@@ -202,7 +218,7 @@ module burst_scheduler (
         state_wdata = commit_state & {64{op_commit}};
         for (i = 0; i < 8; i = i + 1) begin
             ram_addr = ram_addr | (wb_onu[8*i +: 8] & {8{op_wb_lane[i]}});
-            state_wdata = state_wdata | (state_data[64*i +: 64] & {64{op_wb_lane[i]}});
+            state_wdata = state_wdata | ({19'd0, state_copy[45*i +: 45]} & {64{op_wb_lane[i]}});
         end
     end
 
