@@ -44,7 +44,8 @@ REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(wildcard rt
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
     flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl flow/scripts/top_clock_report.tcl \
     flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl flow/scripts/handoff_gds.py \
-    flow/scripts/readback_views.tcl
+    flow/scripts/readback_views.tcl flow/scripts/hold_census.tcl flow/scripts/hold_census.py \
+    flow/scripts/grt_correlation.tcl flow/scripts/grt_correlation.py
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
@@ -400,7 +401,8 @@ $(HANDOFF.tr_top)/readback.rpt: $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(
 # From the committed files: both levels to GDS, each level's sign-off run with its record, then the project's own
 # checks and the hand-off views. The lane's run goes on while the top is laid out, and the top's run reads the
 # lane's. Every check runs even where an earlier one failed, and the target fails if any did.
-OWN_CHECKS := tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop views
+OWN_CHECKS := tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop \
+    hold-census views
 
 .PHONY: signoff signoff-tr_lane signoff-tr_top
 signoff:
@@ -472,3 +474,33 @@ endif
 outline-drop:
 	sim/check_outline_drop.py $(BUILD)/tr_top/tr_top.final.def $(BUILD)/signoff/tr_lane/report.json \
 	    $(BUILD)/signoff/tr_top/report.json
+
+# Hold buffers of each level by stage and by the endpoint of their chains, and the level's power by group from its
+# sign-off run, with a bound on the final count. The top's last stage is the ECO's database, which sign-off reads.
+HOLD_CENSUS := $(CHECKS_DIR)/hold_census
+HOLD_LIMIT.tr_lane := 842
+HOLD_LIMIT.tr_top := 4000
+HOLD_STAGES.tr_lane := tree-repair=$(RESULTS.tr_lane)/4_cts.odb global-route=$(RESULTS.tr_lane)/5_1_grt.odb \
+    route=$(RESULTS.tr_lane)/6_final.odb
+HOLD_STAGES.tr_top := tree-repair=$(RESULTS.tr_top)/4_cts.odb global-route=$(RESULTS.tr_top)/5_1_grt.odb \
+    route=$(RESULTS.tr_top)/6_final.odb ECO=$(TOP_ECO)/6_final.odb
+census_label = $(word 1,$(subst =, ,$(1)))
+census_dump = $(HOLD_CENSUS)/$(2).$(call census_label,$(1))
+
+# $(call hold_census,LEVEL): one session a database, then the tables and the bound
+define hold_census
+mkdir -p $(HOLD_CENSUS)
+$(foreach stage,$(HOLD_STAGES.$(1)),\
+    ODB=$(word 2,$(subst =, ,$(stage))) LIBS="$(call kit_libs,TT)" OUT=$(call census_dump,$(stage),$(1)).tsv \
+    $(call pnr_script,flow/scripts/hold_census.tcl,$(call census_dump,$(stage),$(1)).log) &&) true
+python3 flow/scripts/hold_census.py --level $(1) --power $(BUILD)/signoff/$(1)/power/instances.tsv \
+    --netlist $(BUILD)/synth/$(1)/$(1).v --liberty $(call kit_libs,TT) --max-hold $(HOLD_LIMIT.$(1)) \
+    $(foreach stage,$(HOLD_STAGES.$(1)),--stage $(call census_label,$(stage))=$(call census_dump,$(stage),$(1)).tsv) \
+    > $(HOLD_CENSUS)/$(1).txt; status=$$?; cat $(HOLD_CENSUS)/$(1).txt; exit $$status
+endef
+
+.PHONY: hold-census $(foreach level,$(LEVELS),hold-census-$(level))
+hold-census: $(foreach level,$(LEVELS),hold-census-$(level))
+
+$(foreach level,$(LEVELS),hold-census-$(level)): hold-census-%:
+	$(call hold_census,$*)
