@@ -17,6 +17,11 @@ PNR_EXE := $(shell command -v laypnr)
 # The flow's make runs every step with this executable.
 FLOW_TOOLS := OPENROAD_EXE=$(PNR_EXE)
 
+# Options of the router's own that the layout scripts pass to hold repair. By default its hold repair also pads
+# ends that already meet the margin: on release 1.0's routed top that took 6,696 buffers for 461 ends that
+# missed it, where this option took 455.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # $(call pnr_script,SCRIPT,LOG): one session of the router on a script of OpenROAD commands
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
