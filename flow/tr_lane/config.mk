@@ -47,7 +47,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-# Detailed routing starts only from a global route without overflow that misses setup by 10 ps at most.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/repair_scenes.tcl
+# Detailed routing starts only from a global route without overflow that misses setup by 10 ps at most. Repair at
+# global route aims for 10 ps of setup slack. At a margin of 0 its last sizing pass may give the slack of met paths
+# to area, which took release 1.0's lane from +16.9 to +4.4 ps there.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/lane_route_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/lane_route_gate.tcl
 export LANE_ROUTE_SETUP_MISS = 10
+export LANE_ROUTE_SETUP_MARGIN = 10
