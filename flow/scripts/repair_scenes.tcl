@@ -3,13 +3,20 @@
 # each count from the register that sign-off takes at that corner. The stage's own corners keep a mode
 # without constraints.
 source [file join [file dirname [info script]] scene_reference.tcl]
+if {![info exists ::repair_scenes]} {
+    set ::repair_scenes {}
+}
 trace add execution source leave scene_reference_arrivals
+# Read again, the constraints of each scene take the register that the clocks as they now stand give.
 set ::clock_tree_built 1
 set_mode corners
 foreach corner {fast slow} libs [list $::env(FAST_LIB_FILES) $::env(SLOW_LIB_FILES)] {
     foreach mode {func shift} sdc [list $::env(SDC_SOURCE) $::env(SHIFT_SDC)] {
         set_mode ${mode}_$corner
-        define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libs
+        if {"${mode}_$corner" ni $::repair_scenes} {
+            define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libs
+            lappend ::repair_scenes ${mode}_$corner
+        }
         set ::scene_reference ${mode}_$corner
         read_sdc $sdc
         set_propagated_clock [all_clocks]
