@@ -84,11 +84,36 @@ foreach divider $::top_dividers {
     $flop swapMaster [$db findMaster DFFHQNx3_ASAP7_75t_SL]
     $select swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
     set cells [list $flop $select]
-    set inverter [[[$divided_input getNet] getFirstOutput] getInst]
-    if {$inverter ne $flop} {
-        $inverter swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
-        lappend cells $inverter
+
+    # The select takes the divider from a driver of its own beside the flop, whatever buffers and inverters
+    # synthesis and placement put between them. Behind an INVx1 that also served logic elsewhere, clk_det came
+    # out 185 ps late.
+    set inversions 0
+    set net [$divided_input getNet]
+    set chain {}
+    while {[set driver [[$net getFirstOutput] getInst]] ne $flop} {
+        if {[string match "INV*" [[$driver getMaster] getName]]} {
+            incr inversions
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
     }
+    set master [expr {$inversions % 2 ? "INVx3_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
+    set driver [odb::dbInst_create $block [$db findMaster $master] ${clock}_divider_out]
+    set divided_net [odb::dbNet_create $block ${clock}_divider_out]
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $divided_net
+    $divided_input disconnect
+    $divided_input connect $divided_net
+    foreach inst $chain {
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+            break
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    lappend cells $driver
     place_fixed $cells $x $y
     lappend root_cells {*}$cells
 }
@@ -176,6 +201,20 @@ foreach divider $::top_dividers {
         if {[$iterm isInputSignal] && $iterm ne $divided_input
                 && [[$iterm getNet] getName] eq [[[$smp_select findITerm Y] getNet] getName]} {
             lappend ::top_detached [list shift $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+
+# The registers that take the functional inputs, and those that take the lanes' outputs on their way to the
+# outputs and SRAMs, get trees of their own after the main one, each set ahead of it.
+source [file join [file dirname [info script]] top_inputs.tcl]
+set smp_net [[$smp_select findITerm Y] getNet]
+foreach role {input capture} insts [list [top_input_registers] [top_capture_registers]] {
+    foreach inst $insts {
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] eq $smp_net} {
+            lappend ::top_detached [list $role $iterm $smp_net]
             $iterm disconnect
         }
     }

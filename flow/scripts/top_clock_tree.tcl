@@ -1,7 +1,7 @@
 # CLOCK LATENCIES
 # The lanes take clk_smp from a trunk of their own at TOP_LANE_LATENCY, or as early as the trunk allows. Each lane's
 # timing view gives the latency from its clock pin to its registers, and the top's registers, clk_det's included,
-# are delayed to the mean of the lanes' registers less TOP_LEAF_LEAD. The pins that the hook before the tree
+# are delayed to the mean of the lanes' registers and TOP_LEAF_LAG. The pins that the hook before the tree
 # left off come back here: top_dividers, top_detached and top_root_nets are its.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -68,12 +68,15 @@ proc top_delay_root {name loads target location measure} {
 }
 
 # DETACHED PINS
-# Macro clock pins are no leaves of the top's trees.
+# Macro clock pins are no leaves of the top's trees, and the port stages' registers belong to trees of their
+# own. The database escapes the brackets in a name that the timer gives plainly, so the pins are kept by the
+# timer's names.
 set ::top_skip {}
 foreach entry $::top_detached {
     lassign $entry role iterm net
-    if {$role in {lane sram}} {
-        dict set ::top_skip [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $role
+    if {$role in {lane sram input capture}} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        dict set ::top_skip [get_full_name $pin] $role
     }
 }
 
@@ -91,12 +94,34 @@ foreach entry $::top_detached {
 lassign [[lindex $::top_dividers 0 2] getLocation] x y
 top_buffer $delay_cell [get_pins $divider_pins] [list [microns $x] [microns $y]] divider_clock
 
+# PORT STAGE TREES
+# The registers that take the functional inputs, and those that take the lanes' outputs for the outputs and
+# SRAMs, hang on trees of their own from the root, so that their clocks can be set ahead of the main tree's
+# registers, from which the port delays count.
+set select_box [[[$smp_root getFirstOutput] getInst] getBBox]
+set root_location [list [microns [$select_box xMin]] [microns [expr {[$select_box yMin] - 2 * [$select_box dy]}]]]
+set stage_heads {}
+foreach role {input capture} {
+    set pins {}
+    foreach entry $::top_detached {
+        lassign $entry found iterm net
+        if {$found eq $role} {
+            $iterm connect $smp_root
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    if {[llength $pins]} {
+        dict set stage_heads $role [top_buffer $delay_cell [get_pins $pins] $root_location clk_smp_$role]
+    }
+}
+
 # DIVIDED TREES
 # Built in one pass with clk_smp, a divided tree is held back behind the whole clk_smp tree, because its
-# divider is not clocked yet. Built now, it starts from the divider at the root.
-clock_tree_synthesis -no_insertion_delay -clk_nets [lmap divider $::top_dividers {
+# divider is not clocked yet. Built now, it starts from the divider at the root. The port stages' trees are
+# built in the same pass.
+clock_tree_synthesis -no_insertion_delay -clk_nets [concat [lmap divider $::top_dividers {
     [[[lindex $divider 1] findITerm Y] getNet] getName
-}]
+}] [lmap head [dict values $stage_heads] {[[$head findITerm Y] getNet] getName}]]
 
 # HCLK INPUT
 # hclk comes from its pin on the west edge to its select beside the clk_smp select through a chain of trunk
@@ -123,6 +148,7 @@ for {set i $count} {$i > 0} {incr i -1} {
 }
 
 # SRAM CLOCKS
+set ::top_sram_leaves {}
 # Each SRAM gets a leaf cell of its own, like the leaf that stands nearest to it and on the same parent net, so
 # that it is clocked with the registers around it. Hung on the leaf net itself, the SRAMs came 30 to 100 ps late.
 foreach entry $::top_detached {
@@ -181,6 +207,7 @@ foreach entry $::top_detached {
     $cell setLocation $side $y
     $cell setPlacementStatus PLACED
     lappend ::top_tree_cells ${name}_leaf
+    lappend ::top_sram_leaves [$sram getName] $cell
     utl::info FLW 986 [format "%s on a %s leaf of its own beside %s, fed like it from %s." [$sram getName] $clock \
         [$leaf_cell getName] [$parent getName]]
 }
@@ -188,8 +215,6 @@ foreach entry $::top_detached {
 # REGISTER TREE HEAD
 # The register tree gets its first cell at the root before the lanes are measured, so that the load on the
 # clock select stays as it will be.
-set select_box [[[$smp_root getFirstOutput] getInst] getBBox]
-set root_location [list [microns [$select_box xMin]] [microns [expr {[$select_box yMin] - 2 * [$select_box dy]}]]]
 set tree_loads {}
 foreach pin [top_input_pins $smp_root] {
     if {[lindex [split $pin /] 0] ni $::top_tree_cells} {
@@ -282,9 +307,9 @@ foreach lane $::top_lane_pins {
     utl::info FLW 983 [format "%s at %.1f ps, its registers %.1f ps later." $lane $arrival $insertion]
     set sum [expr {$sum + $arrival + $insertion}]
 }
-set target [expr {$sum / [llength $::top_lane_pins] - $::env(TOP_LEAF_LEAD)}]
+set target [expr {$sum / [llength $::top_lane_pins] + $::env(TOP_LEAF_LAG)}]
 utl::info FLW 984 [format "Lane registers at %.1f ps on average, the top's leaves aim at %.1f ps." \
-    [expr {$target + $::env(TOP_LEAF_LEAD)}] $target]
+    [expr {$target - $::env(TOP_LEAF_LAG)}] $target]
 
 # CLK_SMP ROOT
 set smp_chain [concat [list [$smp_head findITerm Y]] \
@@ -322,6 +347,130 @@ lassign [$hclk_select getLocation] x y
 top_delay_root hclk [get_pins [top_input_pins $hclk_root]] $target [list [microns $x] [microns $y]] \
     {top_mean_latency hclk}
 
+# REPAIR SCENES
+# Port delays count from the mean arrival at the registers, which exists only now, so the constraints are read
+# again, on every scene, before the port stages and SRAMs are timed and before repair.
+source $::env(TOP_SCRIPTS)/repair_scenes.tcl
+estimate_parasitics -placement
+set ::hold_scenes {func_fast shift_fast}
+
+# The port delays of the fast scenes count from the register nearest the mean arrival, which moves with every
+# port stage, since these hold a third of the top's registers. Their constraints are read again before each
+# look at hold.
+proc top_fast_constraints {} {
+    trace add execution source leave scene_reference_arrivals
+    foreach scene $::hold_scenes sdc [list $::env(SDC_SOURCE) $::env(SHIFT_SDC)] {
+        set_mode $scene
+        set ::scene_reference $scene
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+    }
+    trace remove execution source leave scene_reference_arrivals
+    set_mode func_slow
+}
+
+# Worst hold at the fast corner of the paths into the given pins, or out of the registers of the given clock pins.
+proc top_hold {direction pins} {
+    set path [lindex [find_timing_paths -path_delay min -scenes $::hold_scenes $direction $pins -sort_by_slack \
+        -group_path_count 1] 0]
+    if {$path eq ""} {
+        return 1e6
+    }
+    expr {[$path slack] * 1e12}
+}
+
+# PORT STAGES
+# Each port stage starts from the root with no delay, where the hold into its registers is widest and the hold
+# out of them narrowest, and takes delay cells in front of its tree until the two are even. The input stage
+# comes last, since it has the least to spare at its ports.
+foreach role {capture input} {
+    if {![dict exists $stage_heads $role]} {
+        continue
+    }
+    set head [dict get $stage_heads $role]
+    set clocks {}
+    set inputs {}
+    dict for {name found} $::top_skip {
+        if {$found eq $role} {
+            set inst [lindex [split $name /] 0]
+            lappend clocks [get_pins [string map {[ \\[ ] \\]} $name]]
+            lappend inputs [get_pins [string map {[ \\[ ] \\]} $inst]/D]
+        }
+    }
+    set load [get_pins [$head getName]/A]
+    set count 0
+    top_fast_constraints
+    set into [top_hold -to $inputs]
+    set out [top_hold -from $clocks]
+    while {$out < $into && $count < 40} {
+        # A delay cell takes about 11 ps at FF from the one side and gives it to the other.
+        for {set step [expr {max(1, int(($into - $out) / 22))}]} {$step > 0} {incr step -1} {
+            set buffer [top_buffer $delay_cell $load $root_location clk_smp_${role}_delay]
+            set load [get_pins [$buffer getName]/A]
+            incr count
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        top_fast_constraints
+        set into [top_hold -to $inputs]
+        set out [top_hold -from $clocks]
+    }
+    utl::info FLW 979 [format "clk_smp_%s: %d delay cells, hold %.1f ps into its registers, %.1f ps out of them." \
+        $role $count $into $out]
+}
+
+# SRAM STAGES
+# An SRAM needs 50 ps of hold at its inputs. Its leaf cell climbs the tree, one cell at a time and only to nets
+# of the same phase, while the hold into the SRAM is below TOP_SRAM_HOLD and the narrower of the two, and the
+# setup into it stays at TOP_SKEW_MARGIN or more. Its read data leaves it late, so the hold out of it is wide.
+proc top_setup {pins} {
+    set path [lindex [find_timing_paths -path_delay max -scenes func_slow -to $pins -sort_by_slack \
+        -group_path_count 1] 0]
+    if {$path eq ""} {
+        return 1e6
+    }
+    expr {[$path slack] * 1e12}
+}
+foreach {sram cell} $::top_sram_leaves {
+    set pins [lmap pin [get_pins -quiet $sram/*] {
+        expr {[get_property $pin direction] eq "input" && [get_name $pin] ne "clk" ? $pin : [continue]}
+    }]
+    set clock [get_pins $sram/clk]
+    set into [top_hold -to $pins]
+    set out [top_hold -from $clock]
+    set inverted 0
+    set climbed 0
+    set net [[$cell findITerm A] getNet]
+    while {$into < $out && $into < $::env(TOP_SRAM_HOLD)} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        if {[string match "*INV*" [[$driver getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$inverted} {
+            continue
+        }
+        set previous [[$cell findITerm A] getNet]
+        [$cell findITerm A] connect $net
+        estimate_parasitics -placement
+        set next_into [top_hold -to $pins]
+        set next_out [top_hold -from $clock]
+        if {[top_setup $pins] < $::env(TOP_SKEW_MARGIN) || min($next_into, $next_out) <= min($into, $out)} {
+            [$cell findITerm A] connect $previous
+            estimate_parasitics -placement
+            break
+        }
+        set into $next_into
+        set out $next_out
+        incr climbed
+    }
+    utl::info FLW 978 [format "%s: leaf %d stages up, hold %.1f ps into it, %.1f ps out of it." $sram $climbed \
+        $into $out]
+}
+
 # Nothing that was built here may be sized, moved or removed by repair.
 foreach divider $::top_dividers {
     set_dont_touch [lmap inst [lrange $divider 1 2] {$inst getName}]
@@ -330,13 +479,15 @@ set_dont_touch $::top_tree_cells
 global_connect
 estimate_parasitics -placement
 
-# REPAIR
-# Port delays count from the mean arrival at the registers, which exists only now, so the constraints are read
-# again before repair, on every scene. Every input register needs hold delay from the clock derates alone, so
-# hold repair may add more buffers than its default share.
+# The reference registers of the port delays move with the stages, so the constraints are read once more.
 source $::env(TOP_SCRIPTS)/repair_scenes.tcl
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+
+# The trees as built, before any repair, for a look at the hold that the clocks leave.
+write_db $::env(RESULTS_DIR)/4_1_cts_trees.odb
+
+# REPAIR
+repair_timing_helper -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 source $::env(LAYER_PARASITICS_FILE)

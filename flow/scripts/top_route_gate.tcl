@@ -10,10 +10,9 @@ proc top_gate_failure {message} {
 
 # REPAIR AT GLOBAL ROUTE
 # Setup and the electrical rules are repaired on the global routes, and hold is left to the ECO on the routed
-# top. On the global routes the hold at the lanes' inputs reads about 60 ps worse than on the placement
-# estimates before and on the extracted wires after, so a hold repair here padded thousands of paths that the
-# routed top did not need. Setup repair mends hold misses too, so it gets a margin below zero that leaves
-# those alone.
+# top. The global routes still read the lanes' inputs some 13 ps worse than the routed top, so a hold repair
+# here would pad paths that the routed top does not need. Setup repair mends hold misses too, so it gets the
+# margin below zero that the correlation of global routes with extraction gives.
 proc top_setup_repair {} {
     repair_timing -setup -setup_margin 0 -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -repair_tns 100 -verbose
 }

@@ -83,6 +83,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr done [expr {$taken + $core_taken}]
 }
 
+# PORT STAGES
+# The registers that take the functional inputs, and those that take the lanes' outputs for the outputs and
+# SRAMs, get clock trees of their own ahead of the main one, the input stage furthest. A chain that stepped
+# from an earlier tree into a later one would need hold delay in every such step, so in each band a chain
+# runs through the main registers, then the capture stage, then the input stage, each pass the other way.
+source [file join [file dirname [info script]] top_inputs.tcl]
+set stage_of {}
+foreach role {input capture} insts [list [top_input_registers] [top_capture_registers]] {
+    foreach inst $insts {
+        dict set stage_of [$inst getName] $role
+    }
+}
+
 # WIRING
 # Each chain crosses from hclk to the clk_smp tree once. A latch open while hclk is low holds the last hclk
 # stage for half a shift cycle there, since the two trees are balanced apart and shift hold is not repaired
@@ -93,10 +106,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lmap flop [lindex $bus_shares $chain] {lindex $flop 0}]
     set bus_count [llength $order]
     set band [lindex $core_shares $chain]
-    set half [expr {[llength $band] / 2}]
-    set core_order [concat \
-        [lmap flop [lsort -integer -index 1 [lrange $band 0 $half-1]] {lindex $flop 0}] \
-        [lmap flop [lsort -integer -decreasing -index 1 [lrange $band $half end]] {lindex $flop 0}]]
+    set stages [dict create main {} capture {} input {}]
+    foreach flop $band {
+        set name [[lindex $flop 0] getName]
+        dict lappend stages [expr {[dict exists $stage_of $name] ? [dict get $stage_of $name] : "main"}] $flop
+    }
+    if {[llength [dict get $stages main]] == [llength $band]} {
+        set half [expr {[llength $band] / 2}]
+        set passes [list [lrange $band 0 $half-1] [lrange $band $half end]]
+    } else {
+        set passes [dict values $stages]
+    }
+    set core_order {}
+    set direction -increasing
+    foreach flops $passes {
+        if {[llength $flops]} {
+            lappend core_order {*}[lmap flop [lsort -integer $direction -index 1 $flops] {lindex $flop 0}]
+            set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+        }
+    }
     set first [lsearch -exact [lmap inst $core_order {[$inst findITerm CLK] getNet}] $smp_net]
     if {$first > 0} {
         set core_order [linsert [lreplace $core_order $first $first] 0 [lindex $core_order $first]]

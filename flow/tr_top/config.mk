@@ -74,9 +74,15 @@ export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_REACH = 200
 export TOP_INPUT_REACH = 100
 export TOP_DELAY_CELL = BUFx4f_ASAP7_75t_R
-# Top to lane paths run up to 340 um along the row and lane to top paths end right above their lane, so the
-# top's leaves come this much ahead of the lanes' registers. It covers the 5% derates on the two branches.
-export TOP_LEAF_LEAD = 30
+# The main tree's registers come this much after the lanes' registers as the placement estimates give them.
+# Top to lane paths had over 150 ps of setup slack at SS in release 1.0, and on the routed top the top's tree
+# comes out about 20 ps earlier against the lanes than estimated here.
+export TOP_LEAF_LAG = 20
+# The registers that take these inputs, and those that take the lanes' outputs, have clock trees of their own,
+# each set where its hold in and out is even, where they feed nothing but ports, lanes and SRAMs.
+export TOP_INPUT_PORTS = smp_in_* bin_in_* bmap_data* bmap_valid
+# An SRAM's clock comes early enough for this much hold at its inputs, twice the margin of the repairs.
+export TOP_SRAM_HOLD = 30
 # Hold inside a block reads a few ps worse in flat timing than alone, so the top keeps more than the lane's 10.
 export HOLD_SLACK_MARGIN = 15
 export TOP_HOLD_BUFFER_PERCENT = 40
@@ -84,14 +90,17 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/repair_scenes.tcl
 # The stock repair at global route would mend hold too, so the gate script repairs setup there instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_gate.tcl
 export TOP_ROUTE_MISS = 10
 export TOP_ROUTE_OVERFLOW = 100
-# Hold misses of the global routes within this margin are left to the ECO on the routed top.
-export TOP_ROUTE_HOLD_MARGIN = -80
+# Hold misses of the global routes within this margin are left to the ECO on the routed top. With the clock
+# nets on M6 and M7 the global routes read the lanes' inputs 13 ps worse than the routed top (median), and
+# -10 ps is the least negative margin at which the repair there mends no end that the routed top meets.
+export TOP_ROUTE_HOLD_MARGIN = -10
 # An SRAM at the end of a setup miss at global route is clocked up to TOP_SKEW_LIMIT ps later, until the miss
 # has TOP_SKEW_MARGIN ps of slack, in cells of about TOP_SKEW_STEP ps each.
 export TOP_SKEW_MARGIN = 50
