@@ -475,6 +475,21 @@ outline-drop:
 	sim/check_outline_drop.py $(BUILD)/tr_top/tr_top.final.def $(BUILD)/signoff/tr_lane/report.json \
 	    $(BUILD)/signoff/tr_top/report.json
 
+# The top's global routes against the router's extraction of the same nets, per layer and per kind of net, the
+# lanes' input paths at FF broken into their parts, and the least negative hold margin at global route that
+# repairs no path which the routed top meets.
+GRT_CORRELATION := $(CHECKS_DIR)/grt_correlation
+
+.PHONY: grt-correlation
+grt-correlation:
+	mkdir -p $(GRT_CORRELATION)
+	LIBS="$(call kit_libs,FF) $(MACRO_LIBS.tr_top) $(LANE_VIEWS)/tr_lane_FF.lib" GRT_ODB=$(RESULTS.tr_top)/5_1_grt.odb \
+	    ROUTED_SPEF=$(RESULTS.tr_top)/6_final.spef SDC=constraints/tr_top.func.sdc \
+	    LAYER_PARASITICS_FILE=flow/scripts/set_rc.tcl OUT_DIR=$(GRT_CORRELATION) \
+	    $(call pnr_script,flow/scripts/grt_correlation.tcl,$(GRT_CORRELATION)/timing.log)
+	OUT_DIR=$(GRT_CORRELATION) ROUTED_DEF=$(RESULTS.tr_top)/6_final.def python3 flow/scripts/grt_correlation.py \
+	    > $(GRT_CORRELATION)/grt_correlation.txt; status=$$?; cat $(GRT_CORRELATION)/grt_correlation.txt; exit $$status
+
 # Hold buffers of each level by stage and by the endpoint of their chains, and the level's power by group from its
 # sign-off run, with a bound on the final count. The top's last stage is the ECO's database, which sign-off reads.
 HOLD_CENSUS := $(CHECKS_DIR)/hold_census
