@@ -84,3 +84,13 @@ reason = "bits 63:45 of the returned loop-state word are zero by the word's layo
 what = "unread_input"
 names = ["bin_data[44]"]
 reason = "the lane takes a bin's band edge from its place in the block, so the edge tag is not read"
+
+# GOALS OF RELEASE 1.1
+# The lane's cell area and power stay at or below release 1.0's (run r17).
+[[goal]]
+figure = "cell_area_um2"
+max = 5106.2
+
+[[goal]]
+figure = "power_mw"
+max = 17.56

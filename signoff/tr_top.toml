@@ -399,3 +399,15 @@ sources.VSS = [
 
 [routing]
 top_supply_layer = "M9"
+
+# GOALS OF RELEASE 1.1
+# Release 1.0's top (run r17) had 6,897 um2 of cells and 205.6 mW. At most 4,000 of its 15,377 hold buffers may
+# stay, and the 11,377 that go took 934 um2 and 2.90 mW in the hold census of run r19, so the top must fall
+# below 1.0 by at least that much.
+[[goal]]
+figure = "cell_area_um2"
+max = 5963
+
+[[goal]]
+figure = "power_mw"
+max = 202.7
