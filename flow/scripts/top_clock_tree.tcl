@@ -369,6 +369,16 @@ proc top_fast_constraints {} {
     set_mode func_slow
 }
 
+# Worst setup at the slow corner in the functional mode, likewise.
+proc top_setup {direction pins} {
+    set path [lindex [find_timing_paths -path_delay max -scenes func_slow $direction $pins -sort_by_slack \
+        -group_path_count 1] 0]
+    if {$path eq ""} {
+        return 1e6
+    }
+    expr {[$path slack] * 1e12}
+}
+
 # Worst hold at the fast corner of the paths into the given pins, or out of the registers of the given clock pins.
 proc top_hold {direction pins} {
     set path [lindex [find_timing_paths -path_delay min -scenes $::hold_scenes $direction $pins -sort_by_slack \
@@ -381,8 +391,9 @@ proc top_hold {direction pins} {
 
 # PORT STAGES
 # Each port stage starts from the root with no delay, where the hold into its registers is widest and the hold
-# out of them narrowest, and takes delay cells in front of its tree until the two are even. The input stage
-# comes last, since it has the least to spare at its ports.
+# out of them narrowest, and takes delay cells in front of its tree until the two are even, or until the setup
+# out of it would fall under TOP_SETUP_KEEP. The input stage comes last, since it has the least to spare at
+# its ports.
 foreach role {capture input} {
     if {![dict exists $stage_heads $role]} {
         continue
@@ -402,9 +413,11 @@ foreach role {capture input} {
     top_fast_constraints
     set into [top_hold -to $inputs]
     set out [top_hold -from $clocks]
-    while {$out < $into && $count < 40} {
-        # A delay cell takes about 11 ps at FF from the one side and gives it to the other.
-        for {set step [expr {max(1, int(($into - $out) / 22))}]} {$step > 0} {incr step -1} {
+    # A delay cell takes about 11 ps of hold at FF from the one side and gives it to the other, and takes some
+    # 20 ps of setup at SS from the paths out of the stage.
+    while {$out < $into && $count < 40 && [set room [expr {int(([top_setup -from $clocks] - \
+            $::env(TOP_SETUP_KEEP)) / 20)}]] > 0} {
+        for {set step [expr {min($room, max(1, int(($into - $out) / 22)))}]} {$step > 0} {incr step -1} {
             set buffer [top_buffer $delay_cell $load $root_location clk_smp_${role}_delay]
             set load [get_pins [$buffer getName]/A]
             incr count
@@ -415,22 +428,16 @@ foreach role {capture input} {
         set into [top_hold -to $inputs]
         set out [top_hold -from $clocks]
     }
-    utl::info FLW 979 [format "clk_smp_%s: %d delay cells, hold %.1f ps into its registers, %.1f ps out of them." \
-        $role $count $into $out]
+    utl::info FLW 979 [format "clk_smp_%s: %d delay cells, hold %.1f ps into its registers, %.1f ps out of them,\
+        setup %.1f ps out of them." $role $count $into $out [top_setup -from $clocks]]
 }
 
 # SRAM STAGES
-# An SRAM needs 50 ps of hold at its inputs. Its leaf cell climbs the tree, one cell at a time and only to nets
-# of the same phase, while the hold into the SRAM is below TOP_SRAM_HOLD and the narrower of the two, and the
-# setup into it stays at TOP_SKEW_MARGIN or more. Its read data leaves it late, so the hold out of it is wide.
-proc top_setup {pins} {
-    set path [lindex [find_timing_paths -path_delay max -scenes func_slow -to $pins -sort_by_slack \
-        -group_path_count 1] 0]
-    if {$path eq ""} {
-        return 1e6
-    }
-    expr {[$path slack] * 1e12}
-}
+# An SRAM needs 50 ps of hold at its inputs. Its leaf cell climbs the tree builder's levels, one cell at a time
+# and only to nets of the same phase, while the hold into the SRAM is below TOP_SRAM_HOLD and the narrower of
+# the two, and the setup into it stays over TOP_SETUP_KEEP and TOP_SRAM_SETUP_ERROR. It never climbs onto the
+# delay cells at a root, which have no drive to spare: loaded there, they made clk_det 80 ps late. Its read
+# data leaves it late, so the hold out of it is wide.
 foreach {sram cell} $::top_sram_leaves {
     set pins [lmap pin [get_pins -quiet $sram/*] {
         expr {[get_property $pin direction] eq "input" && [get_name $pin] ne "clk" ? $pin : [continue]}
@@ -443,7 +450,7 @@ foreach {sram cell} $::top_sram_leaves {
     set net [[$cell findITerm A] getNet]
     while {$into < $out && $into < $::env(TOP_SRAM_HOLD)} {
         set driver [[$net getFirstOutput] getInst]
-        if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] || [$driver getName] in $::top_tree_cells} {
             break
         }
         if {[string match "*INV*" [[$driver getMaster] getName]]} {
@@ -458,7 +465,8 @@ foreach {sram cell} $::top_sram_leaves {
         estimate_parasitics -placement
         set next_into [top_hold -to $pins]
         set next_out [top_hold -from $clock]
-        if {[top_setup $pins] < $::env(TOP_SKEW_MARGIN) || min($next_into, $next_out) <= min($into, $out)} {
+        if {[top_setup -to $pins] < $::env(TOP_SETUP_KEEP) + $::env(TOP_SRAM_SETUP_ERROR)
+                || min($next_into, $next_out) <= min($into, $out)} {
             [$cell findITerm A] connect $previous
             estimate_parasitics -placement
             break
@@ -467,8 +475,8 @@ foreach {sram cell} $::top_sram_leaves {
         set out $next_out
         incr climbed
     }
-    utl::info FLW 978 [format "%s: leaf %d stages up, hold %.1f ps into it, %.1f ps out of it." $sram $climbed \
-        $into $out]
+    utl::info FLW 978 [format "%s: leaf %d stages up, hold %.1f ps into it, %.1f ps out of it, setup %.1f ps into\
+        it." $sram $climbed $into $out [top_setup -to $pins]]
 }
 
 # Nothing that was built here may be sized, moved or removed by repair.

@@ -14,7 +14,8 @@ proc top_gate_failure {message} {
 # here would pad paths that the routed top does not need. Setup repair mends hold misses too, so it gets the
 # margin below zero that the correlation of global routes with extraction gives.
 proc top_setup_repair {} {
-    repair_timing -setup -setup_margin 0 -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin 0 -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -repair_tns 100 -verbose \
+        {*}$::env(HOLD_REPAIR_ARGS)
 }
 estimate_parasitics -global_routing
 global_route -start_incremental

@@ -117,13 +117,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } else {
         set passes [dict values $stages]
     }
-    set core_order {}
-    set direction -increasing
+    # The last pass runs west, home to u_lane0, so that the long way across the die falls behind the lockup
+    # latch, where the hclk to clk_smp bound leaves it a whole period.
+    set filled {}
     foreach flops $passes {
         if {[llength $flops]} {
-            lappend core_order {*}[lmap flop [lsort -integer $direction -index 1 $flops] {lindex $flop 0}]
-            set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+            lappend filled $flops
         }
+    }
+    set passes $filled
+    set core_order {}
+    set direction [expr {[llength $passes] % 2 ? "-decreasing" : "-increasing"}]
+    foreach flops $passes {
+        lappend core_order {*}[lmap flop [lsort -integer $direction -index 1 $flops] {lindex $flop 0}]
+        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
     }
     set first [lsearch -exact [lmap inst $core_order {[$inst findITerm CLK] getNet}] $smp_net]
     if {$first > 0} {

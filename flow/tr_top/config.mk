@@ -83,6 +83,12 @@ export TOP_LEAF_LAG = 20
 export TOP_INPUT_PORTS = smp_in_* bin_in_* bmap_data* bmap_valid
 # An SRAM's clock comes early enough for this much hold at its inputs, twice the margin of the repairs.
 export TOP_SRAM_HOLD = 30
+# Port stages and SRAMs move no further than leaves this much setup at SS on their paths, the top's worst setup
+# in release 1.0 (77.7 ps) and a little more.
+export TOP_SETUP_KEEP = 80
+# The global routes read setup into the SRAMs about this much worse than the routed top (run r20), and a miss
+# there clocks the SRAM later again, so an SRAM's clock keeps it in hand as well.
+export TOP_SRAM_SETUP_ERROR = 40
 # Hold inside a block reads a few ps worse in flat timing than alone, so the top keeps more than the lane's 10.
 export HOLD_SLACK_MARGIN = 15
 export TOP_HOLD_BUFFER_PERCENT = 40
