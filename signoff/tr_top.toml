@@ -62,6 +62,14 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# PORT REGISTERS CLOCKED APART
+# The sample input registers hang on a clock tree of their own, set ahead of the main tree from which the input
+# delays count, so that their hold at the pins is met without delay cells, by as much as their hold into the
+# lanes allows.
+[[timing.offset]]
+name = ["u_samples.lane_smp_in_data*", "u_samples.lane_smp_in_valid*"]
+reason = "the sample input registers are clocked ahead of the main tree for their hold at the sample input pins"
+
 # MODES
 [[mode]]
 name = "func"

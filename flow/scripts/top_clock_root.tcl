@@ -100,7 +100,7 @@ foreach divider $::top_dividers {
     }
     set master [expr {$inversions % 2 ? "INVx3_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
     set driver [odb::dbInst_create $block [$db findMaster $master] ${clock}_divider_out]
-    set divided_net [odb::dbNet_create $block ${clock}_divider_out]
+    set divided_net [odb::dbNet_create $block ${clock}_divided]
     [$driver findITerm A] connect $net
     [$driver findITerm Y] connect $divided_net
     $divided_input disconnect

@@ -369,14 +369,16 @@ proc top_fast_constraints {} {
     set_mode func_slow
 }
 
-# Worst setup at the slow corner in the functional mode, likewise.
+# Worst setup at the slow corner in the functional mode, likewise, of the paths that do not end in a scan
+# input. Before the repairs, a scan step across the die reads setup far below what it has once buffered.
 proc top_setup {direction pins} {
-    set path [lindex [find_timing_paths -path_delay max -scenes func_slow $direction $pins -sort_by_slack \
-        -group_path_count 1] 0]
-    if {$path eq ""} {
-        return 1e6
+    foreach path [find_timing_paths -path_delay max -scenes func_slow $direction $pins -sort_by_slack \
+            -group_path_count 200 -endpoint_path_count 1] {
+        if {![regexp {/(SI|scan_in\[\d+\])$} [get_full_name [$path endpoint]]]} {
+            return [expr {[$path slack] * 1e12}]
+        }
     }
-    expr {[$path slack] * 1e12}
+    return 1e6
 }
 
 # Worst hold at the fast corner of the paths into the given pins, or out of the registers of the given clock pins.
@@ -391,33 +393,33 @@ proc top_hold {direction pins} {
 
 # PORT STAGES
 # Each port stage starts from the root with no delay, where the hold into its registers is widest and the hold
-# out of them narrowest, and takes delay cells in front of its tree until the two are even, or until the setup
-# out of it would fall under TOP_SETUP_KEEP. The input stage comes last, since it has the least to spare at
-# its ports.
+# out of them narrowest, and takes delay cells in front of its tree until the two are even. The input stage
+# comes last, since it has the least to spare at its ports. Setup out of the stages is left to sign-off: here
+# it read 70 ps out of the input stage where sign-off found over 400.
 foreach role {capture input} {
     if {![dict exists $stage_heads $role]} {
         continue
     }
     set head [dict get $stage_heads $role]
-    set clocks {}
-    set inputs {}
+    set clock_names {}
+    set input_names {}
     dict for {name found} $::top_skip {
         if {$found eq $role} {
             set inst [lindex [split $name /] 0]
-            lappend clocks [get_pins [string map {[ \\[ ] \\]} $name]]
-            lappend inputs [get_pins [string map {[ \\[ ] \\]} $inst]/D]
+            lappend clock_names [string map {[ \\[ ] \\]} $name]
+            lappend input_names [string map {[ \\[ ] \\]} $inst]/D
         }
     }
+    set clocks [get_pins $clock_names]
+    set inputs [get_pins $input_names]
     set load [get_pins [$head getName]/A]
     set count 0
     top_fast_constraints
     set into [top_hold -to $inputs]
     set out [top_hold -from $clocks]
-    # A delay cell takes about 11 ps of hold at FF from the one side and gives it to the other, and takes some
-    # 20 ps of setup at SS from the paths out of the stage.
-    while {$out < $into && $count < 40 && [set room [expr {int(([top_setup -from $clocks] - \
-            $::env(TOP_SETUP_KEEP)) / 20)}]] > 0} {
-        for {set step [expr {min($room, max(1, int(($into - $out) / 22)))}]} {$step > 0} {incr step -1} {
+    # A delay cell takes about 11 ps of hold at FF from the one side and gives it to the other.
+    while {$out < $into && $count < 40} {
+        for {set step [expr {max(1, int(($into - $out) / 22))}]} {$step > 0} {incr step -1} {
             set buffer [top_buffer $delay_cell $load $root_location clk_smp_${role}_delay]
             set load [get_pins [$buffer getName]/A]
             incr count
