@@ -332,3 +332,36 @@ something have a record in this folder.
      - 0
      - 5,106 lane, 6,897 top
      - :doc:`r18-release`
+   * - r19
+     - 2bc4ba7 (r17's build)
+     - both
+     - hold census and power by group of release 1.0
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 5,106 lane, 6,897 top
+     - :doc:`r19-hold-census`
+   * - r20
+     - 2bc4ba7 (r17's build)
+     - tr_top
+     - correlation of the global routes with extraction
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - :doc:`r20-global-route-correlation`
+   * - r21
+     - acb7e88 (lane), fa387ee to 2e0f314 (top)
+     - both
+     - top trials t2 to t15 through the ECO; lane and top sign-off in part (timing, placement, parasitics, power, goals)
+     - +0.031 lane, +0.079 top (t13)
+     - 0
+     - +0.012 lane, +0.007 top (t13)
+     - 64 (adjusted) top (t12)
+     - —
+     - 5,105 lane, 5,932 top (t13)
+     - :doc:`r21-top-clock-trials`

@@ -1,0 +1,131 @@
+Top clocks against the hold census, trials toward release 1.1
+=============================================================
+
+The census of release 1.0 (run r19) put the top's 15,377 hold buffers on a
+handful of interfaces: the sample inputs' registers against the port
+delays' reference register, the lanes' inputs, the state SRAM's inputs,
+the outputs, and the SRAMs' 50 ps of hold. These trials changed the top's
+clocks and repairs step by step on the lane of commit acb7e88 (sign-off
+setup +30.6 ps at SS, hold +11.6 ps, 833 hold buffers). Each trial built
+the top from its floorplan through the ECO; the stage counts are the
+census's.
+
+Where the hold cannot be had
+----------------------------
+
+Four interfaces form a loop through the same two references, the lanes'
+registers and the port delays' reference register in the main tree:
+inputs to the input stage, input stage to the lanes, lanes to the capture
+stage, capture stage to the outputs. Each wants its launching clock late
+or its capturing clock early against its neighbour. With the 5% derates on
+about 300 ps of clock at FF on either side and no pessimism removed for a
+reference pin, the hold that the four hops need exceeds what their wires
+give by some 30 ps at FF once the repairs keep their 15 ps margin on each.
+Balanced by hold on the placement's estimates, the input stage ended
+between -9 and -19 ps on its two sides and the capture stage between
+-6 and +22 ps, so one side of each is padded whatever the clocks do.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - after the tree
+     - global route
+     - ECO
+     - total
+   * - 1.0 (r17)
+     - release 1.0
+     - 8,197
+     - 465
+     - 6,715
+     - 15,377
+   * - t2
+     - state SRAM copy; main tree 30 ps after the lanes; input stage 40 ps ahead (fixed)
+     - 9,146
+     - 45
+     - 7,747
+     - 16,938
+   * - t9
+     - input and capture stages balanced by hold, reference register followed; SRAMs' leaves climb; clock nets on M6 and M7
+     - 2,398
+     - 69
+     - 6,696
+     - 9,163
+   * - t12
+     - ECO pads only misses; scan chains end westward; stages kept 80 ps of setup
+     - 2,670
+     - 1,487
+     - 261
+     - 4,418
+   * - t14
+     - divided net renamed; ECO keeps 80 ps of setup
+     - 2,670
+     - 1,487
+     - 259
+     - 4,416
+   * - t15
+     - stages balanced by hold alone (commit 2e0f314)
+     - 4,482
+     - 74
+     - 173
+     - 4,729
+
+What each trial showed:
+
+- t2: the clk_det select took the divider through a repair inverter that
+  also served logic across the die, and clk_det came out 185 ps late; the
+  select now has a driver of its own beside the flop. A fixed lead for the
+  input stage did not carry: the port delays' reference register is the one
+  nearest the mean of all registers, and the port stages hold a third of
+  them, so the reference moves with them. The balancing now reads the
+  constraints again at every step.
+- t9: with the stages balanced the tree's repair fell to 2,398 buffers, but
+  the ECO added 6,696 for 461 ends under its 15 ps margin: by default the
+  router's hold repair also pads ends that already meet the margin. With
+  the option that stops that (``tools/``), the same repair took 455.
+- t10 and t11: a setup guard of 80 ps on the stages stopped the input stage
+  at 4 delay cells (hold -70 ps into the lanes, 6,719 buffers after the
+  tree). The guard read 70 ps of setup out of the input stage where
+  sign-off later found over 400 ps on the same kind of layout, so the
+  stages are now balanced by hold alone and their setup is left to
+  sign-off. One limit had a real cause: each chain's last pass ran east and
+  its hop back to ``u_lane0`` crossed the die; the last pass now runs west.
+- t15: balanced by hold alone, the input stage took 11 delay cells and
+  ended at -12.4 ps into its registers and +2.1 ps out of them; its 1,025
+  port paths then took 2,352 buffers after the tree, more than t14 spent on
+  both sides of the stage. Short port paths take more buffers for the same
+  hold than the longer ones into the lanes, so an even balance is not the
+  cheapest one.
+- t13 and t14: sign-off (timing, parasitics, power, goals only) on t13 gave
+  setup +79.1 ps at SS, hold +7.2 ps and 5,932 um2 of cells, and failed
+  three items: the clk_det driver and its net had one name, which the power
+  check's netlist reader refused (renamed); 1,025 sample input registers
+  stood 92 ps ahead of the mean clock arrival at SS where sign-off allows
+  50 ps to port registers (they are clocked apart on purpose and are now
+  listed under ``timing.offset`` with the reason); and power, which did not
+  run for the first reason. A scan path from ``scan_in[1]`` into the first
+  hclk register reads 35 ps of setup in the crossing's bound, which counts
+  the reference register's latency; sign-off's setup figure does not take
+  that group. On t14 the same checks passed but for goals: the power check
+  gave the top's own cells 23.5 mW (1.0: 24.8 mW) and the SRAMs 40.3 mW,
+  and no power for the lanes, whose sign-off run of this build had only its
+  timing checks; so ``power_mw`` (63.8 mW) is not comparable with 1.0's
+  205.6 mW, and the power goal stays unjudged.
+
+Open after these trials
+-----------------------
+
+- 4,416 hold buffers against the bound of 4,000. The rest sit on the
+  sample path's loop (1,158 into the lanes, 688 at the inputs, 549 at the
+  outputs), at the bin and burst-map inputs (579 and 134, registers that
+  feed the main tree and so stay in it), and on scan inputs.
+- The global route repair adds 1,487, most of them on the input stage's
+  way into the lanes, where the global routes still read hold 10 ps worse
+  than the routed top.
+- Not run on these trials: DRC, LVS, the benches on the netlists, flat
+  timing, the hand-off views. The lane's and the top's release runs wait for
+  the top's hold count or for the pending entry that three attempts allow.

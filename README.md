@@ -19,37 +19,50 @@ strip, and the top's units each in their own colour. The routed lane is in
 
 ## Status
 
-Release 1.0 is the tag `v1.0`. Its release runs (run r18) passed at both
-levels on run r17's build, with the checkout at commit b07d2cb, where every
-layout stage was up to date: `SIGNOFF PASS tr_lane: 28 passed` and
-`SIGNOFF PASS tr_top: 30 passed` with `--release`. The commits from
-b07d2cb to the tag change only documents and run records. After the tag,
-the read-back's bound went from 10 to 5 ps and the hand-off rules follow
-sign-off's parasitics file; `make views` on run r17's build passes with both.
+Release 1.0 is commit `f228898` (also tag `v1.0`, which a clone does not
+always carry); `doc/releases.rst` lists the releases and how to build one
+again from its commit with `make signoff`. Its sign-off runs are r17 (one
+`make signoff` from a fresh clone, layouts of commit 3d46ca1: `SIGNOFF PASS
+tr_lane: 27 passed`, `SIGNOFF PASS tr_top: 29 passed`, every own check
+passing) and r18 (`--release`: 28 and 30 passed). The table below gives its
+figures.
 
-One `make signoff` from a fresh clone with an empty `build/` (run r17,
-commit 3d46ca1, 1 h 49 min of wall time) built both levels to GDS and ended:
+Release 1.1 is under way on `main` and is not signed off: `main` no longer
+builds release 1.0's layouts. It takes the top's hold buffers, area and
+power back at their causes, as the hold census of 1.0 (run r19) and the
+correlation of its global routes with extraction (run r20) found them:
 
-- `SIGNOFF PASS tr_lane: 27 passed`
-- `SIGNOFF PASS tr_top: 29 passed`
-- the own checks passing: clock reports of both levels, four-state
-  simulation, scan shift through every chain of both levels with the SRAMs
-  deselected in every shift cycle, flat timing across the hierarchy, and
-  the outline and summed static drop
-- the hand-off read-back of the top failing at SS, 12.6 ps apart from
-  sign-off with the router's own parasitics. The hand-off now carries
-  sign-off's (commit 8a92af4), which changes no stage of the layout, and
-  `make views` on the same build then passed at every corner of both
-  levels, within 1.3 ps of sign-off.
+| figure | 1.0, run r17 | `main`, trials of run r21 | release 1.1 bound |
+|---|---|---|---|
+| top hold buffers, routed | 15,377 | 4,416 (trial t14); 4,729 at commit 2e0f314 (t15) | <= 4,000 |
+| top cell area | 6,897 um2 | 5,932 um2 (t13, sign-off's placement check) | <= 5,963 um2 |
+| top setup at SS | +77.7 ps | +79.1 ps (t13, sign-off's timing check) | >= +77.7 ps |
+| top hold at FF | +14.7 ps | +7.2 ps (t13) | >= 0 |
+| top power at TT | 205.6 mW, of it 24.8 mW the top's own cells | 23.5 mW the top's own cells (t14; the lanes' share not measured in the trial) | <= 202.7 mW |
+| lane setup at SS | +11.6 ps | +30.6 ps (commit acb7e88, sign-off's timing check) | >= +24.1 ps |
+| lane hold buffers | 842 | 833 | <= 842 |
 
-`signoff/pending` is empty; nothing is open. The figures of that run are
-recorded in `runs/signoff.csv`, and `runs/r17-make-signoff.rst` has its
-record. The RTL has been frozen since commit ea1e9f7 but for two changes
-that the design review's closure rows call for: the SRAM wrappers deselect
-their macro while `scan_mode` is high (F3), and the sample buffer asserts
-that its write pointer advances in the cycle after every word (F4).
+The changes so far: each lane's returned state is copied into a top
+register before the state SRAM, whose clock is no longer delayed; the
+repairs read each scene's port delays from the register that sign-off
+takes at that corner; the lane's repair at global route aims for 10 ps of
+setup; the top's input and capture registers hang on clock trees of their
+own, balanced by their hold; the SRAMs' clocks come early enough for their
+50 ps of hold; clock nets route on M6 and M7 from the floorplan on, and the
+global route's hold margin is derived from the correlation (-10 ps); the
+router's hold repair pads only the ends that miss their margin.
 
-| target | limit | measured, run r17, commit 3d46ca1 |
+Open on `main`: the top's hold buffers are above the bound of 4,000 (run
+r21 gives the cause, a loop of four hops through the lanes' registers and
+the port delays' reference that needs more hold than its wires give); the
+trials ran sign-off only in part (placement, timing, parasitics, power and
+goals; not DRC, LVS, the benches on the netlists, flat timing or the
+hand-off views); the power of `main` and the release runs are still to
+come. `signoff/pending` is empty.
+
+Release 1.0's figures:
+
+| target | limit | release 1.0, run r17, commit 3d46ca1 |
 |---|---|---|
 | setup at SS, lane / top | >= 0 | +11.6 ps / +77.7 ps |
 | hold at SS and FF, lane / top | >= 0 | +11.6 ps / +14.7 ps |
@@ -81,7 +94,7 @@ top (`make tr_top-clocks`). The static drop is read with the feed points
 of 16 um bumps on the M9 straps. SRAM power and timing rest on the kit's
 typical-only SRAM models, so figures that include them are estimates.
 
-Known weaknesses, none of them a missed target:
+Known weaknesses of release 1.0, none of them a missed target:
 
 - Lane setup at SS is +11.6 ps, and the worst setup across the hierarchy
   (+11.4 ps) lies inside the lanes.
@@ -150,7 +163,10 @@ each with `--record`, then every own check and `make views`; it fails if
 any of them fails. It takes about 110 minutes on 15 cores. Its parts
 run alone too: `make tr_lane-finish`, `make tr_top-eco`, `make
 tr_lane-clocks tr_top-clocks`, `make four-state`, `make scan-shift-tr_lane
-scan-shift-tr_top`, `make flat-timing`, `make outline-drop` and `make
-views`. `make pictures` draws the two layout pictures from the routed
+scan-shift-tr_top`, `make flat-timing`, `make outline-drop`, `make
+hold-census` (hold buffers by stage and endpoint, power by group, failing
+above 4,000 at the top and 842 at the lane) and `make views`. `make
+grt-correlation` compares the top's global routes with the extraction of
+its routed layout. `make pictures` draws the two layout pictures from the routed
 levels. The make file redoes a stage only when the content of its inputs
 changes.
