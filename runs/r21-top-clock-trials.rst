@@ -116,6 +116,16 @@ What each trial showed:
   timing checks; so ``power_mw`` (63.8 mW) is not comparable with 1.0's
   205.6 mW, and the power goal stays unjudged.
 
+The lane
+--------
+
+The lane of these trials (commit acb7e88 and on) went through a whole
+sign-off run: ``SIGNOFF PASS tr_lane: 28 passed``, setup +30.6 ps at SS,
+hold +11.6 ps, 833 hold buffers, 5,105.3 um2 of cells and 17.555 mW, with
+goals of 5,106.2 um2 and 17.56 mW. Release 1.0's lane had 17.554 mW, so the
+power is 0.002 mW above it, and the goals now hold it to 1.0's 5,106 um2
+and 17.55 mW.
+
 Open after these trials
 -----------------------
 

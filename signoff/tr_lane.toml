@@ -86,11 +86,11 @@ names = ["bin_data[44]"]
 reason = "the lane takes a bin's band edge from its place in the block, so the edge tag is not read"
 
 # GOALS OF RELEASE 1.1
-# The lane's cell area and power stay at or below release 1.0's (run r17).
+# The lane's cell area and power stay at or below release 1.0's (run r17: 5,106 um2, 17.55 mW).
 [[goal]]
 figure = "cell_area_um2"
-max = 5106.2
+max = 5106
 
 [[goal]]
 figure = "power_mw"
-max = 17.56
+max = 17.55

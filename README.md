@@ -39,8 +39,16 @@ correlation of its global routes with extraction (run r20) found them:
 | top setup at SS | +77.7 ps | +79.1 ps (t13, sign-off's timing check) | >= +77.7 ps |
 | top hold at FF | +14.7 ps | +7.2 ps (t13) | >= 0 |
 | top power at TT | 205.6 mW, of it 24.8 mW the top's own cells | 23.5 mW the top's own cells (t14; the lanes' share not measured in the trial) | <= 202.7 mW |
-| lane setup at SS | +11.6 ps | +30.6 ps (commit acb7e88, sign-off's timing check) | >= +24.1 ps |
+| lane setup at SS | +11.6 ps | +30.6 ps | >= +24.1 ps |
+| lane hold at FF | +11.6 ps | +11.6 ps | >= 0 |
 | lane hold buffers | 842 | 833 | <= 842 |
+| lane cell area | 5,106 um2 | 5,105.3 um2 | <= 5,106 um2 |
+| lane power at TT | 17.55 mW | 17.555 mW, 0.002 mW above 1.0 | <= 17.55 mW |
+
+The lane's figures come from a whole sign-off run of the lane that `main`
+builds (`SIGNOFF PASS tr_lane: 28 passed`, run r21), judged then against
+goals of 5,106.2 um2 and 17.56 mW; the goals now hold it to 1.0's figures as
+the bound states them, and its power misses by 0.002 mW.
 
 The changes so far: each lane's returned state is copied into a top
 register before the state SRAM, whose clock is no longer delayed; the
@@ -52,7 +60,7 @@ own, balanced by their hold; the SRAMs' clocks come early enough for their
 global route's hold margin is derived from the correlation (-10 ps); the
 router's hold repair pads only the ends that miss their margin.
 
-Open on `main`: the top's hold buffers are above the bound of 4,000 (run
+Open on `main`: the lane's power is 0.002 mW above 1.0's; the top's hold buffers are above the bound of 4,000 (run
 r21 gives the cause, a loop of four hops through the lanes' registers and
 the port delays' reference that needs more hold than its wires give); the
 trials ran sign-off only in part (placement, timing, parasitics, power and
