@@ -253,32 +253,19 @@ class Chains:
         master = self.database.instances[name]
         return master.has("liberty") and not master.has("sequential") and name not in self.clock
 
-    def endpoint(self, name, pin):
+    # What a chain ends on (end) or starts from, by the kind of cell and pin.
+    def describe(self, name, pin, end):
         master = self.database.instances[name]
         if master.name == "tr_lane":
-            return f"lane input {base_name(pin)}"
+            return f"lane {'input' if end else 'output'} {base_name(pin)}"
         if master.name.startswith("fakeram"):
             return f"SRAM {name} {base_name(pin)}"
         if master.has("block"):
             return f"macro {master.name} {base_name(pin)}"
         if name in self.clock:
-            return f"clock network {master.name}"
+            return f"clock network {master.name}" if end else "clock network"
         if master.has("sequential"):
-            return f"register {register_name(name)}" + ("" if pin == "D" else f" ({pin})")
-        return f"cell {master.name}"
-
-    def startpoint(self, name, pin):
-        master = self.database.instances[name]
-        if master.name == "tr_lane":
-            return f"lane output {base_name(pin)}"
-        if master.name.startswith("fakeram"):
-            return f"SRAM {name} {base_name(pin)}"
-        if master.has("block"):
-            return f"macro {master.name} {base_name(pin)}"
-        if name in self.clock:
-            return "clock network"
-        if master.has("sequential"):
-            return f"register {register_name(name)}"
+            return f"register {register_name(name)}" + ("" if not end or pin == "D" else f" ({pin})")
         return f"cell {master.name}"
 
     def enter(self, net):
@@ -303,7 +290,7 @@ class Chains:
                     ends |= found
                     through_logic |= beyond
             else:
-                ends.add(self.endpoint(name, pin))
+                ends.add(self.describe(name, pin, True))
         self.busy.discard(net)
         self.ends[net] = (frozenset(ends), through_logic)
         return self.ends[net]
@@ -324,7 +311,7 @@ class Chains:
                 for input_net in inputs:
                     starts |= self.net_starts(input_net)
             else:
-                starts.add(self.startpoint(name, pin))
+                starts.add(self.describe(name, pin, False))
         if not self.database.drivers[net]:
             starts.add("undriven")
         self.busy.discard(net)
@@ -346,7 +333,7 @@ class Chains:
                 net = self.database.input_net(name)
                 continue
             if not self.logic(name):
-                return self.startpoint(name, pin)
+                return self.describe(name, pin, False)
             starts = sorted(self.net_starts(net))
             more = f" and {len(starts) - 1} more" if len(starts) > 1 else ""
             return f"logic from {starts[0]}{more}"
