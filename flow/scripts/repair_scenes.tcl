@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] scene_reference.tcl]
 if {![info exists ::repair_scenes]} {
     set ::repair_scenes {}
 }
-trace add execution source leave scene_reference_arrivals
 # Read again, the constraints of each scene take the register that the clocks as they now stand give.
 set ::clock_tree_built 1
 set_mode corners
@@ -17,13 +16,9 @@ foreach corner {fast slow} libs [list $::env(FAST_LIB_FILES) $::env(SLOW_LIB_FIL
             define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libs
             lappend ::repair_scenes ${mode}_$corner
         }
-        set ::scene_reference ${mode}_$corner
-        read_sdc $sdc
-        set_propagated_clock [all_clocks]
+        scene_read_constraints ${mode}_$corner $sdc
     }
 }
-
-trace remove execution source leave scene_reference_arrivals
 
 # The stage writes the constraints of the mode of commands at its end.
 set_mode func_slow

@@ -17,3 +17,13 @@ proc scene_reference_arrivals {command code result op} {
         dict filter [::clock_arrival::all_scene_sinks $clock] key $::scene_reference
     }
 }
+
+# Reads a scene's constraints with the reference register of that scene alone, and makes its clocks propagated.
+proc scene_read_constraints {scene sdc} {
+    trace add execution source leave scene_reference_arrivals
+    set_mode $scene
+    set ::scene_reference $scene
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    trace remove execution source leave scene_reference_arrivals
+}

@@ -358,27 +358,20 @@ set ::hold_scenes {func_fast shift_fast}
 # port stage, since these hold a third of the top's registers. Their constraints are read again before each
 # look at hold.
 proc top_fast_constraints {} {
-    trace add execution source leave scene_reference_arrivals
     foreach scene $::hold_scenes sdc [list $::env(SDC_SOURCE) $::env(SHIFT_SDC)] {
-        set_mode $scene
-        set ::scene_reference $scene
-        read_sdc $sdc
-        set_propagated_clock [all_clocks]
+        scene_read_constraints $scene $sdc
     }
-    trace remove execution source leave scene_reference_arrivals
     set_mode func_slow
 }
 
-# Worst setup at the slow corner in the functional mode, likewise, of the paths that do not end in a scan
-# input. Before the repairs, a scan step across the die reads setup far below what it has once buffered.
-proc top_setup {direction pins} {
-    foreach path [find_timing_paths -path_delay max -scenes func_slow $direction $pins -sort_by_slack \
-            -group_path_count 200 -endpoint_path_count 1] {
-        if {![regexp {/(SI|scan_in\[\d+\])$} [get_full_name [$path endpoint]]]} {
-            return [expr {[$path slack] * 1e12}]
-        }
+# Worst setup at the slow corner in the functional mode of the paths into the given pins.
+proc top_setup {pins} {
+    set path [lindex [find_timing_paths -path_delay max -scenes func_slow -to $pins -sort_by_slack \
+        -group_path_count 1] 0]
+    if {$path eq ""} {
+        return 1e6
     }
-    return 1e6
+    expr {[$path slack] * 1e12}
 }
 
 # Worst hold at the fast corner of the paths into the given pins, or out of the registers of the given clock pins.
@@ -430,8 +423,8 @@ foreach role {capture input} {
         set into [top_hold -to $inputs]
         set out [top_hold -from $clocks]
     }
-    utl::info FLW 979 [format "clk_smp_%s: %d delay cells, hold %.1f ps into its registers, %.1f ps out of them,\
-        setup %.1f ps out of them." $role $count $into $out [top_setup -from $clocks]]
+    utl::info FLW 979 [format "clk_smp_%s: %d delay cells, hold %.1f ps into its registers, %.1f ps out of them." \
+        $role $count $into $out]
 }
 
 # SRAM STAGES
@@ -467,7 +460,7 @@ foreach {sram cell} $::top_sram_leaves {
         estimate_parasitics -placement
         set next_into [top_hold -to $pins]
         set next_out [top_hold -from $clock]
-        if {[top_setup -to $pins] < $::env(TOP_SETUP_KEEP) + $::env(TOP_SRAM_SETUP_ERROR)
+        if {[top_setup $pins] < $::env(TOP_SETUP_KEEP) + $::env(TOP_SRAM_SETUP_ERROR)
                 || min($next_into, $next_out) <= min($into, $out)} {
             [$cell findITerm A] connect $previous
             estimate_parasitics -placement
@@ -478,7 +471,7 @@ foreach {sram cell} $::top_sram_leaves {
         incr climbed
     }
     utl::info FLW 978 [format "%s: leaf %d stages up, hold %.1f ps into it, %.1f ps out of it, setup %.1f ps into\
-        it." $sram $climbed $into $out [top_setup -to $pins]]
+        it." $sram $climbed $into $out [top_setup $pins]]
 }
 
 # Nothing that was built here may be sized, moved or removed by repair.

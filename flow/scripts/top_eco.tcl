@@ -10,19 +10,15 @@ set ::clock_tree_built 1
 read_spef -name routed $::env(RESULTS_DIR)/6_final.spef
 # One mode a scene, each with the reference register of its own corner, as in the flow's repairs.
 source [file join [file dirname [info script]] scene_reference.tcl]
-trace add execution source leave scene_reference_arrivals
 set ::scenes {}
 foreach corner {fast slow} libs [list $::env(FAST_LIB_FILES) $::env(SLOW_LIB_FILES)] {
     foreach mode {func shift} sdc [list $::env(SDC_SOURCE) $::env(SHIFT_SDC)] {
         set_mode ${mode}_$corner
         define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libs -spef routed
-        set ::scene_reference ${mode}_$corner
-        read_sdc $sdc
-        set_propagated_clock [all_clocks]
+        scene_read_constraints ${mode}_$corner $sdc
         lappend ::scenes ${mode}_$corner
     }
 }
-trace remove execution source leave scene_reference_arrivals
 set_mode func_slow
 proc top_eco_report {when} {
     foreach scene $::scenes {
