@@ -73,6 +73,12 @@ Trials
      - 74
      - 173
      - 4,729
+   * - t16
+     - stages set where the hold buffers both sides need, counted on the estimates, are fewest (not committed)
+     - 7,349
+     - —
+     - —
+     - stopped after the tree
 
 What each trial showed:
 
@@ -100,6 +106,20 @@ What each trial showed:
   both sides of the stage. Short port paths take more buffers for the same
   hold than the longer ones into the lanes, so an even balance is not the
   cheapest one.
+- t16: counting the hold buffers that each side would need, on the
+  placement's estimates, put the input stage at 7 delay cells and foretold
+  614 buffers; the tree's repair then inserted 7,349, so the count on the
+  estimates does not foretell the repair, and the trial was stopped and not
+  committed.
+- Runs that stopped on the way: t1 (stopped by hand, clk_det 185 ps
+  late), t3 (stopped by hand when its scripts changed under it), t4 (a
+  null instance from a port in the new scan script, then the repair's
+  buffer cap at 17,626 hold buffers after the tree), t6 and t7 (errors in
+  the new scripts: an expression in the repair scenes, a variable not made
+  global, a delay cell put before a cell marked untouchable), t8 (the global
+  route gate at -19.6 ps after the SRAMs' late clocks), t10 (the global
+  route gate at -34.2 ps), t11 (the stage guard's trial, stopped after the
+  tree).
 - t13 and t14: sign-off (timing, parasitics, power, goals only) on t13 gave
   setup +79.1 ps at SS, hold +7.2 ps and 5,932 um2 of cells, and failed
   three items: the clk_det driver and its net had one name, which the power

@@ -364,9 +364,9 @@ proc top_fast_constraints {} {
     set_mode func_slow
 }
 
-# Worst setup at the slow corner in the functional mode of the paths into the given pins.
-proc top_setup {pins} {
-    set path [lindex [find_timing_paths -path_delay max -scenes func_slow -to $pins -sort_by_slack \
+# Worst setup at the slow corner in the functional mode, likewise.
+proc top_setup {direction pins} {
+    set path [lindex [find_timing_paths -path_delay max -scenes func_slow $direction $pins -sort_by_slack \
         -group_path_count 1] 0]
     if {$path eq ""} {
         return 1e6
@@ -386,9 +386,12 @@ proc top_hold {direction pins} {
 
 # PORT STAGES
 # Each port stage starts from the root with no delay, where the hold into its registers is widest and the hold
-# out of them narrowest, and takes delay cells in front of its tree until the two are even. The input stage
-# comes last, since it has the least to spare at its ports. Setup out of the stages is left to sign-off: here
-# it read 70 ps out of the input stage where sign-off found over 400.
+# out of them narrowest, and takes delay cells in front of its tree until the two are even, or while the setup
+# out of it that this session reads stays above TOP_SETUP_KEEP. That reading is pessimistic (70 ps out of the
+# input stage where sign-off found over 400) and stops the input stage early; balanced by hold alone, the
+# stages came out worse on every count (run r21, trial t15: 4,729 hold buffers against 4,416, setup +11.9 ps
+# at SS, capture registers 55 ps off the mean arrival). The input stage comes last, since it has the least to
+# spare at its ports.
 foreach role {capture input} {
     if {![dict exists $stage_heads $role]} {
         continue
@@ -410,9 +413,11 @@ foreach role {capture input} {
     top_fast_constraints
     set into [top_hold -to $inputs]
     set out [top_hold -from $clocks]
-    # A delay cell takes about 11 ps of hold at FF from the one side and gives it to the other.
-    while {$out < $into && $count < 40} {
-        for {set step [expr {max(1, int(($into - $out) / 22))}]} {$step > 0} {incr step -1} {
+    # A delay cell takes about 11 ps of hold at FF from the one side and gives it to the other, and takes some
+    # 20 ps of setup at SS from the paths out of the stage.
+    while {$out < $into && $count < 40 && [set room [expr {int(([top_setup -from $clocks] - \
+            $::env(TOP_SETUP_KEEP)) / 20)}]] > 0} {
+        for {set step [expr {min($room, max(1, int(($into - $out) / 22)))}]} {$step > 0} {incr step -1} {
             set buffer [top_buffer $delay_cell $load $root_location clk_smp_${role}_delay]
             set load [get_pins [$buffer getName]/A]
             incr count
@@ -423,8 +428,8 @@ foreach role {capture input} {
         set into [top_hold -to $inputs]
         set out [top_hold -from $clocks]
     }
-    utl::info FLW 979 [format "clk_smp_%s: %d delay cells, hold %.1f ps into its registers, %.1f ps out of them." \
-        $role $count $into $out]
+    utl::info FLW 979 [format "clk_smp_%s: %d delay cells, hold %.1f ps into its registers, %.1f ps out of them,\
+        setup %.1f ps out of them." $role $count $into $out [top_setup -from $clocks]]
 }
 
 # SRAM STAGES
@@ -460,7 +465,7 @@ foreach {sram cell} $::top_sram_leaves {
         estimate_parasitics -placement
         set next_into [top_hold -to $pins]
         set next_out [top_hold -from $clock]
-        if {[top_setup $pins] < $::env(TOP_SETUP_KEEP) + $::env(TOP_SRAM_SETUP_ERROR)
+        if {[top_setup -to $pins] < $::env(TOP_SETUP_KEEP) + $::env(TOP_SRAM_SETUP_ERROR)
                 || min($next_into, $next_out) <= min($into, $out)} {
             [$cell findITerm A] connect $previous
             estimate_parasitics -placement
@@ -471,7 +476,7 @@ foreach {sram cell} $::top_sram_leaves {
         incr climbed
     }
     utl::info FLW 978 [format "%s: leaf %d stages up, hold %.1f ps into it, %.1f ps out of it, setup %.1f ps into\
-        it." $sram $climbed $into $out [top_setup $pins]]
+        it." $sram $climbed $into $out [top_setup -to $pins]]
 }
 
 # Nothing that was built here may be sized, moved or removed by repair.
