@@ -136,6 +136,38 @@ What each trial showed:
   timing checks; so ``power_mw`` (63.8 mW) is not comparable with 1.0's
   205.6 mW, and the power goal stays unjudged.
 
+Sign-off excerpts
+-----------------
+
+Trial t14 (the stop on setup, as ``main`` has it again), ``--only
+placement,timing,power,goals,parasitics``::
+
+    PASS  clocks       13 of 13 items passed, 1085 s
+            note: 1025 listed registers are not held to the mean arrival
+    PASS  power        4 of 4 items passed, 340 s
+    figures: cell_area_um2=5932 power_mw=63.793 setup_slack_ns=0.079083 hold_slack_ns=0.007231
+    SIGNOFF FAIL tr_top (not signed off): 10 passed; failed: goals
+
+Its power figure leaves out the lanes, since that build's lane had only a
+timing run; goals failed on that and on the bench figure that ``--only``
+does not make.
+
+Trial t15 (commit 2e0f314, stages balanced by hold alone), with the lane's
+whole run beside it::
+
+    FAIL  clocks       12 of 13 items passed, 1288 s
+            fail port_skew/func/SS/clk_smp: 0.055421 ns (at most 0.05), u_samples.smp_out_data[422]$_DFF_P_/CLK at 0.5767, mean 0.5213; 211 of 1151 port registers over
+    PASS  power        4 of 4 items passed, 315 s
+            note: each tr_lane counts with the 17.56 mW of its own run
+            fail cell_area_um2: 5973 (at most 5963)
+            fail power_mw: 204.39 (at most 202.7)
+    figures: cell_area_um2=5973 power_mw=204.39 setup_slack_ns=0.011862 hold_slack_ns=0.008309
+
+The lane of ``main``, whole run::
+
+    SIGNOFF PASS tr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    figures: cell_area_um2=5105.3 power_mw=17.555 setup_slack_ns=0.03061
+
 The lane
 --------
 

@@ -12,10 +12,11 @@ from three context SRAMs at every burst, and has AHB-Lite registers.
 
 ![Routed top with its eight lanes and eleven SRAMs](doc/images/tr_top.png)
 
-The routed top of run r17: the eight lanes along the south edge, the
-context SRAMs in the west column, the bin SRAMs in the middle of the north
-strip, and the top's units each in their own colour. The routed lane is in
-`doc/images/tr_lane.png`.
+The routed top of trial t15 of run r21 (commit 2e0f314), the newest top
+layout: the eight lanes along the south edge, the context SRAMs in the west
+column, the bin SRAMs in the middle of the north strip, and the top's units
+each in their own colour. The routed lane of `main` is in
+`doc/images/tr_lane.png`. Release 1.0's pictures are those of its commit.
 
 ## Status
 
@@ -32,41 +33,48 @@ builds release 1.0's layouts. It takes the top's hold buffers, area and
 power back at their causes, as the hold census of 1.0 (run r19) and the
 correlation of its global routes with extraction (run r20) found them:
 
-| figure | 1.0, run r17 | `main`, trials of run r21 | release 1.1 bound |
-|---|---|---|---|
-| top hold buffers, routed | 15,377 | 4,416 (trial t14); 4,729 at commit 2e0f314 (t15) | <= 4,000 |
-| top cell area | 6,897 um2 | 5,932 um2 (t13, sign-off's placement check) | <= 5,963 um2 |
-| top setup at SS | +77.7 ps | +79.1 ps (t13, sign-off's timing check) | >= +77.7 ps |
-| top hold at FF | +14.7 ps | +7.2 ps (t13) | >= 0 |
-| top power at TT | 205.6 mW, of it 24.8 mW the top's own cells | 23.5 mW the top's own cells (t14; the lanes' share not measured in the trial) | <= 202.7 mW |
-| lane setup at SS | +11.6 ps | +30.6 ps | >= +24.1 ps |
-| lane hold at FF | +11.6 ps | +11.6 ps | >= 0 |
-| lane hold buffers | 842 | 833 | <= 842 |
-| lane cell area | 5,106 um2 | 5,105.3 um2 | <= 5,106 um2 |
-| lane power at TT | 17.55 mW | 17.555 mW, 0.002 mW above 1.0 | <= 17.55 mW |
+| figure | 1.0, run r17, commit 3d46ca1 | `main`, run r21 | release 1.1 bound | state |
+|---|---|---|---|---|
+| top hold buffers, routed | 15,377 | 4,416 (trial t14) | <= 4,000 | open |
+| top cell area | 6,897 um2 | 5,932 um2 (t13) | <= 5,963 um2 | met |
+| top setup at SS | +77.7 ps | +79.1 ps (t13, t14) | >= +77.7 ps | met |
+| top hold at SS and FF | +14.7 ps | +7.2 ps (t13, t14) | >= 0 | met |
+| top power at TT | 205.6 mW | 204.39 mW (t15) | <= 202.7 mW | open |
+| lane setup at SS | +11.6 ps | +30.6 ps | >= +24.1 ps | met |
+| lane hold at SS and FF | +11.6 ps | +11.6 ps | >= 0 | met |
+| lane hold buffers | 842 | 833 | <= 842 | met |
+| lane cell area | 5,106 um2 | 5,105.3 um2 | <= 5,106 um2 | met |
+| lane power at TT | 17.55 mW | 17.555 mW | <= 17.55 mW | open |
 
-The lane's figures come from a whole sign-off run of the lane that `main`
-builds (`SIGNOFF PASS tr_lane: 28 passed`, run r21), judged then against
-goals of 5,106.2 um2 and 17.56 mW; the goals now hold it to 1.0's figures as
-the bound states them, and its power misses by 0.002 mW.
+Where `main`'s figures come from: the lane's from a whole sign-off run of the
+lane that commit acb7e88 and every later commit build (`SIGNOFF PASS
+tr_lane: 28 passed`, judged then against goals of 5,106.2 um2 and 17.56 mW;
+the lane rebuilt on commit 0d7ca37 came out the same, +26.7 ps in the
+flow's report and 833 hold buffers). The top's from trials t13 and t14,
+whose flow `main` has again since commit fcf6244 (t13 ran commit aad1200, t14
+aad1200 with the divided net renamed), under sign-off's placement, timing,
+parasitics, clocks and power checks only; their power figure left the lanes
+out, so the power row is trial t15's (commit 2e0f314, stages balanced by
+hold alone, which gave 4,729 hold buffers, +11.9 ps and 5,973 um2 and was
+taken back). The three open rows are in `signoff/pending`.
 
 The changes so far: each lane's returned state is copied into a top
 register before the state SRAM, whose clock is no longer delayed; the
 repairs read each scene's port delays from the register that sign-off
 takes at that corner; the lane's repair at global route aims for 10 ps of
 setup; the top's input and capture registers hang on clock trees of their
-own, balanced by their hold; the SRAMs' clocks come early enough for their
+own, balanced by their hold up to a stop on setup; the SRAMs' clocks come early enough for their
 50 ps of hold; clock nets route on M6 and M7 from the floorplan on, and the
 global route's hold margin is derived from the correlation (-10 ps); the
 router's hold repair pads only the ends that miss their margin.
 
-Open on `main`: the lane's power is 0.002 mW above 1.0's; the top's hold buffers are above the bound of 4,000 (run
-r21 gives the cause, a loop of four hops through the lanes' registers and
-the port delays' reference that needs more hold than its wires give); the
-trials ran sign-off only in part (placement, timing, parasitics, power and
-goals; not DRC, LVS, the benches on the netlists, flat timing or the
-hand-off views); the power of `main` and the release runs are still to
-come. `signoff/pending` is empty.
+Open on `main`: the top's hold buffers (run r21 gives the cause, a loop of
+four hops through the lanes' registers and the port delays' reference that
+needs more hold than its wires give), the top's power and the lane's power
+(0.002 mW over). The top trials ran sign-off only in part: not DRC, LVS, IR
+drop, the benches on the netlists, flat timing or the hand-off views. No
+`make signoff` from a fresh clone and no release run has been made on
+`main`.
 
 Release 1.0's figures:
 
