@@ -1,6 +1,7 @@
 {
   "top": "tr_top",
   "files": [
+    "rtl/common/asap7/clock_gate.v",
     "rtl/common/asap7/clock_mux.v",
     "rtl/common/reset_sync.v",
     "rtl/common/sync_2ff.v",

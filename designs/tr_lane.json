@@ -1,6 +1,7 @@
 {
   "top": "tr_lane",
   "files": [
+    "rtl/common/asap7/clock_gate.v",
     "rtl/common/asap7/clock_mux.v",
     "rtl/lane/*.v"
   ],

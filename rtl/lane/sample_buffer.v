@@ -4,6 +4,7 @@ module sample_buffer #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,              // opens the entries' clock gates while the chains shift
     input  wire [127:0] smp_in_data,
     input  wire         smp_in_valid,
     input  wire         burst_end,
@@ -38,8 +39,8 @@ module sample_buffer #(
     end
 
     // STATE
-    reg [EB_DEPTH*128-1:0] entry_data;
-    reg [EB_DEPTH-1:0]     entry_tag;
+    wire [EB_DEPTH*128-1:0] entry_data;    // the entries' registers, side by side
+    wire [EB_DEPTH-1:0]     entry_tag;
     reg [EB_DEPTH-1:0]     write_pointer;    // one-hot
     reg [EB_DEPTH-1:0]     read_pointer;     // one-hot
     reg [LEVEL_WIDTH-1:0]  level;
@@ -117,16 +118,33 @@ module sample_buffer #(
     end
 
     // ENTRIES
-    // Data and tags have no reset, because only written entries are ever selected.
+    // Data and tags have no reset, because only written entries are ever selected. An entry takes a word
+    // in one cycle of EB_DEPTH while samples stream, so each entry's registers run on a clock of their own
+    // that a clock gate passes only in the cycles that write it, and in shift.
+    wire [EB_DEPTH-1:0] entry_write = write_pointer & {EB_DEPTH{write_accept}};
+
     genvar e;
     generate
         for (e = 0; e < EB_DEPTH; e = e + 1) begin : entry
-            always @(posedge clk) begin
-                if (write_accept & write_pointer[e]) begin
-                    entry_data[e*128 +: 128] <= port_data;
-                    entry_tag[e] <= write_tag;
-                end
+            wire entry_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (entry_write[e]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            reg [127:0] data;
+            reg         tag;
+
+            always @(posedge entry_clk) begin
+                data <= port_data;
+                tag <= write_tag;
             end
+
+            assign entry_data[e*128 +: 128] = data;
+            assign entry_tag[e] = tag;
         end
     endgenerate
 

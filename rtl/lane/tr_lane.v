@@ -15,8 +15,8 @@ module tr_lane #(
     input  wire         rst_n,
     input  wire         clk_smp,
     input  wire         scan_mode,
+    input  wire         scan_en,              // opens the clock gates; the flops read it once the chains are stitched
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire         scan_en,              // read once the chains are stitched
     input  wire [7:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [7:0]   scan_out,
@@ -181,6 +181,7 @@ module tr_lane #(
     ) u_buffer (
         .clk             (clk_smp),
         .rst_n           (lane_rst_n),
+        .scan_en         (scan_en),
         .smp_in_data     (smp_in_data),
         .smp_in_valid    (smp_in_valid),
         .burst_end       (burst_end),
