@@ -384,14 +384,49 @@ proc top_hold {direction pins} {
     expr {[$path slack] * 1e12}
 }
 
+# CLK_SMP WINDOW
+# The specification holds the registers of one domain within 100 ps of each other across the hierarchy, the port
+# stages included: trial t15 put its input stage 70 ps ahead of the main tree and its capture stage 46 ps after
+# it, 131 ps from first to last at SS. The window here is that of the main tree's registers and the lanes'
+# (each lane's clock pin and the latency that its slow view gives behind it), at the slow corner, before the
+# stages; a stage's registers stay within TOP_SKEW_BUDGET of it, which leaves the rest of the 100 ps to the
+# difference between these estimates and the routed top.
+set divider_clock_pins [lmap divider $::top_dividers {expr {"[[lindex $divider 2] getName]/CLK"}}]
+set window {}
+foreach pin [get_pins [all_registers -clock clk_smp -clock_pins]] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {[dict exists $::top_skip $name] || $name in $divider_clock_pins || [[$inst getMaster] isBlock]
+            || [get_name [get_property $pin clocks]] ne "clk_smp"} {
+        continue
+    }
+    lappend window [get_property $pin arrival_max_rise]
+}
+foreach lane $::top_lane_pins {
+    set pin [get_pins $lane]
+    lappend window [expr {[get_property $pin arrival_max_rise] + \
+        [top_lane_insertion [get_property $pin slew_max_rise]]}]
+}
+set window [list [tcl::mathfunc::min {*}$window] [tcl::mathfunc::max {*}$window]]
+utl::info FLW 985 [format "clk_smp registers of the main tree and the lanes from %.1f to %.1f ps at SS." {*}$window]
+
+proc top_arrival_range {pins} {
+    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
 # PORT STAGES
 # Each port stage starts from the root with no delay, where the hold into its registers is widest and the hold
-# out of them narrowest, and takes delay cells in front of its tree until the two are even, or while the setup
-# out of it that this session reads stays above TOP_SETUP_KEEP. That reading is pessimistic (70 ps out of the
-# input stage where sign-off found over 400) and stops the input stage early; balanced by hold alone, the
-# stages came out worse on every count (run r21, trial t15: 4,729 hold buffers against 4,416, setup +11.9 ps
-# at SS, capture registers 55 ps off the mean arrival). The input stage comes last, since it has the least to
-# spare at its ports.
+# out of them narrowest. The capture stage takes delay cells in front of its tree until the two are even, or
+# while the setup out of it that this session reads stays above TOP_SETUP_KEEP (a pessimistic reading, 70 ps out
+# of the input stage where sign-off found over 400, but balanced by hold alone the stages came out worse on every
+# count: run r21, trial t15). Either stage takes delay cells until its first register is within TOP_SKEW_BUDGET
+# of the window's last, and none that would put its last register beyond TOP_SKEW_BUDGET from the window's
+# first; the window then takes in the stage. The input stage comes last and stops there: balanced by hold on
+# the gated lane (trial t17) it came to 36 ps ahead of the main tree on the routed top, and its 1,025 port paths
+# took 5,977 hold buffers, where 92 ps ahead they took 688 and the paths on into the lanes 1,158 (t14). A port
+# path is short, so a buffer there buys less hold than on the longer way into a lane. Stopped at the window
+# (trial t19), it came to 59 ps ahead of the main tree, 86 ps from first to last across the hierarchy.
 foreach role {capture input} {
     if {![dict exists $stage_heads $role]} {
         continue
@@ -415,22 +450,50 @@ foreach role {capture input} {
     set out [top_hold -from $clocks]
     # A delay cell takes about 11 ps of hold at FF from the one side and gives it to the other, and takes some
     # 20 ps of setup at SS from the paths out of the stage.
-    while {$out < $into && $count < 40 && [set room [expr {int(([top_setup -from $clocks] - \
-            $::env(TOP_SETUP_KEEP)) / 20)}]] > 0} {
-        for {set step [expr {min($room, max(1, int(($into - $out) / 22)))}]} {$step > 0} {incr step -1} {
+    set budget $::env(TOP_SKEW_BUDGET)
+    lassign [top_arrival_range $clocks] first last
+    # A delay cell is taken as 25 ps until the first steps show its delay, so that the steps fall short of the
+    # window rather than past it.
+    set step_ps 25.0
+    while {$count < 40} {
+        set short [expr {[lindex $window 1] - $budget - $first}]
+        if {$short > 0} {
+            set step [expr {max(1, int($short / $step_ps))}]
+        } elseif {$role eq "capture" && $out < $into
+                && [set room [expr {int(([top_setup -from $clocks] - $::env(TOP_SETUP_KEEP)) / 20)}]] > 0} {
+            set step [expr {min($room, max(1, int(($into - $out) / 22)))}]
+            set step [expr {min($step, int(([lindex $window 0] + $budget - $last) / $step_ps))}]
+            if {$step < 1} {
+                break
+            }
+        } else {
+            break
+        }
+        set added $step
+        for {} {$step > 0} {incr step -1} {
             set buffer [top_buffer $delay_cell $load $root_location clk_smp_${role}_delay]
             set load [get_pins [$buffer getName]/A]
             incr count
         }
         detailed_placement
         estimate_parasitics -placement
+        set before $first
+        lassign [top_arrival_range $clocks] first last
+        if {$first > $before} {
+            set step_ps [expr {($first - $before) / $added}]
+        }
         top_fast_constraints
         set into [top_hold -to $inputs]
         set out [top_hold -from $clocks]
+        utl::info FLW 989 [format "clk_smp_%s: %d delay cells, registers from %.1f to %.1f ps, hold %.1f ps into\
+            them, %.1f ps out of them." $role $count $first $last $into $out]
     }
-    utl::info FLW 979 [format "clk_smp_%s: %d delay cells, hold %.1f ps into its registers, %.1f ps out of them,\
-        setup %.1f ps out of them." $role $count $into $out [top_setup -from $clocks]]
+    set window [list [expr {min([lindex $window 0], $first)}] [expr {max([lindex $window 1], $last)}]]
+    utl::info FLW 979 [format "clk_smp_%s: %d delay cells, registers from %.1f to %.1f ps, hold %.1f ps into\
+        them, %.1f ps out of them, setup %.1f ps out of them." $role $count $first $last $into $out \
+        [top_setup -from $clocks]]
 }
+utl::info FLW 988 [format "clk_smp registers with the port stages from %.1f to %.1f ps at SS." {*}$window]
 
 # SRAM STAGES
 # An SRAM needs 50 ps of hold at its inputs. Its leaf cell climbs the tree builder's levels, one cell at a time

@@ -86,6 +86,11 @@ export TOP_SRAM_HOLD = 30
 # Port stages and SRAMs move no further than leaves this much setup at SS on their paths, the top's worst setup
 # in release 1.0 (77.7 ps) and a little more.
 export TOP_SETUP_KEEP = 80
+# A port stage's registers stay within this much of the main tree's and the lanes' registers at SS, as the
+# placement estimates give them; the specification allows 100 ps across the hierarchy on the routed top. In
+# trial t17 the routed top put the input stage 30 ps further from the main tree's last register than the
+# estimates did (67 against 37 ps), so the budget keeps that and some 10 ps besides.
+export TOP_SKEW_BUDGET = 60
 # The global routes read setup into the SRAMs about this much worse than the routed top (run r20), and a miss
 # there clocks the SRAM later again, so an SRAM's clock keeps it in hand as well.
 export TOP_SRAM_SETUP_ERROR = 40
