@@ -510,6 +510,7 @@ $(foreach stage,$(HOLD_STAGES.$(1)),\
     $(call pnr_script,flow/scripts/hold_census.tcl,$(call census_dump,$(stage),$(1)).log) &&) true
 python3 flow/scripts/hold_census.py --level $(1) --power $(BUILD)/signoff/$(1)/power/instances.tsv \
     --netlist $(BUILD)/synth/$(1)/$(1).v --liberty $(call kit_libs,TT) --max-hold $(HOLD_LIMIT.$(1)) \
+    --pending signoff/pending \
     $(foreach stage,$(HOLD_STAGES.$(1)),--stage $(call census_label,$(stage))=$(call census_dump,$(stage),$(1)).tsv) \
     > $(HOLD_CENSUS)/$(1).txt; status=$$?; cat $(HOLD_CENSUS)/$(1).txt; exit $$status
 endef

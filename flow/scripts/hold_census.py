@@ -602,6 +602,7 @@ def main():
     parser.add_argument("--liberty", required=True, nargs="+", help="the kit's TT Liberty files")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--max-hold", type=int, help="most hold buffers allowed in the final database")
+    parser.add_argument("--pending", help="the open items' list, whose row hold-census:LEVEL lists a miss of the bound")
     options = parser.parse_args()
     sys.setrecursionlimit(20000)
 
@@ -622,15 +623,38 @@ def main():
     power_report(final, clock, traced, power, synthesized, leakage)
 
     # BOUND
+    # A miss that the open items' list names stays in the report as OPEN, with the list's reason; a row over a
+    # bound that is met is stale and fails, as sign-off treats its own rows.
     final_count = len(final.holds)
     if options.max_hold is not None:
+        row = pending_row(options.pending, f"hold-census:{options.level}")
         if final_count > options.max_hold:
-            print(f"FAIL {options.level}: {count(final_count)} hold buffers in the final database, above the bound "
-                  f"of {count(options.max_hold)}")
+            message = (f"{options.level}: {count(final_count)} hold buffers in the final database, above the bound "
+                       f"of {count(options.max_hold)}")
+            if row is None:
+                print(f"FAIL {message}")
+                return 1
+            print(f"OPEN {message}; listed as pending: {row}")
+            return 0
+        message = (f"{options.level}: {count(final_count)} hold buffers in the final database, within the bound of "
+                   f"{count(options.max_hold)}")
+        if row is not None:
+            print(f"FAIL {message}, but the pending row hold-census:{options.level} still lists a miss")
             return 1
-        print(f"PASS {options.level}: {count(final_count)} hold buffers in the final database, within the bound of "
-              f"{count(options.max_hold)}")
+        print(f"PASS {message}")
     return 0
+
+
+def pending_row(path, key):
+    """The reason of the open items' row with this key, or None; no list given reads as an empty one."""
+    if path is None:
+        return None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0] == key:
+                return fields[1].strip() if len(fields) > 1 else ""
+    return None
 
 
 if __name__ == "__main__":
