@@ -628,17 +628,34 @@ which it becomes 0. Both are flop outputs with 50% duty, followed by a
 clocks are generated clocks on those mux outputs, so every path among
 clk_smp, clk_det and clk_loop is timed from the real divider flops.
 
+The elastic buffer's twelve entries run on clock gates of their own
+(``clock_gate``, the kit's integrated gate). While samples stream an entry
+takes a word in one clk_smp cycle of twelve, so its gate passes only the
+cycles that write it; its test enable is ``scan_en``, so every entry shifts
+with the chains. The 1,536 gated registers are a quarter of the lane's, and
+the gates took the lane from 17.56 to 15.4 mW at TT (sign-off's power
+check, run r22). The tree builder balances the gated branches against the
+rest of the clk_smp tree.
+
 In each level the divider flops and their muxes stand at the clk_smp entry
 ahead of the clk_smp tree, on fast cells fixed at the clock pin. In the lane
 the clk_smp leaves sit near 330 ps from the lane pin and the divided leaves
 within 25 ps of them. At the top a trunk along the row reaches the lane
-clock pins at about 205 ps at SS (the plan had 150 ps; the trunk runs at
-about 0.7 ps/um), so lane registers are clocked at about 515 ps against the
-600 and 710 ps limits. The top's own leaves, clk_det included, are balanced
-to the lanes' registers from the lanes' slow timing views and stand about
-30 ps ahead of them, which helps the long paths from the top into the
-lanes. The SRAMs hang on the register tree; the state SRAM is clocked one
-delay later for the lanes' write-back.
+clock pins at about 230 ps at SS (the plan had 150 ps; the trunk runs at
+about 0.7 ps/um), so lane registers are clocked at about 565 ps against the
+600 and 710 ps limits. The top's main tree, clk_det included, is balanced to
+the lanes' registers from the lanes' slow timing views and comes about
+20 ps after them, so that the paths into the lanes need little hold delay.
+Port delays count from the register nearest the mean clock arrival, so a
+register at the mean behind an input needs hold delay on every bit. The
+registers that take the sample, bin and burst-map inputs (the input stage)
+and those that take the lanes' outputs for the outputs and SRAMs (the
+capture stage) therefore hang on trees of their own from the root, set
+ahead of the main tree, but never further than the specification's 100 ps
+of skew across the hierarchy allows (86 ps on release 1.1's top, run r22).
+Each SRAM has a leaf cell of its own that climbs the tree until its inputs
+have 30 ps of hold. The state SRAM is clocked with the rest: each lane's
+returned state is copied into a top register before it is written.
 
 One start register in the top drives every lane's ``div_start`` and its own
 divider through the same number of flops, so all 17 counters become 0 on
@@ -749,8 +766,8 @@ Every SRAM wrapper gates its select and write enable with ``scan_mode``, so
 all SRAMs are deselected in ``shift`` and the case analysis holds their
 ``ce_in`` and ``we_in`` at 0. A deselected SRAM ignores its address and
 data, so hold at those pins is not checked in ``shift``. Otherwise the
-hclk bus registers and the state SRAM, which is clocked late for the lanes'
-write-back, would need hold buffers that serve no test. The scan shift
+hclk bus registers and the SRAMs, whose clocks are set for their functional
+hold, would need hold buffers that serve no test. The scan shift
 simulation of the top asserts in every shift cycle that no SRAM is
 selected. At the top,
 chain c runs through the top's own segment and then through chain c of

@@ -365,3 +365,14 @@ something have a record in this folder.
      - —
      - 5,105 lane, 5,932 top (t13)
      - :doc:`r21-top-clock-trials`
+   * - r22
+     - 61695c4 (lane), 8ca7c94 (top; t19 before its messages were renumbered)
+     - both
+     - lane with gated buffer entries through a whole sign-off run; top trials t17 to t19 through the ECO, sign-off in part (placement, parasitics, slack)
+     - +0.030 lane, +0.039 top (t19)
+     - 0
+     - +0.010 lane, +0.010 top (t19)
+     - —
+     - —
+     - 4,904 lane, 6,079 top (t19)
+     - :doc:`r22-gates-and-skew-window`
