@@ -511,13 +511,20 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 }
 puts "chains: [llength $lengths], own flops $lengths, $latches lockup latches, [llength $block_names] lanes each"
 
+# scan_en reaches every scan flop's SE, and the test enable (also SE) of every integrated clock gate, so that
+# the gated registers shift.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enabled 0
+set gates_enabled 0
 set lane_enables 0
 foreach load [loads_through_buffers $scan_enable] {
     lassign $load kind term
     if {$kind eq "iterm" && [[$term getMTerm] getName] eq "SE"} {
-        incr enabled
+        if {[string match "ICG*" [[[$term getInst] getMaster] getName]]} {
+            incr gates_enabled
+        } else {
+            incr enabled
+        }
     } elseif {$kind eq "iterm" && [[$term getMTerm] getName] eq "scan_en"
             && [[[$term getInst] getMaster] isBlock]} {
         incr lane_enables
@@ -526,6 +533,11 @@ foreach load [loads_through_buffers $scan_enable] {
 if {$enabled != [dict size $scan_flops]} {
     fail "scan_en reaches $enabled of [dict size $scan_flops] scan enables"
 }
+set gates [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]]
+if {$gates_enabled != $gates} {
+    fail "scan_en reaches the test enables of $gates_enabled of $gates clock gates"
+}
+puts "scan enables: $enabled scan flops, $gates_enabled of $gates clock gates"
 if {$lane_enables != [llength $block_names]} {
     fail "scan_en reaches $lane_enables of [llength $block_names] lanes"
 }
