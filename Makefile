@@ -37,9 +37,12 @@ BLACKBOXES.tr_lane :=
 BLACKBOXES.tr_top := tr_lane
 MACRO_LIBS.tr_lane :=
 MACRO_LIBS.tr_top := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
-# The equivalence check compares with the RTL as simulated, wrappers included.
-REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(filter-out rtl/common/sram_%,$(wildcard rtl/common/*.v))
-REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(wildcard rtl/common/*.v)
+# The equivalence check compares with the RTL as simulated, wrappers included. The clock gate is the kit's cell
+# there, as in the benches: against the latch of its own model, the checker paired none of the twelve latches
+# with the gates of the placed lane and left the gated registers undecided after its 1,200 s.
+ref_common := $(filter-out rtl/common/clock_gate.v,$(wildcard rtl/common/*.v)) rtl/common/asap7/clock_gate.v
+REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(filter-out rtl/common/sram_%,$(ref_common))
+REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(ref_common)
 # Scripts that only report or draw are left out of the stage keys.
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
     flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl flow/scripts/top_clock_report.tcl \
