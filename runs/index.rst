@@ -376,3 +376,14 @@ something have a record in this folder.
      - —
      - 4,904 lane, 6,079 top (t19)
      - :doc:`r22-gates-and-skew-window`
+   * - r23
+     - 9e44a5e
+     - both
+     - one ``make signoff`` from a fresh clone, release 1.1: SIGNOFF PASS at both levels, every own check passing (the top's hold census OPEN as listed)
+     - +0.030 lane, +0.039 top
+     - 0
+     - +0.010 lane, +0.010 top
+     - —
+     - 0
+     - 4,904 lane, 6,079 top
+     - :doc:`r23-make-signoff`
