@@ -11,7 +11,8 @@ flat timing, ECOs and checks that look inside the top.
 
 The figures that depend on the layout are kept in one table at the end
 (`Figures as built`_), each with the run that made it. They come from run
-r17, which rebuilt both levels from a clean checkout and signed them off.
+r23, which rebuilt release 1.1's levels from a clean checkout and signed
+them off.
 The rules and budgets in the other sections are part of the design.
 
 Hand-off views
@@ -87,8 +88,9 @@ parasitics file and on an abstract with one pin renamed, and the GDS check
 fail on the flow's stream of the top, for its doubled cells. In run r17 it
 also failed on the top at SS, where the hand-off still carried the
 router's extraction and setup read 12.6 ps apart from sign-off. With
-sign-off's extraction both levels' hand-off, written again on the databases
-of run r17, pass the GDS check and the read-back at all three corners.
+sign-off's extraction both levels' hand-off pass the GDS check and the
+read-back at all three corners, on the databases of run r17 and again on
+those of run r23 (release 1.1).
 
 Not done: a chip-level DRC or LVS with these views, and timing views of the
 shift mode
@@ -221,7 +223,12 @@ A budget is the delay that the chip may take outside the block, counted
 from the clock edge as it reaches the block's port registers on
 average. When the chip's clock is referred to the block's pin, add the
 mean arrival from `Figures as built`_. All minimum delays are zero. Inputs are
-timed behind a ``BUFx4_ASAP7_75t_R``.
+timed behind a ``BUFx4_ASAP7_75t_R``. Since release 1.1 the top's port
+registers are clocked apart on purpose: those behind the sample, bin and
+burst-map inputs, and those in front of the outputs, hang on trees of their
+own ahead of the main tree, within the 100 ps of skew that the specification
+allows across the hierarchy. The budgets still count from the mean arrival
+at all port registers; the timing views carry each port's own arcs.
 
 .. list-table::
    :header-rows: 1
@@ -406,10 +413,16 @@ pin, and holds the dividers. The reset synchronizers pass ``rst_n`` and
 other ports as a plain input or output on scan_clk. ``scan_en`` has no
 timing in either mode, so change it only while scan_clk is stopped.
 
+Since release 1.1 each lane's twelve elastic-buffer entries run on
+integrated clock gates. ``scan_en`` is their test enable, so in shift every
+gated register takes every scan_clk edge; in capture (``scan_mode`` high,
+``scan_en`` low) an entry takes an edge only where its write enable is
+high, as in functional mode.
+
 Each SRAM wrapper gates its select and write enable with ``scan_mode``,
 so all 11 SRAMs are deselected while ``scan_mode`` is high and keep their
 contents through a shift. The scan shift simulation asserts this in each
-shift cycle. The layouts of run r17 include this deselection, and were
+shift cycle. The layouts of run r23 include this deselection, and were
 made with the functional constraints that hold ``scan_en`` low by case
 analysis.
 
@@ -458,10 +471,11 @@ The SRAM models are typical-only, so these figures are estimates:
 Figures as built
 ----------------
 
-Run r17 is one ``make signoff`` from a clean checkout. It built and signed
-off the lane and then the top on that lane, and ran flat timing, the scan
-checks and the read-back. Slack is at SS for setup and at FF for hold
-unless stated.
+Run r23 is one ``make signoff`` from a clean checkout of release 1.1's
+layouts (commit 9e44a5e). It built and signed off the lane and then the top
+on that lane, and ran flat timing, the scan checks and the read-back.
+Outline, pins and bumps come from scripts that release 1.0 (run r17) ran as
+they are. Slack is at SS for setup and at FF for hold unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -473,88 +487,93 @@ unless stated.
    * - outline
      - 78.084 x 124.2 um
      - 769.716 x 208.71 um
-     - r17
+     - r23
    * - north pins, x
      - 5.484 to 72.588 um
      - 78.060 to 762.060 um
-     - r17
+     - r17, same scripts in r23
    * - middle group of north pins, x
      -
      - 366.924 to 384.972 um
-     - r17
+     - r17, same scripts in r23
    * - west pins, y
      -
      - 9.996 to 38.412 um
-     - r17
+     - r17, same scripts in r23
    * - east pins, y
      -
      - 130.380 to 131.724 um
-     - r17
+     - r17, same scripts in r23
    * - bump centres
      -
      - VDD at x = 34.912 + 50k um, VSS at x = 59.912 + 50k um (k = 0 to
        14), at y = 25, 75, 125 and 175 um, so 60 bumps and 120 pin shapes a
        rail
-     - r17
+     - r17, same scripts in r23
    * - clk_smp at the level's port registers, SS / TT / FF
-     - 312.3 / 225.8 / 176.2 ps
-     - 435.6 / 319.5 / 251.8 ps
-     - r17
+     - 314.6 / 224.2 / 172.9 ps
+     - 520.0 / 378.4 / 296.3 ps
+     - r23
    * - clk_det at the level's port registers, SS / TT / FF
-     - 310.8 / 227.3 / 180.5 ps
-     - 453.7 / 322.7 / 248.3 ps
-     - r17
+     - 304.8 / 221.2 / 175.0 ps
+     - 526.1 / 369.5 / 281.1 ps
+     - r23
    * - clk_loop at the lane's port registers, SS / TT / FF
-     - 313.8 / 225.7 / 175.8 ps
+     - 326.0 / 234.8 / 183.1 ps
      -
-     - r17
+     - r23
    * - hclk at the top's port registers, SS / TT / FF
      -
-     - 1014.7 / 734.0 / 573.3 ps
-     - r17
+     - 951.4 / 694.0 / 546.2 ps
+     - r23
    * - scan_clk at the level's port registers in shift, SS
-     - 311.4 ps
-     - 462.6 ps
-     - r17
+     - 312.1 ps
+     - 548.6 ps
+     - r23
    * - lane registers from the top's ``clk_smp`` pin, SS
      -
-     - 545.4 ps clk_smp, 560.5 ps divided clocks
-     - r17
+     - 564.3 ps clk_smp, 583.8 ps divided clocks
+     - r23
+   * - clk_smp registers across the hierarchy, first to last, SS
+     -
+     - 86.0 ps (the input stage 515.6 to 526.8 ps, the capture stage 536.6
+       to 554.0 ps, the main tree up to 601.5 ps)
+     - r23, r22
    * - worst slack, setup / hold
-     - +11.6 / +11.6 ps
-     - +77.7 / +14.7 ps
-     - r17
+     - +30.1 / +10.0 ps
+     - +39.2 / +9.6 ps
+     - r23
    * - worst slack across the hierarchy, setup / hold
      -
-     - +11.4 / +11.6 ps
-     - r17
+     - +29.7 / +9.6 ps
+     - r23
    * - read-back against sign-off, largest difference
-     - 1.3 ps
+     - 1.7 ps
      - 0.5 ps
-     - r17 databases, with sign-off's extraction
+     - r23 databases, with sign-off's extraction
    * - scan chains 0 to 7, stages
      - 716, 715, 716, 716, 715, 716, 715, 716
-     - 6470, 6463, 6470, 6470, 6462, 6471, 6462, 6470, of which 742 or 743
+     - 6515, 6508, 6515, 6515, 6507, 6516, 6507, 6515, of which 787 or 788
        in the top's segment
-     - r17 netlists
+     - r23 netlists
    * - inverting chains
      - 1, 4, 6
-     - 1, 5
-     - r17 netlists
+     - 0, 2, 3, 4, 6, 7
+     - r23 netlists
    * - static drop, VDD / VSS
-     - 0.32% / 0.25%
-     - 1.27% / 1.53%
-     - r17
+     - 0.28% / 0.26%
+     - 1.26% / 1.54%
+     - r23
    * - static drop of top and lane added, VDD / VSS
      -
-     - 1.58% / 1.79%
-     - r17
+     - 1.54% / 1.80%
+     - r23
    * - power at TT
-     - 17.55 mW, on the lane testbench's latency run
-     - 205.5 mW on the sustained workload, of which the top's logic
-       24.8 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 17.55 mW
-     - r17
+     - 15.42 mW, on the lane testbench's latency run
+     - 187.6 mW on the sustained workload, of which the top's logic
+       23.9 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 15.42 mW
+     - r23
    * - samples per clk_smp cycle on the workload
      -
      - 63.933
-     - r17
+     - r23

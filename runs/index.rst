@@ -387,3 +387,14 @@ something have a record in this folder.
      - 0
      - 4,904 lane, 6,079 top
      - :doc:`r23-make-signoff`
+   * - r24
+     - fe69dcf (r23's build)
+     - both
+     - ``--release`` runs of release 1.1: SIGNOFF PASS tr_lane (28 passed), SIGNOFF PASS tr_top (30 passed)
+     - +0.030 lane, +0.039 top
+     - 0
+     - +0.010 lane, +0.010 top
+     - —
+     - 0
+     - 4,904 lane, 6,079 top
+     - :doc:`r24-release`
