@@ -152,6 +152,29 @@ into a bin SRAM). So the top's setup target of +77.7 ps is missed by a scan
 input path; a chain that started on a clk_smp register would take it out of
 the crossing's bound, which was not tried.
 
+Runs that failed on the way
+---------------------------
+
+- The first whole sign-off run of the gated lane (main build) ended
+  ``SIGNOFF FAIL tr_lane: 26 passed; failed: goals, record``: goals failed
+  only on its pending row (``nothing fails under the pending row
+  tr_lane:goals:power_mw: remove the row``), record on the figures that the
+  gates moved (cell area 4,904.1 against 5,106.1 recorded, power 15.42
+  against 17.553, synthesized cells, wire length). The row went (commit
+  9e44a5e) and the run was repeated with ``--record``: the PASS above.
+- CI on commit 9e44a5e (fresh clone, empty HOME) failed in the lane's
+  floorplan check, ``FAIL scan_en reaches 5737 of 5725 scan enables``: the
+  kit's clock gate names its test enable SE, as the scan flop does. The
+  check now counts the gates apart (commit ee81d61).
+- CI on commit ee81d61 failed in the equivalence of the placed lane,
+  ``INCONCLUSIVE (exit 2): budget-exhausted``, after 1,950 s on a loaded
+  machine: ``registers without partner (clock gates): candidate
+  u_buffer.entry[0].u_gate.u_icg ...`` against twelve unnamed latches of the
+  gate's own model in the reference, and 1,548 points resting on them. With
+  the kit's gate in the reference, as the benches simulate it, the same
+  placed lane proved EQUIVALENT in 22 s (commit 1421e5d), and CI passed on
+  that commit in 997 s.
+
 Figures that follow
 -------------------
 

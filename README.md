@@ -37,7 +37,7 @@ commit with `make signoff` (a clone does not always carry the tags).
 Release 1.1 takes the top's hold buffers, area and power back at their
 causes (runs r19 to r22):
 
-| figure | 1.0, run r17 | 1.1, run r23 | 1.1 target | state |
+| figure | 1.0, run r17 (hold buffers counted in run r19) | 1.1, run r23 | 1.1 target | state |
 |---|---|---|---|---|
 | top hold buffers, routed | 15,377 | 7,654 | <= 4,000 | missed, listed |
 | lane hold buffers, routed | 842 | 805 | <= 842 | met |
