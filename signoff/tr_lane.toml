@@ -85,12 +85,28 @@ what = "unread_input"
 names = ["bin_data[44]"]
 reason = "the lane takes a bin's band edge from its place in the block, so the edge tag is not read"
 
-# GOALS OF RELEASE 1.1
-# The lane's cell area and power stay at or below release 1.0's (run r17: 5,106 um2, 17.55 mW).
+# GOALS OF RELEASE 1.2
+# The lane's outline is sized for release 1.1's cells (run r23: 4,904.09 um2) at the specification's 54%, within
+# half a point, 1.6 tall to 1 wide. Cell area, power and setup stay at least as good as release 1.1's (4,904.09
+# um2, 15.42 mW, +30.1 ps), with setup no worse than 24.1 ps at the least.
+[[goal]]
+figure = "die_area_um2"
+max = 9350
+
+[[goal]]
+figure = "utilization_pct"
+value = "100.0 * cell_area_um2 / core_area_um2"
+min = 53.5
+max = 54.5
+
 [[goal]]
 figure = "cell_area_um2"
-max = 5106
+max = 4904.09
 
 [[goal]]
 figure = "power_mw"
-max = 17.55
+max = 15.4204
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0241

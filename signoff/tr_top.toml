@@ -408,16 +408,22 @@ sources.VSS = [
 [routing]
 top_supply_layer = "M9"
 
-# GOALS OF RELEASE 1.1
-# Release 1.0's top (run r17) had 6,897 um2 of cells and 205.6 mW, and the top must fall below these by at least
-# what the removed hold buffers took in the hold census of run r19 (15,377 buffers, 1,262 um2, 3.92 mW). Release
-# 1.1 keeps 7,654 of them (its census bound of 4,000 is missed and listed in signoff/pending), so the 7,723 that
-# go took 634 um2 and 1.97 mW: at most 6,263 um2 and 203.5 mW. Had the bound been met, 11,377 would have gone
-# (934 um2, 2.90 mW: 5,963 um2 and 202.7 mW); the README gives the top's figures against both.
+# GOALS OF RELEASE 1.2
+# Eight lanes of the 54% outline in a row at release 1.1's channels and strip give back the die area above.
+# Cell area and power stay at or below release 1.1's (run r23: 6,079.26 um2, 187.552 mW), and setup comes back to
+# release 1.0's +77.7 ps.
+[[goal]]
+figure = "die_area_um2"
+max = 157000
+
 [[goal]]
 figure = "cell_area_um2"
-max = 6263
+max = 6079.26
 
 [[goal]]
 figure = "power_mw"
-max = 203.5
+max = 187.552
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0777
