@@ -37,10 +37,11 @@ BLACKBOXES.tr_lane :=
 BLACKBOXES.tr_top := tr_lane
 MACRO_LIBS.tr_lane :=
 MACRO_LIBS.tr_top := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
-# The equivalence check compares with the RTL as simulated, wrappers included. The clock gate is the kit's cell
-# there, as in the benches: against the latch of its own model, the checker paired none of the twelve latches
-# with the gates of the placed lane and left the gated registers undecided after its 1,200 s.
-ref_common := $(filter-out rtl/common/clock_gate.v,$(wildcard rtl/common/*.v)) rtl/common/asap7/clock_gate.v
+# The equivalence check compares with the RTL as simulated, with the plain clock select of rtl/common. The clock
+# gate has only the kit's version, as in the benches: against the latch of a behavioural model, the checker paired
+# none of the twelve latches with the gates of the placed lane and left the gated registers undecided after its
+# 1,200 s.
+ref_common := $(wildcard rtl/common/*.v) rtl/common/asap7/clock_gate.v
 REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(filter-out rtl/common/sram_%,$(ref_common))
 REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(ref_common)
 # Scripts that only report or draw are left out of the stage keys.
@@ -130,11 +131,17 @@ $(call stamp,$(1),finish): | $(call stamp,$(1),route)
 	$$(call mark,$(1),finish)
 
 # CHECKS
-.PHONY: $(1)-check $(1)-report $(1)-picture $(1)-early $(1)-equiv
+.PHONY: $(1)-check $(1)-check-routed $(1)-report $(1)-picture $(1)-early $(1)-equiv
 $(1)-check: $(call stamp,$(1),place)
-	ODB=$(RESULTS.$(1))/3_place.odb LEVEL=$(1) CONFIG=flow/$(1)/config.mk \
-	    $$(call pnr_script,flow/check_floorplan.tcl,$(BUILD)/$(1)/check_floorplan.log)
+	ODB=$(RESULTS.$(1))/3_place.odb LEVEL=$(1) STAGE=placed CONFIG=flow/$(1)/config.mk \
+	    LIBS="$(call kit_libs,SS)" $$(call pnr_script,flow/check_floorplan.tcl,$(BUILD)/$(1)/check_floorplan.log)
 	@tail -3 $(BUILD)/$(1)/check_floorplan.log
+
+# The same check on the routed level, where the lane's utilization is held to its target.
+$(1)-check-routed: $(call stamp,$(1),finish)
+	ODB=$(RESULTS.$(1))/6_final.odb LEVEL=$(1) STAGE=routed CONFIG=flow/$(1)/config.mk \
+	    LIBS="$(call kit_libs,SS)" $$(call pnr_script,flow/check_floorplan.tcl,$(BUILD)/$(1)/check_routed.log)
+	@tail -3 $(BUILD)/$(1)/check_routed.log
 
 $(1)-report: $(call stamp,$(1),place)
 	ODB=$(RESULTS.$(1))/3_place.odb SDC=constraints/$(1).func.sdc LIBS="$(call kit_libs,SS) $(MACRO_LIBS.$(1))" \
@@ -189,7 +196,7 @@ $(call stamp,tr_lane,views): | $(call stamp,tr_lane,finish)
 # Insertion delay, skew and port-register spread on the routed lane with its extracted parasitics, and its
 # utilization and threshold mix, held to the specification's targets.
 LANE_TARGETS := SMP_INSERTION_PS=600 DIVIDED_INSERTION_PS=710 DOMAIN_SKEW_PS=100 DIVIDED_SKEW_PS=80 PORT_BAND_PCT=5 \
-    UTILIZATION_MIN_PCT=50 UTILIZATION_MAX_PCT=58 SLVT_MAX_PCT=32
+    UTILIZATION_MIN_PCT=53.5 UTILIZATION_MAX_PCT=54.5 SLVT_MAX_PCT=32
 
 .PHONY: tr_lane-clocks
 tr_lane-clocks: $(call stamp,tr_lane,finish)
@@ -404,7 +411,7 @@ $(HANDOFF.tr_top)/readback.rpt: $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(
 # From the committed files: both levels to GDS, each level's sign-off run with its record, then the project's own
 # checks and the hand-off views. The lane's run goes on while the top is laid out, and the top's run reads the
 # lane's. Every check runs even where an earlier one failed, and the target fails if any did.
-OWN_CHECKS := tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop \
+OWN_CHECKS := tr_lane-check-routed tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop \
     hold-census views
 
 .PHONY: signoff signoff-tr_lane signoff-tr_top

@@ -1,5 +1,9 @@
 read_db $::env(ODB)
 set level $::env(LEVEL)
+set stage $::env(STAGE)
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -28,7 +32,7 @@ proc setting {name {default ""}} {
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![string match "FILLER*" [$master getName]] && ![string match "DECAP*" [$master getName]]} {
+    if {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     }
 }
@@ -54,9 +58,16 @@ if {$level eq "tr_top"} {
         fail [format "the die is %.2f wide to 1 tall, not about 3.5" $width_to_height]
     }
 }
+# The lane's utilization is that of the routed lane, cells without fill and taps over the core. The placed lane
+# has no tree and no repair buffers yet, which took about 4% of the cells in release 1.1, so there it only has
+# to lie between 50% and the upper bound.
 if {$level eq "tr_lane"} {
-    if {$utilization < 50 || $utilization > 58} {
-        fail [format "utilization %.1f%% is not within 4 points of 54%%" $utilization]
+    if {$stage eq "routed" && abs($utilization - 54.0) > 0.5} {
+        fail [format "utilization %.1f%% is not within half a point of 54%%" $utilization]
+    } elseif {$stage eq "placed" && ($utilization < 50.0 || $utilization > 54.5)} {
+        fail [format "utilization %.1f%% at placement is not between 50%% and 54.5%%" $utilization]
+    } elseif {$stage ni {placed routed}} {
+        fail "stage $stage is neither placed nor routed"
     }
     if {$aspect < 1.5 || $aspect > 1.7} {
         fail [format "the core is %.2f tall to 1 wide, not about 1.6" $aspect]
@@ -500,6 +511,17 @@ for {set chain 0} {$chain < [llength $chain_ports]} {incr chain} {
             }
         }
     }
+
+    # At the top each chain starts and ends on a register that the clk_smp select clocks, so that the scan
+    # ports and u_lane0 time against clk_smp and not against hclk.
+    if {$level eq "tr_top" && $stage eq "placed" && [llength $order]} {
+        set smp_net [[[$block findInst u_clocks.u_smp_mux.u_mux] findITerm Y] getNet]
+        foreach end {first last} name [list [lindex $order 0] [lindex $order end]] {
+            if {[[[$block findInst $name] findITerm CLK] getNet] ne $smp_net} {
+                fail "chain $chain has its $end flop $name off the clk_smp select"
+            }
+        }
+    }
     lappend lengths $length
 }
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
@@ -513,6 +535,10 @@ puts "chains: [llength $lengths], own flops $lengths, $latches lockup latches, [
 
 # scan_en reaches every scan flop's SE, and the test enable (also SE) of every integrated clock gate, so that
 # the gated registers shift.
+proc clock_gate {master} {
+    set cell [get_lib_cells -quiet */[$master getName]]
+    expr {[llength $cell] && [get_property [lindex $cell 0] is_clock_gate]}
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enabled 0
 set gates_enabled 0
@@ -520,7 +546,7 @@ set lane_enables 0
 foreach load [loads_through_buffers $scan_enable] {
     lassign $load kind term
     if {$kind eq "iterm" && [[$term getMTerm] getName] eq "SE"} {
-        if {[string match "ICG*" [[[$term getInst] getMaster] getName]]} {
+        if {[clock_gate [[$term getInst] getMaster]]} {
             incr gates_enabled
         } else {
             incr enabled
@@ -533,7 +559,7 @@ foreach load [loads_through_buffers $scan_enable] {
 if {$enabled != [dict size $scan_flops]} {
     fail "scan_en reaches $enabled of [dict size $scan_flops] scan enables"
 }
-set gates [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]]
+set gates [llength [lmap inst [$block getInsts] {expr {[clock_gate [$inst getMaster]] ? $inst : [continue]}}]]
 if {$gates_enabled != $gates} {
     fail "scan_en reaches the test enables of $gates_enabled of $gates clock gates"
 }
