@@ -19,11 +19,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
 
 # FLOORPLAN
-# The routed lane with 12 buffer entries takes about 5,130 um2 of cells (4,926 um2 before the buffer's second
-# read mux), so 54% needs 9,500 um2 of core: 77.00 x 123.12 um is 1,426 sites by 456 rows, 1.6 tall to 1
-# wide. The 467 north pins need 67.2 um of the 78.08 um edge.
-export DIE_AREA = 0 0 78.084 124.2
-export CORE_AREA = 0.54 0.54 77.544 123.66
+# Release 1.1's routed lane took 4,904 um2 of cells with its tree and repairs, so 54% needs 9,082 um2 of core:
+# 75.33 x 120.42 um is 1,395 sites by 446 rows (9,071 um2, 54.1%), 1.6 tall to 1 wide. The die keeps a 0.54 um
+# ring, so its width stays on the top's 0.054 um sites and its height on whole rows. The 467 north pins need 67.2
+# um of the 76.41 um edge at every third M5 track.
+export DIE_AREA = 0 0 76.41 121.5
+export CORE_AREA = 0.54 0.54 75.87 120.96
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/lane_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/lane_pdn.tcl
