@@ -31,20 +31,26 @@ proc top_input_pins {net} {
     return $pins
 }
 
-# Mean late arrival at the top's own register clock pins of one clock. all_registers -clock also gives the
-# registers of clocks generated from it, so each pin is taken by the clock that reaches it.
-proc top_mean_latency {clock} {
-    set sum 0.0
-    set count 0
+# Late arrivals at the clock pins of the registers on one clock's tree: neither a port stage's, an SRAM's or a
+# lane's, nor a divider's. all_registers -clock also gives the registers of clocks generated from it, so each
+# pin is taken by the clock that reaches it.
+proc top_register_arrivals {clock} {
+    set arrivals {}
     foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
         set name [get_full_name $pin]
-        if {[dict exists $::top_skip $name] || [get_name [get_property $pin clocks]] ne $clock} {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+        if {[dict exists $::top_skip $name] || $name in $::top_divider_pins || [[$inst getMaster] isBlock]
+                || [get_name [get_property $pin clocks]] ne $clock} {
             continue
         }
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
+        lappend arrivals [get_property $pin arrival_max_rise]
     }
-    return [expr {$sum / $count}]
+    return $arrivals
+}
+
+proc top_mean_latency {clock} {
+    set arrivals [top_register_arrivals $clock]
+    expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}
 }
 
 # Puts buffers between a root and its loads, one at a time, until the mean latency comes within half a buffer
@@ -83,6 +89,7 @@ foreach entry $::top_detached {
 # DIVIDER TAPS
 # One buffer at the root clocks the divider flops, since sign-off wants a tree cell between a clock port and
 # every register.
+set ::top_divider_pins [lmap divider $::top_dividers {expr {"[[lindex $divider 2] getName]/CLK"}}]
 set divider_pins {}
 foreach entry $::top_detached {
     lassign $entry role iterm net
@@ -299,15 +306,18 @@ proc top_lane_insertion {slew} {
     set v1 [lindex $values $i]
     expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}
 }
-set sum 0.0
-foreach lane $::top_lane_pins {
-    set pin [get_pins $lane]
-    set arrival [get_property $pin arrival_max_rise]
-    set insertion [top_lane_insertion [get_property $pin slew_max_rise]]
-    utl::info FLW 983 [format "%s at %.1f ps, its registers %.1f ps later." $lane $arrival $insertion]
-    set sum [expr {$sum + $arrival + $insertion}]
+# Arrival at each lane's registers: its clock pin and the latency that its view gives behind it.
+proc top_lane_arrivals {} {
+    lmap lane $::top_lane_pins {
+        set pin [get_pins $lane]
+        expr {[get_property $pin arrival_max_rise] + [top_lane_insertion [get_property $pin slew_max_rise]]}
+    }
 }
-set target [expr {$sum / [llength $::top_lane_pins] + $::env(TOP_LEAF_LAG)}]
+set lane_arrivals [top_lane_arrivals]
+foreach lane $::top_lane_pins arrival $lane_arrivals {
+    utl::info FLW 983 [format "%s registers at %.1f ps." $lane $arrival]
+}
+set target [expr {[tcl::mathop::+ 0.0 {*}$lane_arrivals] / [llength $lane_arrivals] + $::env(TOP_LEAF_LAG)}]
 utl::info FLW 984 [format "Lane registers at %.1f ps on average, the top's leaves aim at %.1f ps." \
     [expr {$target - $::env(TOP_LEAF_LAG)}] $target]
 
@@ -389,30 +399,60 @@ proc top_hold {direction pins} {
 # stages included: trial t15 put its input stage 70 ps ahead of the main tree and its capture stage 46 ps after
 # it, 131 ps from first to last at SS. The window here is that of the main tree's registers and the lanes'
 # (each lane's clock pin and the latency that its slow view gives behind it), at the slow corner, before the
-# stages; a stage's registers stay within TOP_SKEW_BUDGET of it, which leaves the rest of the 100 ps to the
-# difference between these estimates and the routed top.
-set divider_clock_pins [lmap divider $::top_dividers {expr {"[[lindex $divider 2] getName]/CLK"}}]
-set window {}
-foreach pin [get_pins [all_registers -clock clk_smp -clock_pins]] {
-    set name [get_full_name $pin]
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {[dict exists $::top_skip $name] || $name in $divider_clock_pins || [[$inst getMaster] isBlock]
-            || [get_name [get_property $pin clocks]] ne "clk_smp"} {
-        continue
+# stages; a stage's registers stay within TOP_SKEW_BUDGET of it.
+proc top_stage_pins {role pin} {
+    set names {}
+    dict for {name found} $::top_skip {
+        if {$found eq $role} {
+            set inst [lindex [split $name /] 0]
+            lappend names [string map {[ \\[ ] \\]} [expr {$pin eq "CLK" ? $name : "$inst/$pin"}]]
+        }
     }
-    lappend window [get_property $pin arrival_max_rise]
+    get_pins $names
 }
-foreach lane $::top_lane_pins {
-    set pin [get_pins $lane]
-    lappend window [expr {[get_property $pin arrival_max_rise] + \
-        [top_lane_insertion [get_property $pin slew_max_rise]]}]
-}
-set window [list [tcl::mathfunc::min {*}$window] [tcl::mathfunc::max {*}$window]]
-utl::info FLW 985 [format "clk_smp registers of the main tree and the lanes from %.1f to %.1f ps at SS." {*}$window]
 
 proc top_arrival_range {pins} {
     set values [lmap pin $pins {get_property $pin arrival_max_rise}]
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+proc top_clock_groups {stage_roles} {
+    set window [concat [top_register_arrivals clk_smp] [top_lane_arrivals]]
+    set groups [dict create window [list [tcl::mathfunc::min {*}$window] [tcl::mathfunc::max {*}$window]]]
+    foreach role $stage_roles {
+        dict set groups $role [top_arrival_range [top_stage_pins $role CLK]]
+    }
+    return $groups
+}
+
+# GLOBAL ROUTE READING
+# The placement estimate prices the clock nets like signal nets, on the average of all layers, where the router
+# puts them on M6 and M7; with the clock nets kept there the global routes read within a few ps of extraction
+# (run r20). On placement estimates the routed top of trial t17 had its input stage 30 ps further ahead of the
+# main tree than estimated. So the window and the stages are read once on global routes, and each stage's
+# first and last register keep their difference from the placement estimate through the steps below, in which
+# delay cells at the stage's head change its wires little.
+set stage_roles [dict keys $stage_heads]
+set placed [top_clock_groups $stage_roles]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set routed [top_clock_groups $stage_roles]
+estimate_parasitics -placement
+set window [dict get $routed window]
+set ::top_stage_offsets {}
+foreach role $stage_roles {
+    dict set ::top_stage_offsets $role [lmap a [dict get $routed $role] b [dict get $placed $role] {expr {$a - $b}}]
+    utl::info FLW 977 [format "clk_smp_%s: registers from %.1f to %.1f ps on global routes, %+.1f and %+.1f ps\
+        from the placement estimate." $role {*}[dict get $routed $role] {*}[dict get $::top_stage_offsets $role]]
+}
+utl::info FLW 985 [format "clk_smp registers of the main tree and the lanes from %.1f to %.1f ps at SS on global\
+    routes, %.1f to %.1f ps estimated from the placement." {*}$window {*}[dict get $placed window]]
+
+proc top_stage_range {role pins} {
+    lmap value [top_arrival_range $pins] offset [dict get $::top_stage_offsets $role] {expr {$value + $offset}}
 }
 
 # PORT STAGES
@@ -432,17 +472,8 @@ foreach role {capture input} {
         continue
     }
     set head [dict get $stage_heads $role]
-    set clock_names {}
-    set input_names {}
-    dict for {name found} $::top_skip {
-        if {$found eq $role} {
-            set inst [lindex [split $name /] 0]
-            lappend clock_names [string map {[ \\[ ] \\]} $name]
-            lappend input_names [string map {[ \\[ ] \\]} $inst]/D
-        }
-    }
-    set clocks [get_pins $clock_names]
-    set inputs [get_pins $input_names]
+    set clocks [top_stage_pins $role CLK]
+    set inputs [top_stage_pins $role D]
     set load [get_pins [$head getName]/A]
     set count 0
     top_fast_constraints
@@ -451,7 +482,7 @@ foreach role {capture input} {
     # A delay cell takes about 11 ps of hold at FF from the one side and gives it to the other, and takes some
     # 20 ps of setup at SS from the paths out of the stage.
     set budget $::env(TOP_SKEW_BUDGET)
-    lassign [top_arrival_range $clocks] first last
+    lassign [top_stage_range $role $clocks] first last
     # A delay cell is taken as 25 ps until the first steps show its delay, so that the steps fall short of the
     # window rather than past it.
     set step_ps 25.0
@@ -478,15 +509,14 @@ foreach role {capture input} {
         detailed_placement
         estimate_parasitics -placement
         set before $first
-        lassign [top_arrival_range $clocks] first last
+        lassign [top_stage_range $role $clocks] first last
         if {$first > $before} {
             set step_ps [expr {($first - $before) / $added}]
         }
         top_fast_constraints
         set into [top_hold -to $inputs]
         set out [top_hold -from $clocks]
-        utl::info FLW 989 [format "clk_smp_%s: %d delay cells, registers from %.1f to %.1f ps, hold %.1f ps into\
-            them, %.1f ps out of them." $role $count $first $last $into $out]
+        utl::info FLW 989 [format "clk_smp_%s: %d more delay cells, %.1f ps each." $role $added $step_ps]
     }
     set window [list [expr {min([lindex $window 0], $first)}] [expr {max([lindex $window 1], $last)}]]
     utl::info FLW 979 [format "clk_smp_%s: %d delay cells, registers from %.1f to %.1f ps, hold %.1f ps into\
@@ -558,7 +588,11 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_cts_trees.odb
 
 # REPAIR
-repair_timing_helper -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_ARGS)
+source $::env(TOP_SCRIPTS)/top_hold_buffers.tcl
+repair_timing_helper -setup
+top_with_hold_cells {
+    repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_ARGS)
+}
 detailed_placement
 check_placement -verbose
 source $::env(LAYER_PARASITICS_FILE)

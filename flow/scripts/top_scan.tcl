@@ -132,10 +132,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend core_order {*}[lmap flop [lsort -integer $direction -index 1 $flops] {lindex $flop 0}]
         set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
     }
+    # The chain starts and ends on a main clk_smp register, neither a port stage's nor a synchronizer's, so
+    # that neither scan_in nor u_lane0 meets the hclk tree or a port stage's tree. The first is the one
+    # furthest west, by the scan input, and the last the one that the chain reaches last.
+    set plain {}
+    foreach flop $band {
+        set inst [lindex $flop 0]
+        if {[lindex $flop 3] == 1 && ![dict exists $stage_of [$inst getName]]
+                && [[$inst findITerm CLK] getNet] eq $smp_net} {
+            dict set plain [$inst getName] [lindex $flop 1]
+        }
+    }
+    if {[dict size $plain] < 2} {
+        utl::error FLW 959 "Chain $chain has [dict size $plain] main clk_smp registers, two are needed."
+    }
+    set start [lindex [lsort -integer -stride 2 -index 1 $plain] 0]
+    set index [lsearch -exact [lmap inst $core_order {$inst getName}] $start]
+    set start [lindex $core_order $index]
+    set core_order [lreplace $core_order $index $index]
+    set names [lmap inst $core_order {$inst getName}]
+    for {set index [expr {[llength $core_order] - 1}]} {![dict exists $plain [lindex $names $index]]} {incr index -1} {}
+    lappend core_order [lindex $core_order $index]
+    set core_order [lreplace $core_order $index $index]
     set first [lsearch -exact [lmap inst $core_order {[$inst findITerm CLK] getNet}] $smp_net]
     if {$first > 0} {
         set core_order [linsert [lreplace $core_order $first $first] 0 [lindex $core_order $first]]
     }
+    set order [linsert $order 0 $start]
+    set latch_at [expr {$bus_count ? $bus_count + 1 : -1}]
     lappend order {*}$core_order
 
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -145,7 +169,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set index 0
     set length 0
     foreach inst $order {
-        if {$index == $bus_count && $bus_count > 0} {
+        if {$index == $latch_at} {
             set latch [odb::dbInst_create $block $latch_master "scan_lockup$chain"]
             [$latch findITerm CLK] connect $hclk_net
             [$latch findITerm D] connect $previous

@@ -87,16 +87,16 @@ export TOP_SRAM_HOLD = 30
 # in release 1.0 (77.7 ps) and a little more.
 export TOP_SETUP_KEEP = 80
 # A port stage's registers stay within this much of the main tree's and the lanes' registers at SS, as the
-# placement estimates give them; the specification allows 100 ps across the hierarchy on the routed top. In
-# trial t17 the routed top put the input stage 30 ps further from the main tree's last register than the
-# estimates did (67 against 37 ps), so the budget keeps that and some 10 ps besides.
-export TOP_SKEW_BUDGET = 60
+# global routes give them; the specification allows 100 ps across the hierarchy on the routed top.
+export TOP_SKEW_BUDGET = 85
 # The global routes read setup into the SRAMs about this much worse than the routed top (run r20), and a miss
 # there clocks the SRAM later again, so an SRAM's clock keeps it in hand as well.
 export TOP_SRAM_SETUP_ERROR = 40
 # Hold inside a block reads a few ps worse in flat timing than alone, so the top keeps more than the lane's 10.
 export HOLD_SLACK_MARGIN = 15
 export TOP_HOLD_BUFFER_PERCENT = 40
+# Cells that hold repair alone may take besides the buffers, though the don't-use list bars them.
+export TOP_HOLD_CELLS =
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
