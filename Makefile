@@ -49,7 +49,7 @@ REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl f
     flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl flow/scripts/top_clock_report.tcl \
     flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl flow/scripts/handoff_gds.py \
     flow/scripts/readback_views.tcl flow/scripts/hold_census.tcl flow/scripts/hold_census.py \
-    flow/scripts/grt_correlation.tcl flow/scripts/grt_correlation.py
+    flow/scripts/grt_correlation.tcl flow/scripts/grt_correlation.py flow/scripts/hold_cells.py
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
