@@ -434,9 +434,8 @@ proc top_clock_groups {stage_roles} {
 # delay cells at the stage's head change its wires little.
 set stage_roles [dict keys $stage_heads]
 set placed [top_clock_groups $stage_roles]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) 0.25
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set routed [top_clock_groups $stage_roles]

@@ -74,6 +74,9 @@ export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_REACH = 200
 export TOP_INPUT_REACH = 100
 export TOP_DELAY_CELL = BUFx4f_ASAP7_75t_R
+# The tree's step reads the clocks once on global routes, with the routing stage's layers.
+export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # The main tree's registers come this much after the lanes' registers as the placement estimates give them.
 # Top to lane paths had over 150 ps of setup slack at SS in release 1.0, and on the routed top the top's tree
 # comes out about 20 ps earlier against the lanes than estimated here.
