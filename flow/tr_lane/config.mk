@@ -38,11 +38,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.t
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/check_constraints.tcl
 
 # CLOCK TREE
-# clk_smp leaves aim at 300 ps from the lane pin, or at the divided trees' own latency where that is later, and
-# the divided leaves are delayed to the same mean.
+# clk_smp leaves aim at LANE_LEAF_LATENCY from the lane pin, or at the divided trees' own latency where that is
+# later, and the divided leaves are delayed to the same mean. The trees take SLVT buffers. Every port hop of the
+# top carries the 5% derates on the whole clock latency, and the lane's registers set it: with RVT buffers the
+# clk_det tree alone took 340 ps and the lane's registers came 346 ps after its pin, with SLVT 287 ps, and the
+# lane's own hold buffers fell from 880 to 770 (run r25).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/lane_clock_root.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/lane_clock_tree.tcl
-export LANE_LEAF_LATENCY = 300
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+    BUFx16f_ASAP7_75t_SL
+export LANE_LEAF_LATENCY = 230
 export LANE_ROOT_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
