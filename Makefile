@@ -17,6 +17,9 @@ all: $(foreach level,$(LEVELS),$(level)-finish) tr_lane-views
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_FLAVORS := LVT RVT SLVT
+# The weak cells' pattern also bars the hold buffers (HB*xp67). The top's hold repair alone takes those back
+# (TOP_HOLD_CELLS in its flow settings), since they give more hold delay per cell, per um2 and per uW of leakage
+# than any buffer.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 kit_libs = $(foreach vt,$(VT_FLAVORS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))

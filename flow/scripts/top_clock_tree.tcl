@@ -483,12 +483,17 @@ foreach role {capture input} {
     set budget $::env(TOP_SKEW_BUDGET)
     lassign [top_stage_range $role $clocks] first last
     # A delay cell is taken as 25 ps until the first steps show its delay, so that the steps fall short of the
-    # window rather than past it.
+    # window rather than past it. Where less than one delay cell is missing, the last step takes a faster cell,
+    # so that the stage does not end up to a whole delay cell inside the budget.
     set step_ps 25.0
     while {$count < 40} {
         set short [expr {[lindex $window 1] - $budget - $first}]
-        if {$short > 0} {
-            set step [expr {max(1, int($short / $step_ps))}]
+        set cell $delay_cell
+        if {$short >= $step_ps} {
+            set step [expr {int($short / $step_ps)}]
+        } elseif {$short > 0} {
+            set step 1
+            set cell $::env(TOP_FINE_DELAY_CELL)
         } elseif {$role eq "capture" && $out < $into
                 && [set room [expr {int(([top_setup -from $clocks] - $::env(TOP_SETUP_KEEP)) / 20)}]] > 0} {
             set step [expr {min($room, max(1, int(($into - $out) / 22)))}]
@@ -501,7 +506,7 @@ foreach role {capture input} {
         }
         set added $step
         for {} {$step > 0} {incr step -1} {
-            set buffer [top_buffer $delay_cell $load $root_location clk_smp_${role}_delay]
+            set buffer [top_buffer $cell $load $root_location clk_smp_${role}_delay]
             set load [get_pins [$buffer getName]/A]
             incr count
         }
@@ -509,7 +514,7 @@ foreach role {capture input} {
         estimate_parasitics -placement
         set before $first
         lassign [top_stage_range $role $clocks] first last
-        if {$first > $before} {
+        if {$first > $before && $cell eq $delay_cell} {
             set step_ps [expr {($first - $before) / $added}]
         }
         top_fast_constraints

@@ -74,6 +74,8 @@ export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_REACH = 200
 export TOP_INPUT_REACH = 100
 export TOP_DELAY_CELL = BUFx4f_ASAP7_75t_R
+# The last step of a port stage's delay, where less than a whole delay cell is missing (about 15 ps at SS).
+export TOP_FINE_DELAY_CELL = BUFx4f_ASAP7_75t_SL
 # The tree's step reads the clocks once on global routes, with the routing stage's layers.
 export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
@@ -90,16 +92,20 @@ export TOP_SRAM_HOLD = 30
 # in release 1.0 (77.7 ps) and a little more.
 export TOP_SETUP_KEEP = 80
 # A port stage's registers stay within this much of the main tree's and the lanes' registers at SS, as the
-# global routes give them; the specification allows 100 ps across the hierarchy on the routed top.
-export TOP_SKEW_BUDGET = 85
+# global routes give them; the specification allows 100 ps across the hierarchy on the routed top. The global
+# routes read that span 5.5 and 10.5 ps wider than the routed tops of trials t20 and t21 (run r25), so 5 ps
+# is kept for a span that routes wider than it was read.
+export TOP_SKEW_BUDGET = 95
 # The global routes read setup into the SRAMs about this much worse than the routed top (run r20), and a miss
 # there clocks the SRAM later again, so an SRAM's clock keeps it in hand as well.
 export TOP_SRAM_SETUP_ERROR = 40
 # Hold inside a block reads a few ps worse in flat timing than alone, so the top keeps more than the lane's 10.
 export HOLD_SLACK_MARGIN = 15
 export TOP_HOLD_BUFFER_PERCENT = 40
-# Cells that hold repair alone may take besides the buffers, though the don't-use list bars them.
-export TOP_HOLD_CELLS =
+# Hold repair alone takes the kit's hold buffers in RVT besides the buffers, though the don't-use list bars
+# them: they give the most hold delay per cell, per um2 and per uW of leakage at FF and SS (Hold buffer cells,
+# Findings), and in trial t21 the top's hold buffers fell from 6,678 to 3,209.
+export TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
