@@ -174,6 +174,39 @@ foreach {mode sdc} $::env(MODES) {
                 [short_name [$path endpoint]]]
         }
     }
+
+    # BY CLOCK
+    # Scan paths keep their checks in the functional mode, since the scan flops' checks at SI carry no condition,
+    # so each clock's worst path overall stands beside its worst path that neither ends at a scan input nor
+    # starts at a scan port.
+    if {$mode eq "func"} {
+        puts $out "\nworst setup by capture clock, ps (overall / functional)"
+        foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+            set paths [by_slack [find_timing_paths -to [get_clocks $clock] -path_delay max -sort_by_slack \
+                -group_path_count 2000 -endpoint_path_count 1]]
+            if {![llength $paths]} {
+                continue
+            }
+            set functional ""
+            foreach path $paths {
+                if {![string match "*/SI" [get_full_name [$path endpoint]]]
+                        && ![string match "scan_in*" [short_name [$path startpoint]]]} {
+                    set functional $path
+                    break
+                }
+            }
+            set worst [lindex $paths 0]
+            set line [format "  %-18s %7.1f  %s -> %s" $clock [expr {[$worst slack] * 1e12}] \
+                [short_name [$worst startpoint]] [short_name [$worst endpoint]]]
+            if {$functional eq ""} {
+                append line "   / none among its 2,000 worst"
+            } else {
+                append line [format "   / %7.1f  %s -> %s" [expr {[$functional slack] * 1e12}] \
+                    [short_name [$functional startpoint]] [short_name [$functional endpoint]]]
+            }
+            puts $out $line
+        }
+    }
     report_checks -path_delay max -group_path_count 1 -format full_clock -digits 1 >> $::env(REPORT).paths
     report_checks -path_delay min -group_path_count 1 -format full_clock -digits 1 >> $::env(REPORT).paths
 }
