@@ -225,4 +225,5 @@ utl::info FLW 974 "[llength $::top_detached] clock pins are kept off the tree bu
 # The trees of clk_smp and hclk start at the outputs of their clock selects. The divided clocks get theirs in a
 # second pass once their divider is clocked again.
 set ::top_root_nets [list [[$smp_select findITerm Y] getNet] [[$hclk_select findITerm Y] getNet]]
-set ::env(CTS_ARGS) [list -clk_nets [lmap net $::top_root_nets {$net getName}] -no_insertion_delay]
+set ::env(CTS_ARGS) [list -clk_nets [lmap net $::top_root_nets {$net getName}] -no_insertion_delay \
+    -buf_list $::env(CTS_BUF_LIST)]

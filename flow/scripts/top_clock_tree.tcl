@@ -126,7 +126,7 @@ foreach role {input capture} {
 # Built in one pass with clk_smp, a divided tree is held back behind the whole clk_smp tree, because its
 # divider is not clocked yet. Built now, it starts from the divider at the root. The port stages' trees are
 # built in the same pass.
-clock_tree_synthesis -no_insertion_delay -clk_nets [concat [lmap divider $::top_dividers {
+clock_tree_synthesis -no_insertion_delay -buf_list $::env(CTS_BUF_LIST) -clk_nets [concat [lmap divider $::top_dividers {
     [[[lindex $divider 1] findITerm Y] getNet] getName
 }] [lmap head [dict values $stage_heads] {[[$head findITerm Y] getNet] getName}]]
 
@@ -416,43 +416,14 @@ proc top_arrival_range {pins} {
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-proc top_clock_groups {stage_roles} {
-    set window [concat [top_register_arrivals clk_smp] [top_lane_arrivals]]
-    set groups [dict create window [list [tcl::mathfunc::min {*}$window] [tcl::mathfunc::max {*}$window]]]
-    foreach role $stage_roles {
-        dict set groups $role [top_arrival_range [top_stage_pins $role CLK]]
-    }
-    return $groups
-}
-
-# GLOBAL ROUTE READING
-# The placement estimate prices the clock nets like signal nets, on the average of all layers, where the router
-# puts them on M6 and M7; with the clock nets kept there the global routes read within a few ps of extraction
-# (run r20). On placement estimates the routed top of trial t17 had its input stage 30 ps further ahead of the
-# main tree than estimated. So the window and the stages are read once on global routes, and each stage's
-# first and last register keep their difference from the placement estimate through the steps below, in which
-# delay cells at the stage's head change its wires little.
-set stage_roles [dict keys $stage_heads]
-set placed [top_clock_groups $stage_roles]
-set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) 0.25
-global_route -allow_congestion
-estimate_parasitics -global_routing
-set routed [top_clock_groups $stage_roles]
-estimate_parasitics -placement
-set window [dict get $routed window]
-set ::top_stage_offsets {}
-foreach role $stage_roles {
-    dict set ::top_stage_offsets $role [lmap a [dict get $routed $role] b [dict get $placed $role] {expr {$a - $b}}]
-    utl::info FLW 977 [format "clk_smp_%s: registers from %.1f to %.1f ps on global routes, %+.1f and %+.1f ps\
-        from the placement estimate." $role {*}[dict get $routed $role] {*}[dict get $::top_stage_offsets $role]]
-}
-utl::info FLW 985 [format "clk_smp registers of the main tree and the lanes from %.1f to %.1f ps at SS on global\
-    routes, %.1f to %.1f ps estimated from the placement." {*}$window {*}[dict get $placed window]]
-
-proc top_stage_range {role pins} {
-    lmap value [top_arrival_range $pins] offset [dict get $::top_stage_offsets $role] {expr {$value + $offset}}
-}
+# ESTIMATE AND BUDGET
+# The placement estimate reads every group of clk_smp registers 9 to 20 ps later than the routed top does, and
+# the global routes 11 to 48 ps later, the most at the lanes' trunk (run r25, trials t21 and t22). The span from
+# the first register to the last reads 6 to 11 ps narrower on placement estimates than routed, and the window
+# and the stages are read on them.
+set window [concat [top_register_arrivals clk_smp] [top_lane_arrivals]]
+set window [list [tcl::mathfunc::min {*}$window] [tcl::mathfunc::max {*}$window]]
+utl::info FLW 985 [format "clk_smp registers of the main tree and the lanes from %.1f to %.1f ps at SS." {*}$window]
 
 # PORT STAGES
 # Each port stage starts from the root with no delay, where the hold into its registers is widest and the hold
@@ -481,7 +452,7 @@ foreach role {capture input} {
     # A delay cell takes about 11 ps of hold at FF from the one side and gives it to the other, and takes some
     # 20 ps of setup at SS from the paths out of the stage.
     set budget $::env(TOP_SKEW_BUDGET)
-    lassign [top_stage_range $role $clocks] first last
+    lassign [top_arrival_range $clocks] first last
     # A delay cell is taken as 25 ps until the first steps show its delay, so that the steps fall short of the
     # window rather than past it. Where less than one delay cell is missing, the last step takes a faster cell,
     # so that the stage does not end up to a whole delay cell inside the budget.
@@ -513,7 +484,7 @@ foreach role {capture input} {
         detailed_placement
         estimate_parasitics -placement
         set before $first
-        lassign [top_stage_range $role $clocks] first last
+        lassign [top_arrival_range $clocks] first last
         if {$first > $before && $cell eq $delay_cell} {
             set step_ps [expr {($first - $before) / $added}]
         }

@@ -69,6 +69,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/check_constraints.tcl
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_root.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The trees take SLVT buffers, as the lane's do, so that the main tree can follow the lane's registers, which
+# come 287 ps after the lane pin.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+    BUFx16f_ASAP7_75t_SL
 export TOP_LANE_LATENCY = 150
 export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_REACH = 200
@@ -76,9 +80,6 @@ export TOP_INPUT_REACH = 100
 export TOP_DELAY_CELL = BUFx4f_ASAP7_75t_R
 # The last step of a port stage's delay, where less than a whole delay cell is missing (about 15 ps at SS).
 export TOP_FINE_DELAY_CELL = BUFx4f_ASAP7_75t_SL
-# The tree's step reads the clocks once on global routes, with the routing stage's layers.
-export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
-export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # The main tree's registers come this much after the lanes' registers as the placement estimates give them.
 # Top to lane paths had over 150 ps of setup slack at SS in release 1.0, and on the routed top the top's tree
 # comes out about 20 ps earlier against the lanes than estimated here.
@@ -92,10 +93,10 @@ export TOP_SRAM_HOLD = 30
 # in release 1.0 (77.7 ps) and a little more.
 export TOP_SETUP_KEEP = 80
 # A port stage's registers stay within this much of the main tree's and the lanes' registers at SS, as the
-# global routes give them; the specification allows 100 ps across the hierarchy on the routed top. The global
-# routes read that span 5.5 and 10.5 ps wider than the routed tops of trials t20 and t21 (run r25), so 5 ps
-# is kept for a span that routes wider than it was read.
-export TOP_SKEW_BUDGET = 95
+# placement estimates give them; the specification allows 100 ps across the hierarchy on the routed top. The
+# routed tops of trials t20b, t21 and t22 spanned 6 to 11 ps more than the estimates had (run r25), so the budget
+# keeps 15 ps of the 100.
+export TOP_SKEW_BUDGET = 85
 # The global routes read setup into the SRAMs about this much worse than the routed top (run r20), and a miss
 # there clocks the SRAM later again, so an SRAM's clock keeps it in hand as well.
 export TOP_SRAM_SETUP_ERROR = 40
