@@ -398,3 +398,14 @@ something have a record in this folder.
      - 0
      - 4,904 lane, 6,079 top
      - :doc:`r24-release`
+   * - r25
+     - a5bed44 to c2dd98a
+     - both
+     - lane at the 54% outline with RVT and SLVT trees (sign-off's slack, power and drop checks); top trials t20b to t24 through the ECO, sign-off's slack check on t21 and t22
+     - +0.035 lane, +0.107 top (t22)
+     - 0
+     - +0.009 lane, +0.012 top (t22)
+     - —
+     - —
+     - 4,868 lane
+     - :doc:`r25-lane-outline-and-top-trials`

@@ -126,7 +126,8 @@ foreach role {input capture} {
 # Built in one pass with clk_smp, a divided tree is held back behind the whole clk_smp tree, because its
 # divider is not clocked yet. Built now, it starts from the divider at the root. The port stages' trees are
 # built in the same pass.
-clock_tree_synthesis -no_insertion_delay -buf_list $::env(CTS_BUF_LIST) -clk_nets [concat [lmap divider $::top_dividers {
+clock_tree_synthesis -no_insertion_delay -buf_list $::env(CTS_BUF_LIST) \
+    -clk_nets [concat [lmap divider $::top_dividers {
     [[[lindex $divider 1] findITerm Y] getNet] getName
 }] [lmap head [dict values $stage_heads] {[[$head findITerm Y] getNet] getName}]]
 
@@ -419,7 +420,7 @@ proc top_arrival_range {pins} {
 # ESTIMATE AND BUDGET
 # The placement estimate reads every group of clk_smp registers 9 to 20 ps later than the routed top does, and
 # the global routes 11 to 48 ps later, the most at the lanes' trunk (run r25, trials t21 and t22). The span from
-# the first register to the last reads 6 to 11 ps narrower on placement estimates than routed, and the window
+# the first register to the last reads 6 to 14 ps narrower on placement estimates than routed, and the window
 # and the stages are read on them.
 set window [concat [top_register_arrivals clk_smp] [top_lane_arrivals]]
 set window [list [tcl::mathfunc::min {*}$window] [tcl::mathfunc::max {*}$window]]

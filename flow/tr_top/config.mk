@@ -94,8 +94,8 @@ export TOP_SRAM_HOLD = 30
 export TOP_SETUP_KEEP = 80
 # A port stage's registers stay within this much of the main tree's and the lanes' registers at SS, as the
 # placement estimates give them; the specification allows 100 ps across the hierarchy on the routed top. The
-# routed tops of trials t20b, t21 and t22 spanned 6 to 11 ps more than the estimates had (run r25), so the budget
-# keeps 15 ps of the 100.
+# routed tops of trials t20b, t21, t22, t24b and t24 spanned 6 to 14 ps more than the estimates had (run r25),
+# so the budget keeps 15 ps of the 100.
 export TOP_SKEW_BUDGET = 85
 # The global routes read setup into the SRAMs about this much worse than the routed top (run r20), and a miss
 # there clocks the SRAM later again, so an SRAM's clock keeps it in hand as well.
