@@ -424,7 +424,7 @@ signoff:
 signoff-tr_lane: $(call stamp,tr_lane,views)
 	signoff run signoff/tr_lane.toml -j $(SIGNOFF_JOBS) --record
 
-signoff-tr_top: $(call stamp,tr_top,eco) signoff-tr_lane
+signoff-tr_top: $(call stamp,tr_top,eco) signoff-tr_lane tr_top-bumps
 	signoff run signoff/tr_top.toml -j $(SIGNOFF_JOBS) --record
 
 # PROJECT CHECKS

@@ -169,30 +169,30 @@ sources.VDD = [
     ["M9", 28.160, 119.000], ["M9", 28.160, 125.000], ["M9", 28.160, 131.000],
     ["M9", 36.160, 169.000], ["M9", 36.160, 175.000], ["M9", 36.160, 181.000],
     ["M9", 28.160, 169.000], ["M9", 28.160, 175.000], ["M9", 28.160, 181.000],
-    ["M9", 92.160, 19.000], ["M9", 92.160, 25.000], ["M9", 92.160, 31.000],
     ["M9", 84.160, 19.000], ["M9", 84.160, 25.000], ["M9", 84.160, 31.000],
-    ["M9", 92.160, 69.000], ["M9", 92.160, 75.000], ["M9", 92.160, 81.000],
+    ["M9", 76.160, 19.000], ["M9", 76.160, 25.000], ["M9", 76.160, 31.000],
     ["M9", 84.160, 69.000], ["M9", 84.160, 75.000], ["M9", 84.160, 81.000],
-    ["M9", 92.160, 119.000], ["M9", 92.160, 125.000], ["M9", 92.160, 131.000],
+    ["M9", 76.160, 69.000], ["M9", 76.160, 75.000], ["M9", 76.160, 81.000],
     ["M9", 84.160, 119.000], ["M9", 84.160, 125.000], ["M9", 84.160, 131.000],
-    ["M9", 92.160, 169.000], ["M9", 92.160, 175.000], ["M9", 92.160, 181.000],
+    ["M9", 76.160, 119.000], ["M9", 76.160, 125.000], ["M9", 76.160, 131.000],
     ["M9", 84.160, 169.000], ["M9", 84.160, 175.000], ["M9", 84.160, 181.000],
-    ["M9", 140.160, 19.000], ["M9", 140.160, 25.000], ["M9", 140.160, 31.000],
+    ["M9", 76.160, 169.000], ["M9", 76.160, 175.000], ["M9", 76.160, 181.000],
     ["M9", 132.160, 19.000], ["M9", 132.160, 25.000], ["M9", 132.160, 31.000],
-    ["M9", 140.160, 69.000], ["M9", 140.160, 75.000], ["M9", 140.160, 81.000],
+    ["M9", 124.160, 19.000], ["M9", 124.160, 25.000], ["M9", 124.160, 31.000],
     ["M9", 132.160, 69.000], ["M9", 132.160, 75.000], ["M9", 132.160, 81.000],
-    ["M9", 140.160, 119.000], ["M9", 140.160, 125.000], ["M9", 140.160, 131.000],
+    ["M9", 124.160, 69.000], ["M9", 124.160, 75.000], ["M9", 124.160, 81.000],
     ["M9", 132.160, 119.000], ["M9", 132.160, 125.000], ["M9", 132.160, 131.000],
-    ["M9", 140.160, 169.000], ["M9", 140.160, 175.000], ["M9", 140.160, 181.000],
+    ["M9", 124.160, 119.000], ["M9", 124.160, 125.000], ["M9", 124.160, 131.000],
     ["M9", 132.160, 169.000], ["M9", 132.160, 175.000], ["M9", 132.160, 181.000],
-    ["M9", 188.160, 19.000], ["M9", 188.160, 25.000], ["M9", 188.160, 31.000],
+    ["M9", 124.160, 169.000], ["M9", 124.160, 175.000], ["M9", 124.160, 181.000],
     ["M9", 180.160, 19.000], ["M9", 180.160, 25.000], ["M9", 180.160, 31.000],
-    ["M9", 188.160, 69.000], ["M9", 188.160, 75.000], ["M9", 188.160, 81.000],
+    ["M9", 172.160, 19.000], ["M9", 172.160, 25.000], ["M9", 172.160, 31.000],
     ["M9", 180.160, 69.000], ["M9", 180.160, 75.000], ["M9", 180.160, 81.000],
-    ["M9", 188.160, 119.000], ["M9", 188.160, 125.000], ["M9", 188.160, 131.000],
+    ["M9", 172.160, 69.000], ["M9", 172.160, 75.000], ["M9", 172.160, 81.000],
     ["M9", 180.160, 119.000], ["M9", 180.160, 125.000], ["M9", 180.160, 131.000],
-    ["M9", 188.160, 169.000], ["M9", 188.160, 175.000], ["M9", 188.160, 181.000],
+    ["M9", 172.160, 119.000], ["M9", 172.160, 125.000], ["M9", 172.160, 131.000],
     ["M9", 180.160, 169.000], ["M9", 180.160, 175.000], ["M9", 180.160, 181.000],
+    ["M9", 172.160, 169.000], ["M9", 172.160, 175.000], ["M9", 172.160, 181.000],
     ["M9", 236.160, 19.000], ["M9", 236.160, 25.000], ["M9", 236.160, 31.000],
     ["M9", 228.160, 19.000], ["M9", 228.160, 25.000], ["M9", 228.160, 31.000],
     ["M9", 236.160, 69.000], ["M9", 236.160, 75.000], ["M9", 236.160, 81.000],
@@ -201,30 +201,30 @@ sources.VDD = [
     ["M9", 228.160, 119.000], ["M9", 228.160, 125.000], ["M9", 228.160, 131.000],
     ["M9", 236.160, 169.000], ["M9", 236.160, 175.000], ["M9", 236.160, 181.000],
     ["M9", 228.160, 169.000], ["M9", 228.160, 175.000], ["M9", 228.160, 181.000],
-    ["M9", 292.160, 19.000], ["M9", 292.160, 25.000], ["M9", 292.160, 31.000],
     ["M9", 284.160, 19.000], ["M9", 284.160, 25.000], ["M9", 284.160, 31.000],
-    ["M9", 292.160, 69.000], ["M9", 292.160, 75.000], ["M9", 292.160, 81.000],
+    ["M9", 276.160, 19.000], ["M9", 276.160, 25.000], ["M9", 276.160, 31.000],
     ["M9", 284.160, 69.000], ["M9", 284.160, 75.000], ["M9", 284.160, 81.000],
-    ["M9", 292.160, 119.000], ["M9", 292.160, 125.000], ["M9", 292.160, 131.000],
+    ["M9", 276.160, 69.000], ["M9", 276.160, 75.000], ["M9", 276.160, 81.000],
     ["M9", 284.160, 119.000], ["M9", 284.160, 125.000], ["M9", 284.160, 131.000],
-    ["M9", 292.160, 169.000], ["M9", 292.160, 175.000], ["M9", 292.160, 181.000],
+    ["M9", 276.160, 119.000], ["M9", 276.160, 125.000], ["M9", 276.160, 131.000],
     ["M9", 284.160, 169.000], ["M9", 284.160, 175.000], ["M9", 284.160, 181.000],
-    ["M9", 340.160, 19.000], ["M9", 340.160, 25.000], ["M9", 340.160, 31.000],
+    ["M9", 276.160, 169.000], ["M9", 276.160, 175.000], ["M9", 276.160, 181.000],
     ["M9", 332.160, 19.000], ["M9", 332.160, 25.000], ["M9", 332.160, 31.000],
-    ["M9", 340.160, 69.000], ["M9", 340.160, 75.000], ["M9", 340.160, 81.000],
+    ["M9", 324.160, 19.000], ["M9", 324.160, 25.000], ["M9", 324.160, 31.000],
     ["M9", 332.160, 69.000], ["M9", 332.160, 75.000], ["M9", 332.160, 81.000],
-    ["M9", 340.160, 119.000], ["M9", 340.160, 125.000], ["M9", 340.160, 131.000],
+    ["M9", 324.160, 69.000], ["M9", 324.160, 75.000], ["M9", 324.160, 81.000],
     ["M9", 332.160, 119.000], ["M9", 332.160, 125.000], ["M9", 332.160, 131.000],
-    ["M9", 340.160, 169.000], ["M9", 340.160, 175.000], ["M9", 340.160, 181.000],
+    ["M9", 324.160, 119.000], ["M9", 324.160, 125.000], ["M9", 324.160, 131.000],
     ["M9", 332.160, 169.000], ["M9", 332.160, 175.000], ["M9", 332.160, 181.000],
-    ["M9", 388.160, 19.000], ["M9", 388.160, 25.000], ["M9", 388.160, 31.000],
+    ["M9", 324.160, 169.000], ["M9", 324.160, 175.000], ["M9", 324.160, 181.000],
     ["M9", 380.160, 19.000], ["M9", 380.160, 25.000], ["M9", 380.160, 31.000],
-    ["M9", 388.160, 69.000], ["M9", 388.160, 75.000], ["M9", 388.160, 81.000],
+    ["M9", 372.160, 19.000], ["M9", 372.160, 25.000], ["M9", 372.160, 31.000],
     ["M9", 380.160, 69.000], ["M9", 380.160, 75.000], ["M9", 380.160, 81.000],
-    ["M9", 388.160, 119.000], ["M9", 388.160, 125.000], ["M9", 388.160, 131.000],
+    ["M9", 372.160, 69.000], ["M9", 372.160, 75.000], ["M9", 372.160, 81.000],
     ["M9", 380.160, 119.000], ["M9", 380.160, 125.000], ["M9", 380.160, 131.000],
-    ["M9", 388.160, 169.000], ["M9", 388.160, 175.000], ["M9", 388.160, 181.000],
+    ["M9", 372.160, 119.000], ["M9", 372.160, 125.000], ["M9", 372.160, 131.000],
     ["M9", 380.160, 169.000], ["M9", 380.160, 175.000], ["M9", 380.160, 181.000],
+    ["M9", 372.160, 169.000], ["M9", 372.160, 175.000], ["M9", 372.160, 181.000],
     ["M9", 436.160, 19.000], ["M9", 436.160, 25.000], ["M9", 436.160, 31.000],
     ["M9", 428.160, 19.000], ["M9", 428.160, 25.000], ["M9", 428.160, 31.000],
     ["M9", 436.160, 69.000], ["M9", 436.160, 75.000], ["M9", 436.160, 81.000],
@@ -233,30 +233,30 @@ sources.VDD = [
     ["M9", 428.160, 119.000], ["M9", 428.160, 125.000], ["M9", 428.160, 131.000],
     ["M9", 436.160, 169.000], ["M9", 436.160, 175.000], ["M9", 436.160, 181.000],
     ["M9", 428.160, 169.000], ["M9", 428.160, 175.000], ["M9", 428.160, 181.000],
-    ["M9", 492.160, 19.000], ["M9", 492.160, 25.000], ["M9", 492.160, 31.000],
     ["M9", 484.160, 19.000], ["M9", 484.160, 25.000], ["M9", 484.160, 31.000],
-    ["M9", 492.160, 69.000], ["M9", 492.160, 75.000], ["M9", 492.160, 81.000],
+    ["M9", 476.160, 19.000], ["M9", 476.160, 25.000], ["M9", 476.160, 31.000],
     ["M9", 484.160, 69.000], ["M9", 484.160, 75.000], ["M9", 484.160, 81.000],
-    ["M9", 492.160, 119.000], ["M9", 492.160, 125.000], ["M9", 492.160, 131.000],
+    ["M9", 476.160, 69.000], ["M9", 476.160, 75.000], ["M9", 476.160, 81.000],
     ["M9", 484.160, 119.000], ["M9", 484.160, 125.000], ["M9", 484.160, 131.000],
-    ["M9", 492.160, 169.000], ["M9", 492.160, 175.000], ["M9", 492.160, 181.000],
+    ["M9", 476.160, 119.000], ["M9", 476.160, 125.000], ["M9", 476.160, 131.000],
     ["M9", 484.160, 169.000], ["M9", 484.160, 175.000], ["M9", 484.160, 181.000],
-    ["M9", 540.160, 19.000], ["M9", 540.160, 25.000], ["M9", 540.160, 31.000],
+    ["M9", 476.160, 169.000], ["M9", 476.160, 175.000], ["M9", 476.160, 181.000],
     ["M9", 532.160, 19.000], ["M9", 532.160, 25.000], ["M9", 532.160, 31.000],
-    ["M9", 540.160, 69.000], ["M9", 540.160, 75.000], ["M9", 540.160, 81.000],
+    ["M9", 524.160, 19.000], ["M9", 524.160, 25.000], ["M9", 524.160, 31.000],
     ["M9", 532.160, 69.000], ["M9", 532.160, 75.000], ["M9", 532.160, 81.000],
-    ["M9", 540.160, 119.000], ["M9", 540.160, 125.000], ["M9", 540.160, 131.000],
+    ["M9", 524.160, 69.000], ["M9", 524.160, 75.000], ["M9", 524.160, 81.000],
     ["M9", 532.160, 119.000], ["M9", 532.160, 125.000], ["M9", 532.160, 131.000],
-    ["M9", 540.160, 169.000], ["M9", 540.160, 175.000], ["M9", 540.160, 181.000],
+    ["M9", 524.160, 119.000], ["M9", 524.160, 125.000], ["M9", 524.160, 131.000],
     ["M9", 532.160, 169.000], ["M9", 532.160, 175.000], ["M9", 532.160, 181.000],
-    ["M9", 588.160, 19.000], ["M9", 588.160, 25.000], ["M9", 588.160, 31.000],
+    ["M9", 524.160, 169.000], ["M9", 524.160, 175.000], ["M9", 524.160, 181.000],
     ["M9", 580.160, 19.000], ["M9", 580.160, 25.000], ["M9", 580.160, 31.000],
-    ["M9", 588.160, 69.000], ["M9", 588.160, 75.000], ["M9", 588.160, 81.000],
+    ["M9", 572.160, 19.000], ["M9", 572.160, 25.000], ["M9", 572.160, 31.000],
     ["M9", 580.160, 69.000], ["M9", 580.160, 75.000], ["M9", 580.160, 81.000],
-    ["M9", 588.160, 119.000], ["M9", 588.160, 125.000], ["M9", 588.160, 131.000],
+    ["M9", 572.160, 69.000], ["M9", 572.160, 75.000], ["M9", 572.160, 81.000],
     ["M9", 580.160, 119.000], ["M9", 580.160, 125.000], ["M9", 580.160, 131.000],
-    ["M9", 588.160, 169.000], ["M9", 588.160, 175.000], ["M9", 588.160, 181.000],
+    ["M9", 572.160, 119.000], ["M9", 572.160, 125.000], ["M9", 572.160, 131.000],
     ["M9", 580.160, 169.000], ["M9", 580.160, 175.000], ["M9", 580.160, 181.000],
+    ["M9", 572.160, 169.000], ["M9", 572.160, 175.000], ["M9", 572.160, 181.000],
     ["M9", 636.160, 19.000], ["M9", 636.160, 25.000], ["M9", 636.160, 31.000],
     ["M9", 628.160, 19.000], ["M9", 628.160, 25.000], ["M9", 628.160, 31.000],
     ["M9", 636.160, 69.000], ["M9", 636.160, 75.000], ["M9", 636.160, 81.000],
@@ -265,32 +265,32 @@ sources.VDD = [
     ["M9", 628.160, 119.000], ["M9", 628.160, 125.000], ["M9", 628.160, 131.000],
     ["M9", 636.160, 169.000], ["M9", 636.160, 175.000], ["M9", 636.160, 181.000],
     ["M9", 628.160, 169.000], ["M9", 628.160, 175.000], ["M9", 628.160, 181.000],
-    ["M9", 692.160, 19.000], ["M9", 692.160, 25.000], ["M9", 692.160, 31.000],
     ["M9", 684.160, 19.000], ["M9", 684.160, 25.000], ["M9", 684.160, 31.000],
-    ["M9", 692.160, 69.000], ["M9", 692.160, 75.000], ["M9", 692.160, 81.000],
+    ["M9", 676.160, 19.000], ["M9", 676.160, 25.000], ["M9", 676.160, 31.000],
     ["M9", 684.160, 69.000], ["M9", 684.160, 75.000], ["M9", 684.160, 81.000],
-    ["M9", 692.160, 119.000], ["M9", 692.160, 125.000], ["M9", 692.160, 131.000],
+    ["M9", 676.160, 69.000], ["M9", 676.160, 75.000], ["M9", 676.160, 81.000],
     ["M9", 684.160, 119.000], ["M9", 684.160, 125.000], ["M9", 684.160, 131.000],
-    ["M9", 692.160, 169.000], ["M9", 692.160, 175.000], ["M9", 692.160, 181.000],
+    ["M9", 676.160, 119.000], ["M9", 676.160, 125.000], ["M9", 676.160, 131.000],
     ["M9", 684.160, 169.000], ["M9", 684.160, 175.000], ["M9", 684.160, 181.000],
-    ["M9", 740.160, 19.000], ["M9", 740.160, 25.000], ["M9", 740.160, 31.000],
+    ["M9", 676.160, 169.000], ["M9", 676.160, 175.000], ["M9", 676.160, 181.000],
     ["M9", 732.160, 19.000], ["M9", 732.160, 25.000], ["M9", 732.160, 31.000],
-    ["M9", 740.160, 69.000], ["M9", 740.160, 75.000], ["M9", 740.160, 81.000],
+    ["M9", 724.160, 19.000], ["M9", 724.160, 25.000], ["M9", 724.160, 31.000],
     ["M9", 732.160, 69.000], ["M9", 732.160, 75.000], ["M9", 732.160, 81.000],
-    ["M9", 740.160, 119.000], ["M9", 740.160, 125.000], ["M9", 740.160, 131.000],
+    ["M9", 724.160, 69.000], ["M9", 724.160, 75.000], ["M9", 724.160, 81.000],
     ["M9", 732.160, 119.000], ["M9", 732.160, 125.000], ["M9", 732.160, 131.000],
-    ["M9", 740.160, 169.000], ["M9", 740.160, 175.000], ["M9", 740.160, 181.000],
+    ["M9", 724.160, 119.000], ["M9", 724.160, 125.000], ["M9", 724.160, 131.000],
     ["M9", 732.160, 169.000], ["M9", 732.160, 175.000], ["M9", 732.160, 181.000],
+    ["M9", 724.160, 169.000], ["M9", 724.160, 175.000], ["M9", 724.160, 181.000],
 ]
 sources.VSS = [
-    ["M9", 64.160, 19.000], ["M9", 64.160, 25.000], ["M9", 64.160, 31.000],
     ["M9", 56.160, 19.000], ["M9", 56.160, 25.000], ["M9", 56.160, 31.000],
-    ["M9", 64.160, 69.000], ["M9", 64.160, 75.000], ["M9", 64.160, 81.000],
+    ["M9", 48.160, 19.000], ["M9", 48.160, 25.000], ["M9", 48.160, 31.000],
     ["M9", 56.160, 69.000], ["M9", 56.160, 75.000], ["M9", 56.160, 81.000],
-    ["M9", 64.160, 119.000], ["M9", 64.160, 125.000], ["M9", 64.160, 131.000],
+    ["M9", 48.160, 69.000], ["M9", 48.160, 75.000], ["M9", 48.160, 81.000],
     ["M9", 56.160, 119.000], ["M9", 56.160, 125.000], ["M9", 56.160, 131.000],
-    ["M9", 64.160, 169.000], ["M9", 64.160, 175.000], ["M9", 64.160, 181.000],
+    ["M9", 48.160, 119.000], ["M9", 48.160, 125.000], ["M9", 48.160, 131.000],
     ["M9", 56.160, 169.000], ["M9", 56.160, 175.000], ["M9", 56.160, 181.000],
+    ["M9", 48.160, 169.000], ["M9", 48.160, 175.000], ["M9", 48.160, 181.000],
     ["M9", 112.160, 19.000], ["M9", 112.160, 25.000], ["M9", 112.160, 31.000],
     ["M9", 104.160, 19.000], ["M9", 104.160, 25.000], ["M9", 104.160, 31.000],
     ["M9", 112.160, 69.000], ["M9", 112.160, 75.000], ["M9", 112.160, 81.000],
@@ -307,22 +307,22 @@ sources.VSS = [
     ["M9", 152.160, 119.000], ["M9", 152.160, 125.000], ["M9", 152.160, 131.000],
     ["M9", 160.160, 169.000], ["M9", 160.160, 175.000], ["M9", 160.160, 181.000],
     ["M9", 152.160, 169.000], ["M9", 152.160, 175.000], ["M9", 152.160, 181.000],
-    ["M9", 216.160, 19.000], ["M9", 216.160, 25.000], ["M9", 216.160, 31.000],
     ["M9", 208.160, 19.000], ["M9", 208.160, 25.000], ["M9", 208.160, 31.000],
-    ["M9", 216.160, 69.000], ["M9", 216.160, 75.000], ["M9", 216.160, 81.000],
+    ["M9", 200.160, 19.000], ["M9", 200.160, 25.000], ["M9", 200.160, 31.000],
     ["M9", 208.160, 69.000], ["M9", 208.160, 75.000], ["M9", 208.160, 81.000],
-    ["M9", 216.160, 119.000], ["M9", 216.160, 125.000], ["M9", 216.160, 131.000],
+    ["M9", 200.160, 69.000], ["M9", 200.160, 75.000], ["M9", 200.160, 81.000],
     ["M9", 208.160, 119.000], ["M9", 208.160, 125.000], ["M9", 208.160, 131.000],
-    ["M9", 216.160, 169.000], ["M9", 216.160, 175.000], ["M9", 216.160, 181.000],
+    ["M9", 200.160, 119.000], ["M9", 200.160, 125.000], ["M9", 200.160, 131.000],
     ["M9", 208.160, 169.000], ["M9", 208.160, 175.000], ["M9", 208.160, 181.000],
-    ["M9", 264.160, 19.000], ["M9", 264.160, 25.000], ["M9", 264.160, 31.000],
+    ["M9", 200.160, 169.000], ["M9", 200.160, 175.000], ["M9", 200.160, 181.000],
     ["M9", 256.160, 19.000], ["M9", 256.160, 25.000], ["M9", 256.160, 31.000],
-    ["M9", 264.160, 69.000], ["M9", 264.160, 75.000], ["M9", 264.160, 81.000],
+    ["M9", 248.160, 19.000], ["M9", 248.160, 25.000], ["M9", 248.160, 31.000],
     ["M9", 256.160, 69.000], ["M9", 256.160, 75.000], ["M9", 256.160, 81.000],
-    ["M9", 264.160, 119.000], ["M9", 264.160, 125.000], ["M9", 264.160, 131.000],
+    ["M9", 248.160, 69.000], ["M9", 248.160, 75.000], ["M9", 248.160, 81.000],
     ["M9", 256.160, 119.000], ["M9", 256.160, 125.000], ["M9", 256.160, 131.000],
-    ["M9", 264.160, 169.000], ["M9", 264.160, 175.000], ["M9", 264.160, 181.000],
+    ["M9", 248.160, 119.000], ["M9", 248.160, 125.000], ["M9", 248.160, 131.000],
     ["M9", 256.160, 169.000], ["M9", 256.160, 175.000], ["M9", 256.160, 181.000],
+    ["M9", 248.160, 169.000], ["M9", 248.160, 175.000], ["M9", 248.160, 181.000],
     ["M9", 312.160, 19.000], ["M9", 312.160, 25.000], ["M9", 312.160, 31.000],
     ["M9", 304.160, 19.000], ["M9", 304.160, 25.000], ["M9", 304.160, 31.000],
     ["M9", 312.160, 69.000], ["M9", 312.160, 75.000], ["M9", 312.160, 81.000],
@@ -339,22 +339,22 @@ sources.VSS = [
     ["M9", 352.160, 119.000], ["M9", 352.160, 125.000], ["M9", 352.160, 131.000],
     ["M9", 360.160, 169.000], ["M9", 360.160, 175.000], ["M9", 360.160, 181.000],
     ["M9", 352.160, 169.000], ["M9", 352.160, 175.000], ["M9", 352.160, 181.000],
-    ["M9", 416.160, 19.000], ["M9", 416.160, 25.000], ["M9", 416.160, 31.000],
     ["M9", 408.160, 19.000], ["M9", 408.160, 25.000], ["M9", 408.160, 31.000],
-    ["M9", 416.160, 69.000], ["M9", 416.160, 75.000], ["M9", 416.160, 81.000],
+    ["M9", 400.160, 19.000], ["M9", 400.160, 25.000], ["M9", 400.160, 31.000],
     ["M9", 408.160, 69.000], ["M9", 408.160, 75.000], ["M9", 408.160, 81.000],
-    ["M9", 416.160, 119.000], ["M9", 416.160, 125.000], ["M9", 416.160, 131.000],
+    ["M9", 400.160, 69.000], ["M9", 400.160, 75.000], ["M9", 400.160, 81.000],
     ["M9", 408.160, 119.000], ["M9", 408.160, 125.000], ["M9", 408.160, 131.000],
-    ["M9", 416.160, 169.000], ["M9", 416.160, 175.000], ["M9", 416.160, 181.000],
+    ["M9", 400.160, 119.000], ["M9", 400.160, 125.000], ["M9", 400.160, 131.000],
     ["M9", 408.160, 169.000], ["M9", 408.160, 175.000], ["M9", 408.160, 181.000],
-    ["M9", 464.160, 19.000], ["M9", 464.160, 25.000], ["M9", 464.160, 31.000],
+    ["M9", 400.160, 169.000], ["M9", 400.160, 175.000], ["M9", 400.160, 181.000],
     ["M9", 456.160, 19.000], ["M9", 456.160, 25.000], ["M9", 456.160, 31.000],
-    ["M9", 464.160, 69.000], ["M9", 464.160, 75.000], ["M9", 464.160, 81.000],
+    ["M9", 448.160, 19.000], ["M9", 448.160, 25.000], ["M9", 448.160, 31.000],
     ["M9", 456.160, 69.000], ["M9", 456.160, 75.000], ["M9", 456.160, 81.000],
-    ["M9", 464.160, 119.000], ["M9", 464.160, 125.000], ["M9", 464.160, 131.000],
+    ["M9", 448.160, 69.000], ["M9", 448.160, 75.000], ["M9", 448.160, 81.000],
     ["M9", 456.160, 119.000], ["M9", 456.160, 125.000], ["M9", 456.160, 131.000],
-    ["M9", 464.160, 169.000], ["M9", 464.160, 175.000], ["M9", 464.160, 181.000],
+    ["M9", 448.160, 119.000], ["M9", 448.160, 125.000], ["M9", 448.160, 131.000],
     ["M9", 456.160, 169.000], ["M9", 456.160, 175.000], ["M9", 456.160, 181.000],
+    ["M9", 448.160, 169.000], ["M9", 448.160, 175.000], ["M9", 448.160, 181.000],
     ["M9", 512.160, 19.000], ["M9", 512.160, 25.000], ["M9", 512.160, 31.000],
     ["M9", 504.160, 19.000], ["M9", 504.160, 25.000], ["M9", 504.160, 31.000],
     ["M9", 512.160, 69.000], ["M9", 512.160, 75.000], ["M9", 512.160, 81.000],
@@ -371,22 +371,22 @@ sources.VSS = [
     ["M9", 552.160, 119.000], ["M9", 552.160, 125.000], ["M9", 552.160, 131.000],
     ["M9", 560.160, 169.000], ["M9", 560.160, 175.000], ["M9", 560.160, 181.000],
     ["M9", 552.160, 169.000], ["M9", 552.160, 175.000], ["M9", 552.160, 181.000],
-    ["M9", 616.160, 19.000], ["M9", 616.160, 25.000], ["M9", 616.160, 31.000],
     ["M9", 608.160, 19.000], ["M9", 608.160, 25.000], ["M9", 608.160, 31.000],
-    ["M9", 616.160, 69.000], ["M9", 616.160, 75.000], ["M9", 616.160, 81.000],
+    ["M9", 600.160, 19.000], ["M9", 600.160, 25.000], ["M9", 600.160, 31.000],
     ["M9", 608.160, 69.000], ["M9", 608.160, 75.000], ["M9", 608.160, 81.000],
-    ["M9", 616.160, 119.000], ["M9", 616.160, 125.000], ["M9", 616.160, 131.000],
+    ["M9", 600.160, 69.000], ["M9", 600.160, 75.000], ["M9", 600.160, 81.000],
     ["M9", 608.160, 119.000], ["M9", 608.160, 125.000], ["M9", 608.160, 131.000],
-    ["M9", 616.160, 169.000], ["M9", 616.160, 175.000], ["M9", 616.160, 181.000],
+    ["M9", 600.160, 119.000], ["M9", 600.160, 125.000], ["M9", 600.160, 131.000],
     ["M9", 608.160, 169.000], ["M9", 608.160, 175.000], ["M9", 608.160, 181.000],
-    ["M9", 664.160, 19.000], ["M9", 664.160, 25.000], ["M9", 664.160, 31.000],
+    ["M9", 600.160, 169.000], ["M9", 600.160, 175.000], ["M9", 600.160, 181.000],
     ["M9", 656.160, 19.000], ["M9", 656.160, 25.000], ["M9", 656.160, 31.000],
-    ["M9", 664.160, 69.000], ["M9", 664.160, 75.000], ["M9", 664.160, 81.000],
+    ["M9", 648.160, 19.000], ["M9", 648.160, 25.000], ["M9", 648.160, 31.000],
     ["M9", 656.160, 69.000], ["M9", 656.160, 75.000], ["M9", 656.160, 81.000],
-    ["M9", 664.160, 119.000], ["M9", 664.160, 125.000], ["M9", 664.160, 131.000],
+    ["M9", 648.160, 69.000], ["M9", 648.160, 75.000], ["M9", 648.160, 81.000],
     ["M9", 656.160, 119.000], ["M9", 656.160, 125.000], ["M9", 656.160, 131.000],
-    ["M9", 664.160, 169.000], ["M9", 664.160, 175.000], ["M9", 664.160, 181.000],
+    ["M9", 648.160, 119.000], ["M9", 648.160, 125.000], ["M9", 648.160, 131.000],
     ["M9", 656.160, 169.000], ["M9", 656.160, 175.000], ["M9", 656.160, 181.000],
+    ["M9", 648.160, 169.000], ["M9", 648.160, 175.000], ["M9", 648.160, 181.000],
     ["M9", 712.160, 19.000], ["M9", 712.160, 25.000], ["M9", 712.160, 31.000],
     ["M9", 704.160, 19.000], ["M9", 704.160, 25.000], ["M9", 704.160, 31.000],
     ["M9", 712.160, 69.000], ["M9", 712.160, 75.000], ["M9", 712.160, 81.000],
@@ -395,14 +395,6 @@ sources.VSS = [
     ["M9", 704.160, 119.000], ["M9", 704.160, 125.000], ["M9", 704.160, 131.000],
     ["M9", 712.160, 169.000], ["M9", 712.160, 175.000], ["M9", 712.160, 181.000],
     ["M9", 704.160, 169.000], ["M9", 704.160, 175.000], ["M9", 704.160, 181.000],
-    ["M9", 760.160, 19.000], ["M9", 760.160, 25.000], ["M9", 760.160, 31.000],
-    ["M9", 752.160, 19.000], ["M9", 752.160, 25.000], ["M9", 752.160, 31.000],
-    ["M9", 760.160, 69.000], ["M9", 760.160, 75.000], ["M9", 760.160, 81.000],
-    ["M9", 752.160, 69.000], ["M9", 752.160, 75.000], ["M9", 752.160, 81.000],
-    ["M9", 760.160, 119.000], ["M9", 760.160, 125.000], ["M9", 760.160, 131.000],
-    ["M9", 752.160, 119.000], ["M9", 752.160, 125.000], ["M9", 752.160, 131.000],
-    ["M9", 760.160, 169.000], ["M9", 760.160, 175.000], ["M9", 760.160, 181.000],
-    ["M9", 752.160, 169.000], ["M9", 752.160, 175.000], ["M9", 752.160, 181.000],
 ]
 
 [routing]
