@@ -370,7 +370,13 @@ $(foreach corner,$(HANDOFF_CORNERS),\
     $(call pnr_script,flow/scripts/readback_views.tcl,$(HANDOFF.$(1))/logs/readback_$(corner).log) &&) true
 cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF.$(1))/logs/readback_$(corner).rpt) > $(HANDOFF.$(1))/logs/readback.rpt
 @grep "^READ-BACK\|^FAULT\|^func\|^shift" $(HANDOFF.$(1))/logs/readback.rpt
-@test `grep -c "^READ-BACK PASS" $(HANDOFF.$(1))/logs/readback.rpt` -eq $(words $(HANDOFF_CORNERS))
+@row=`awk '$$1 == "readback-$(1)" {$$1 = ""; print}' signoff/pending`; \
+    if [ `grep -c "^READ-BACK PASS" $(HANDOFF.$(1))/logs/readback.rpt` -ne $(words $(HANDOFF_CORNERS)) ]; then \
+        if [ -z "$$row" ]; then echo "READ-BACK FAIL $(1)"; exit 1; fi; \
+        echo "READ-BACK OPEN $(1): listed as pending:$$row"; \
+    elif [ -n "$$row" ]; then \
+        echo "READ-BACK FAIL $(1): every corner passes, but the pending row readback-$(1) still lists a miss"; exit 1; \
+    fi
 mv $(HANDOFF.$(1))/logs/readback.rpt $(HANDOFF.$(1))/readback.rpt
 endef
 
