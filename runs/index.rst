@@ -409,3 +409,14 @@ something have a record in this folder.
      - —
      - 4,868 lane
      - :doc:`r25-lane-outline-and-top-trials`
+   * - r26
+     - e581bc9
+     - both
+     - one ``make signoff`` from a fresh clone, release 1.2: SIGNOFF PASS at both levels, every own check passing but the top's hand-off read-back at TT and FF (listed)
+     - +0.035 lane, +0.133 top
+     - 0
+     - +0.009 lane, +0.012 top
+     - —
+     - 0
+     - 4,868 lane, 5,867 top
+     - :doc:`r26-make-signoff`
