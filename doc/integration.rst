@@ -11,7 +11,7 @@ flat timing, ECOs and checks that look inside the top.
 
 The figures that depend on the layout are kept in one table at the end
 (`Figures as built`_), each with the run that made it. They come from run
-r23, which rebuilt release 1.1's levels from a clean checkout and signed
+r26, which rebuilt release 1.2's levels from a clean checkout and signed
 them off.
 The rules and budgets in the other sections are part of the design.
 
@@ -90,7 +90,11 @@ also failed on the top at SS, where the hand-off still carried the
 router's extraction and setup read 12.6 ps apart from sign-off. With
 sign-off's extraction both levels' hand-off pass the GDS check and the
 read-back at all three corners, on the databases of run r17 and again on
-those of run r23 (release 1.1).
+those of run r23 (release 1.1). On those of run r26 (release 1.2) the
+lane's passed at every corner and the top's at SS; at TT and FF the top's
+shift-mode setup read 10.4 and 7.3 ps below sign-off's, the difference in
+clock reconvergence on the lockup latches' paths, which is listed as open
+with release 1.2.
 
 Not done: a chip-level DRC or LVS with these views, and timing views of the
 shift mode
@@ -422,7 +426,7 @@ high, as in functional mode.
 Each SRAM wrapper gates its select and write enable with ``scan_mode``,
 so all 11 SRAMs are deselected while ``scan_mode`` is high and keep their
 contents through a shift. The scan shift simulation asserts this in each
-shift cycle. The layouts of run r23 include this deselection, and were
+shift cycle. The layouts of runs r23 and r26 include this deselection, and were
 made with the functional constraints that hold ``scan_en`` low by case
 analysis.
 
@@ -471,11 +475,13 @@ The SRAM models are typical-only, so these figures are estimates:
 Figures as built
 ----------------
 
-Run r23 is one ``make signoff`` from a clean checkout of release 1.1's
-layouts (commit 9e44a5e). It built and signed off the lane and then the top
+Run r26 is one ``make signoff`` from a clean checkout of release 1.2's
+layouts (commit e581bc9). It built and signed off the lane and then the top
 on that lane, and ran flat timing, the scan checks and the read-back.
-Outline, pins and bumps come from scripts that release 1.0 (run r17) ran as
-they are. Slack is at SS for setup and at FF for hold unless stated.
+Release 1.2 gave the lane a smaller outline (the core at 54% of its cells)
+and laid the top out again on it, so its outline, pins and bumps moved; the
+placement grid of each level stayed. Slack is at SS for setup and at FF for
+hold unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -485,95 +491,98 @@ they are. Slack is at SS for setup and at FF for hold unless stated.
      - ``tr_top``
      - run
    * - outline
-     - 78.084 x 124.2 um
-     - 769.716 x 208.71 um
-     - r23
+     - 76.41 x 121.5 um
+     - 758.97 x 206.01 um
+     - r26
    * - north pins, x
-     - 5.484 to 72.588 um
-     - 78.060 to 762.060 um
-     - r17, same scripts in r23
+     - 4.668 to 71.772 um
+     - 77.244 to 752.172 um
+     - r26
    * - middle group of north pins, x
      -
-     - 366.924 to 384.972 um
-     - r17, same scripts in r23
+     - 362.220 to 380.268 um
+     - r26
    * - west pins, y
      -
      - 9.996 to 38.412 um
-     - r17, same scripts in r23
+     - r26
    * - east pins, y
      -
-     - 130.380 to 131.724 um
-     - r17, same scripts in r23
+     - 127.644 to 128.988 um
+     - r26
    * - bump centres
      -
-     - VDD at x = 34.912 + 50k um, VSS at x = 59.912 + 50k um (k = 0 to
-       14), at y = 25, 75, 125 and 175 um, so 60 bumps and 120 pin shapes a
-       rail
-     - r17, same scripts in r23
+     - VDD at x = 29.296 + 50k um (k = 0 to 14), VSS at x = 54.296 + 50k um
+       (k = 0 to 13), at y = 25, 75, 125 and 175 um, so 60 VDD and 56 VSS
+       bumps, each over two M9 pin shapes
+     - r26
    * - clk_smp at the level's port registers, SS / TT / FF
-     - 314.6 / 224.2 / 172.9 ps
-     - 520.0 / 378.4 / 296.3 ps
-     - r23
+     - 258.9 / 191.9 / 154.4 ps
+     - 486.4 / 357.7 / 284.8 ps
+     - r26
    * - clk_det at the level's port registers, SS / TT / FF
-     - 304.8 / 221.2 / 175.0 ps
-     - 526.1 / 369.5 / 281.1 ps
-     - r23
+     - 251.7 / 188.3 / 154.6 ps
+     - 468.0 / 329.4 / 252.3 ps
+     - r26
    * - clk_loop at the lane's port registers, SS / TT / FF
-     - 326.0 / 234.8 / 183.1 ps
+     - 266.3 / 193.1 / 152.0 ps
      -
-     - r23
+     - r26
    * - hclk at the top's port registers, SS / TT / FF
      -
-     - 951.4 / 694.0 / 546.2 ps
-     - r23
+     - 922.0 / 671.9 / 531.7 ps
+     - r26
    * - scan_clk at the level's port registers in shift, SS
-     - 312.1 ps
-     - 548.6 ps
-     - r23
+     - 257.0 ps
+     - 515.0 ps
+     - r26
    * - lane registers from the top's ``clk_smp`` pin, SS
      -
-     - 564.3 ps clk_smp, 583.8 ps divided clocks
-     - r23
+     - 489.2 ps clk_smp, 505.7 ps divided clocks
+     - r26
    * - clk_smp registers across the hierarchy, first to last, SS
      -
-     - 86.0 ps (the input stage 515.6 to 526.8 ps, the capture stage 536.6
-       to 554.0 ps, the main tree up to 601.5 ps)
-     - r23, r22
+     - 89.9 ps (the input stage 480.1 to 491.9 ps, the lanes' registers
+       481.9 to 489.2 ps, the main tree up to 537.7 ps, the capture stage
+       545.1 to 570.0 ps)
+     - r26
    * - worst slack, setup / hold
-     - +30.1 / +10.0 ps
-     - +39.2 / +9.6 ps
-     - r23
+     - +34.9 / +9.3 ps
+     - +133.2 / +12.3 ps
+     - r26
    * - worst slack across the hierarchy, setup / hold
      -
-     - +29.7 / +9.6 ps
-     - r23
+     - +34.8 / +11.2 ps
+     - r26
    * - read-back against sign-off, largest difference
-     - 1.7 ps
-     - 0.5 ps
-     - r23 databases, with sign-off's extraction
+     - 2.6 ps
+     - 0.6 ps, but 10.4 ps (TT) and 7.3 ps (FF) in shift-mode setup, where
+       the router's timer credits less clock reconvergence on the lockup
+       latches' paths than sign-off (open, listed)
+     - r26 databases, with sign-off's extraction
    * - scan chains 0 to 7, stages
      - 716, 715, 716, 716, 715, 716, 715, 716
      - 6515, 6508, 6515, 6515, 6507, 6516, 6507, 6515, of which 787 or 788
        in the top's segment
-     - r23 netlists
+     - r26 netlists
    * - inverting chains
      - 1, 4, 6
      - 0, 2, 3, 4, 6, 7
-     - r23 netlists
+     - r26 netlists
    * - static drop, VDD / VSS
-     - 0.28% / 0.26%
-     - 1.26% / 1.54%
-     - r23
+     - 0.32% / 0.34%
+     - 1.45% / 1.31%
+     - r26
    * - static drop of top and lane added, VDD / VSS
      -
-     - 1.54% / 1.80%
-     - r23
+     - 1.77% / 1.65%
+     - r26
    * - power at TT
-     - 15.42 mW, on the lane testbench's latency run
-     - 187.6 mW on the sustained workload, of which the top's logic
-       23.9 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 15.42 mW
-     - r23
+     - 15.30 mW, on the lane testbench's latency run
+     - 184.8 mW on the sustained workload, of which the top's logic
+       22.1 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 15.30 mW
+     - r26
    * - samples per clk_smp cycle on the workload
      -
      - 63.933
-     - r23
+     - r26

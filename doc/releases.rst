@@ -39,6 +39,24 @@ built and signed off again from a clone of its commit with an empty
        6,079 um2 (6,897), 187.6 mW (205.6). Open: the top's hold-buffer
        bound of 4,000 and its setup target of +77.7 ps (+39.2 ps on a scan
        input path)
+   * - 1.2
+     - ``5f32b98`` (tag ``v1.2``)
+     - r26 (``make signoff`` on a fresh clone of commit e581bc9, whose
+       layouts ``5f32b98`` builds unchanged), r27 (``--release``, in a
+       clone of ``5f32b98``)
+     - derivative outline: the lane's core at 54% of its cells (9,284 um2
+       of die, from 9,698), the top laid out again on it (156,355 um2,
+       from 160,647); clock trees on SLVT buffers at both levels, the
+       top's hold repair on the kit's hold buffers, port stages on
+       placement estimates with a derived 15 ps margin, scan chains from
+       and to clk_smp registers. Top: 2,793 hold buffers (7,654), 5,867
+       um2 (6,079), 184.8 mW (187.6), setup +133.2 ps (+39.2). Open: the
+       top's hand-off read-back in shift-mode setup at TT and FF, a
+       difference in clock reconvergence between the router's timer and
+       sign-off
 
-Commits after a release that change only documents build the same layouts
+Release 1.1's layouts were built again on a new machine in run r25, from
+commit eec1bde (a later commit that builds them unchanged), and their hold
+census matched run r22's to the buffer. Commits after a release that change only documents
+build the same layouts
 (``make -q tr_top-eco tr_lane-views`` finds every stage up to date).
