@@ -638,12 +638,17 @@ check, run r22). The tree builder balances the gated branches against the
 rest of the clk_smp tree.
 
 In each level the divider flops and their muxes stand at the clk_smp entry
-ahead of the clk_smp tree, on fast cells fixed at the clock pin. In the lane
-the clk_smp leaves sit near 330 ps from the lane pin and the divided leaves
-within 25 ps of them. At the top a trunk along the row reaches the lane
-clock pins at about 230 ps at SS (the plan had 150 ps; the trunk runs at
-about 0.7 ps/um), so lane registers are clocked at about 565 ps against the
-600 and 710 ps limits. The top's main tree, clk_det included, is balanced to
+ahead of the clk_smp tree, on fast cells fixed at the clock pin. Both
+levels' trees take SLVT buffers (since release 1.2). In the lane the clk_smp
+leaves sit near 285 ps from the lane pin and the divided leaves within 20 ps
+of them (near 340 ps with the RVT buffers of release 1.1). At the top a
+trunk along the row reaches the lane clock pins at about 220 ps at SS (the
+plan had 150 ps; the trunk runs at about 0.7 ps/um), so lane registers are
+clocked at about 490 ps against the 600 and 710 ps limits. Every port hop of
+the top is timed from a register with no common clock path, so its 5%
+derates count on the whole latency: release 1.2's shorter latency took the
+hold that the sample inputs lack at FF before repair from 62,892 to 37,041
+ps over their 1,142 short paths (run r25). The top's main tree, clk_det included, is balanced to
 the lanes' registers from the lanes' slow timing views and comes about
 20 ps after them, so that the paths into the lanes need little hold delay.
 Port delays count from the register nearest the mean clock arrival, so a
@@ -652,7 +657,11 @@ registers that take the sample, bin and burst-map inputs (the input stage)
 and those that take the lanes' outputs for the outputs and SRAMs (the
 capture stage) therefore hang on trees of their own from the root, set
 ahead of the main tree, but never further than the specification's 100 ps
-of skew across the hierarchy allows (86 ps on release 1.1's top, run r22).
+of skew across the hierarchy allows: the flow holds each stage within 85 ps
+of the main tree's and the lanes' registers on placement estimates, which
+routed 6 to 14 ps wider in five trials (89.9 ps on release 1.2's top, run
+r26). The top's hold repair pads with the kit's hold buffers, which give
+about three times a buffer's hold delay for the same area.
 Each SRAM has a leaf cell of its own that climbs the tree until its inputs
 have 30 ps of hold. The state SRAM is clocked with the rest: each lane's
 returned state is copied into a top register before it is written.
@@ -700,10 +709,14 @@ Lane
 At an average of 0.13 um2 a cell, 27,000 cells and 15% for scan, clock tree
 and repair take about 4,040 um2. At 54% utilization that needs 7,480 um2 of
 core, so the core is near 68 x 110 um (1.6:1). The outline is set again from
-synthesis. With 12 buffer entries the routed lane takes 5,117 um2 of cells
+synthesis. With 12 buffer entries the routed lane took 5,117 um2 of cells
 (ASAP7 cells came out near 0.18 um2 on average once scan flops, hold
-buffers and the clock tree are counted), so the core is 77.0 x 123.1 um and
-the die 78.1 x 124.2 um, at 54.0%.
+buffers and the clock tree are counted), so the core was 77.0 x 123.1 um and
+the die 78.1 x 124.2 um, at 54.0% (release 1.0). With the buffer entries on
+clock gates (release 1.1) the routed lane took 4,904 um2, 51.7% of that
+core. Release 1.2 sizes the core for those cells: 4,904 / 0.54 = 9,082 um2,
+taken as 75.33 x 120.42 um (1,395 sites by 446 rows, 1.60:1), in a die of
+76.41 x 121.5 um. Its routed lane takes 4,868 um2, 53.7% (run r26).
 
 All 467 ports sit on the north edge in the order of the interface note, on
 M5 at three tracks (0.144 um), which takes 67.2 um, with M3 for overflow.
@@ -720,7 +733,9 @@ which is 8 x 68 + 7 x 10 = 614 um at the planned lane width. The flow
 derives the die from the lane abstract, a 60 um column, 10.2 um channels on
 the placement grid and an 80 um strip; with the 78.1 um lane of runs r07
 and r10 it is 769.7 x 208.7 um (3.69:1), with lanes at an 88.1 um pitch
-and 10.0 um channels (run r11). West of ``u_lane0`` a 60 um column holds
+and 10.0 um channels (run r11). With the 76.41 um lane of release 1.2 it is
+758.97 x 206.01 um (3.68:1, 156,355 um2), with lanes at an 86.832 um pitch
+(201 steps of the 0.432 um grid) and 10.4 um channels (run r26). West of ``u_lane0`` a 60 um column holds
 both 256x128 SRAMs and the 256x64 upright (84 and 42 um tall), beside the
 burst-map and AHB pins on the west edge. The two 256x128 SRAMs (16.7 x 84
 um) stand side by side with their pins facing each other across the
@@ -749,7 +764,10 @@ current rises straight to the M8 straps (run r11: 1.27% on VDD, 1.59% on
 VSS). The static IR-drop limit of 3% is shared out as 2.0% for the top
 and 1.0% for a lane, because their drops add. SRAM power for the drop is
 1.5 mW (32x46), 3 mW (256x128) and 2 mW (256x64). At the top, each lane
-draws the power measured in its own sign-off run.
+draws the power measured in its own sign-off run. The lane's M5 and M6
+straps stand 5.4 um apart, 14 pairs across the 76.41 um lane of release
+1.2. At its 15.3 mW they leave 0.34% of drop (run r26) against the lane's
+1.0%, so the narrower lane keeps the pitch.
 
 Scan
 ----
@@ -772,3 +790,7 @@ simulation of the top asserts in every shift cycle that no SRAM is
 selected. At the top,
 chain c runs through the top's own segment and then through chain c of
 ``u_lane0`` to ``u_lane7``. No chain ends on a synchronizer's first stage.
+Since release 1.2 each chain of the top starts on the main tree's clk_smp
+register furthest west, takes its hclk registers next and a lockup latch
+after them, and ends on a main clk_smp register, so that neither a scan
+input nor ``u_lane0`` meets the hclk tree or a port stage's tree.
