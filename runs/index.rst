@@ -420,3 +420,14 @@ something have a record in this folder.
      - 0
      - 4,868 lane, 5,867 top
      - :doc:`r26-make-signoff`
+   * - r27
+     - 5f32b98 (r26's build)
+     - both
+     - ``--release`` runs of release 1.2: SIGNOFF PASS tr_lane (28 passed), SIGNOFF PASS tr_top (30 passed)
+     - +0.035 lane, +0.133 top
+     - 0
+     - +0.009 lane, +0.012 top
+     - —
+     - 0
+     - 4,868 lane, 5,867 top
+     - :doc:`r27-release`

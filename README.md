@@ -12,138 +12,140 @@ from three context SRAMs at every burst, and has AHB-Lite registers.
 
 ![Routed top with its eight lanes and eleven SRAMs](doc/images/tr_top.png)
 
-The routed top of release 1.1 (run r23, layouts of commit 9e44a5e): the
+The routed top of release 1.2 (run r26, layouts of commit e581bc9): the
 eight lanes along the south edge, the context SRAMs in the west column, the
 bin SRAMs in the middle of the north strip, and the top's units each in
 their own colour. The routed lane is in `doc/images/tr_lane.png`.
 
 ## Status
 
-Two releases, both listed with their commits and runs in
-`doc/releases.rst`, which also says how to build either again from its
-commit with `make signoff` (a clone does not always carry the tags).
+Three releases, each listed with its commit and runs in `doc/releases.rst`,
+which also says how to build any of them again from its commit with `make
+signoff` (a clone does not always carry the tags).
 
 - Release 1.0: commit `f228898` (tag `v1.0`), runs r17 (`make signoff`)
   and r18 (`--release`).
-- Release 1.1: commit `fe69dcf` (tag `v1.1`), which builds the layouts of
-  commit `9e44a5e` unchanged, as do the later commits. Run r23 is one `make
-  signoff` from a fresh clone of 9e44a5e with an empty `build/` (`SIGNOFF
-  PASS tr_lane: 26 passed`, `SIGNOFF PASS tr_top: 28 passed`, every own
-  check passing, the hold census's miss reported OPEN as listed); run r24
-  holds the `--release` runs of both levels in a clone of fe69dcf on that
-  build (`SIGNOFF PASS tr_lane: 28 passed`, `SIGNOFF PASS tr_top: 30
-  passed`).
+- Release 1.1: commit `fe69dcf` (tag `v1.1`), runs r23 (`make signoff` on
+  the layouts of commit `9e44a5e`) and r24 (`--release`).
+- Release 1.2: commit `5f32b98` (tag `v1.2`), which builds the layouts of
+  commit `e581bc9` unchanged, as do the later commits. Run r26 is one
+  `make signoff` from a fresh clone of e581bc9 with an empty `build/`
+  (`SIGNOFF PASS tr_lane: 27 passed`, `SIGNOFF PASS tr_top: 29
+  passed`, every own check passing but the top's hand-off read-back at TT
+  and FF, which `signoff/pending` lists); run r27 holds the `--release`
+  runs of both levels in a clone of 5f32b98 on that build (`SIGNOFF PASS
+  tr_lane: 28 passed`, `SIGNOFF PASS tr_top: 30 passed`).
 
-Release 1.1 takes the top's hold buffers, area and power back at their
-causes (runs r19 to r22):
+Release 1.2 is a derivative outline: the lane's core is sized for the cells
+that release 1.1 left it, at the specification's 54%, and the top is laid
+out again on the smaller lanes. The top's two misses of 1.1 are closed at
+their causes (runs r25 and r26):
 
-| figure | 1.0, run r17 (hold buffers counted in run r19) | 1.1, run r23 | 1.1 target | state |
+| figure | 1.0, run r17 | 1.1, run r23 | 1.2, run r26 | 1.2 target | state |
+|---|---|---|---|---|---|
+| lane die area | 9,698 um2 | 9,698 um2 | 9,284 um2 | <= 9,350 um2 | met |
+| top die area | 160,647 um2 | 160,647 um2 | 156,355 um2 | <= 157,000 um2 | met |
+| lane utilization | 53.9% | 51.7% | 53.7% | 54% +- 0.5 | met |
+| top hold buffers, routed | 15,377 (r19) | 7,654 | 2,793 | <= 4,000 | met |
+| lane hold buffers, routed | 842 (r19) | 805 | 770 | <= 842 | met |
+| top cell area | 6,897 um2 | 6,079.3 um2 | 5,867.1 um2 | <= 6,079.3 um2 | met |
+| top power at TT | 205.6 mW | 187.55 mW | 184.76 mW | <= 187.55 mW | met |
+| lane cell area | 5,106 um2 | 4,904.1 um2 | 4,868.4 um2 | <= 4,904.1 um2 | met |
+| lane power at TT | 17.55 mW | 15.42 mW | 15.30 mW | <= 15.42 mW | met |
+| lane setup at SS | +11.6 ps | +30.1 ps | +34.9 ps | >= +24.1 ps | met |
+| top setup at SS | +77.7 ps | +39.2 ps | +133.2 ps | >= +77.7 ps | met |
+
+The goals stand in `signoff/tr_lane.toml` and `signoff/tr_top.toml`, written
+before the first layout of this release (commit a5bed44) and not moved
+since; the hold bounds are in `make hold-census`.
+
+Open in release 1.2: the hand-off read-back of the top reads its
+shift-mode setup at TT and FF 10.4 and 7.3 ps below sign-off's, against the
+read-back's tolerance of 5 ps. The worst shift path runs from an hclk
+register into a lockup latch, launched on scan_clk's rising edge and
+captured on its falling edge, and the router's timer credits 29.7 ps of
+clock reconvergence on it where sign-off credits 40.3 ps, on the same
+netlist, parasitics and constraints (run r26). `signoff/pending` lists it,
+and the read-back reports it OPEN; every other read-back figure agrees
+within 0.6 ps.
+
+What changed in 1.2:
+
+- The lane's core is 75.33 x 120.42 um (1,395 sites by 446 rows), 1.6 tall
+  to 1 wide, and its die 76.41 x 121.5 um; the 467 north pins keep their
+  order, layer and pitch. The floorplan check holds the routed lane to 54%
+  within half a point (it fails release 1.1's lane at 51.7%).
+- Both levels' clock trees take SLVT buffers. The lane's registers come 287
+  ps after its pin (346 with RVT), and the top's main tree follows them, so
+  every port hop of the top pays its 5% derates on less latency: the sample
+  inputs lacked 37,041 ps of hold at FF before repair, against 62,892 ps in
+  1.1 (run r25).
+- The top's hold repair alone takes the kit's hold buffers HB1xp67 to
+  HB4xp67 in RVT, which give the most hold delay per cell, per um2 and per
+  uW (the note Hold buffer cells); the don't-use list bars them elsewhere.
+- The port stages are set on placement estimates with a budget of 85 ps of
+  the 100: five trials routed 6 to 14 ps wider than estimated, and global
+  routes read the clock trunk 44 to 48 ps slow, so they were tried and
+  dropped (run r25).
+- Each scan chain starts and ends on a main clk_smp register, so no scan
+  input path meets the hclk bound; the flat timing report gives each
+  clock's worst functional path beside its worst path overall.
+
+Every target of the specification, release by release:
+
+| target | limit | release 1.0, run r17 | release 1.1, run r23 | release 1.2, run r26 |
 |---|---|---|---|---|
-| top hold buffers, routed | 15,377 | 7,654 | <= 4,000 | missed, listed |
-| lane hold buffers, routed | 842 | 805 | <= 842 | met |
-| top cell area | 6,897 um2 | 6,079.3 um2 | <= 6,263 um2 (5,963 had the bound of 4,000 held) | met (missed against 5,963) |
-| top power at TT | 205.6 mW | 187.55 mW | <= 203.5 mW (202.7) | met |
-| lane cell area | 5,106 um2 | 4,904 um2 | <= 5,106 um2 | met |
-| lane power at TT | 17.55 mW | 15.42 mW | <= 17.55 mW | met |
-| lane setup at SS | +11.6 ps | +30.1 ps | >= +24.1 ps | met |
-| top setup at SS | +77.7 ps | +39.2 ps | >= +77.7 ps | missed |
-| hold at SS and FF, lane / top | +11.6 / +14.7 ps | +10.0 / +9.6 ps | >= 0 | met |
-| setup and hold across the hierarchy, flat | +11.4 / +11.6 ps | +29.7 / +9.6 ps | >= 0 | met |
-
-The goals of area and power stand in `signoff/tr_top.toml` and
-`signoff/tr_lane.toml`; the top's follow the hold buffers that 1.1 removes
-(7,723 of 15,377, which took 634 um2 and 1.97 mW in run r19), and the
-figures in brackets are those that the bound of 4,000 would have given.
-The census bound is in `make hold-census`, which reports the top's miss as
-OPEN because `signoff/pending` lists it.
-
-What changed: the lane's twelve elastic-buffer entries run on clock gates
-(1,536 registers that took a clock edge every cycle for a write in one of
-twelve: 17.56 to 15.42 mW a lane, and 8 x 2.1 mW at the top); each lane's
-returned state is copied into a top register before the state SRAM, whose
-clock is no longer delayed; the top's main tree comes after the lanes'
-registers, its input and capture registers hang on trees of their own set
-ahead of it within the specification's 100 ps of skew across the
-hierarchy, and each SRAM's clock comes early enough for 30 ps of hold; the
-repairs read each scene's port delays from the register that sign-off
-takes at that corner; clock nets route on M6 and M7 from the floorplan on,
-and the global route's hold margin is derived from its correlation with
-extraction (-10 ps); the router's hold repair pads only the ends that miss
-their margin; the lane's repair at global route aims for 10 ps of setup.
-
-Open in release 1.1:
-
-- Top hold buffers: 7,654 against 4,000 (`signoff/pending`). Port delays
-  count from the register nearest the mean clock arrival with a minimum
-  of 0, so the 1,025 sample inputs need their registers well ahead of that
-  mean; the 100 ps window holds the input stage within 59 ps of the main
-  tree, and the sample inputs' hold takes 4,764 buffers. Trials that kept
-  the window (t17, t19) and those that did not (t13 to t16, whose best,
-  4,416, had 131 to 150 ps of skew) are in runs r21 and r22.
-- Top setup at SS: +39.2 ps against 1.0's +77.7 ps. The worst path is a
-  test path timed in the functional mode, `scan_in[5]` into the SI pin of
-  the first hclk register of its chain, under the 1 ns clk_smp-to-hclk
-  bound into which the input delay's reference latency counts; every
-  functional clk_smp path has +101.4 ps or more. A chain that starts on a
-  clk_smp register would take it out of that bound; not tried.
-
-Release 1.0's figures and release 1.1's, for every target:
-
-| target | limit | release 1.0, run r17 | release 1.1, run r23 |
-|---|---|---|---|
-| setup at SS, lane / top | >= 0 | +11.6 ps / +77.7 ps | +30.1 ps / +39.2 ps |
-| hold at SS and FF, lane / top | >= 0 | +11.6 ps / +14.7 ps | +10.0 ps / +9.6 ps |
-| setup and hold across the hierarchy, flat | >= 0 | +11.4 ps SS, +11.6 ps FF | +29.7 ps SS, +9.6 ps FF |
-| lane cells | 27,000 planned, 54,000 locked | 27,823 | 26,718 |
-| top cells (own logic) | 18,000 planned, 36,000 locked | 18,748 | 19,093 |
-| lane die area | <= 9,700 um2 | 9,698 um2 | 9,698 um2 |
-| top die area | <= 170,000 um2 | 160,647 um2 | 160,647 um2 |
-| top aspect ratio | about 3.5:1 (own check: 3.15 to 3.85) | 3.69:1, 769.7 x 208.7 um | 3.69:1, 769.7 x 208.7 um |
-| lane utilization | 54% | 53.9% | 51.7% |
-| channels between lanes | <= 12 um | 10.0 um | 10.0 um |
-| SLVT share of cells | <= 32% | lane 10.1%, top 10.9% | lane 10.4%, top 10.2% |
-| insertion at lane flops, clk_smp | <= 600 ps | 545.4 ps | 564.3 ps |
-| insertion at lane flops, divided clocks | <= 710 ps | 560.5 ps | 583.8 ps |
-| skew within a domain across the hierarchy | <= 100 ps | clk_smp 81.2, clk_det 75.9, clk_loop 16.8 ps | clk_smp 86.0, clk_det 29.1, clk_loop 17.6 ps |
-| skew clk_smp to a divided clock in a lane | <= 80 ps | 7.6 ps | 18.9 ps |
-| static IR drop, each level | top 2.0%, lane 1.0% | top 1.27% VDD, 1.53% VSS; lane 0.32% VDD, 0.25% VSS | top 1.26% VDD, 1.54% VSS; lane 0.28% VDD, 0.26% VSS |
-| static IR drop, levels added per rail | <= 3% | 1.58% VDD, 1.79% VSS | 1.54% VDD, 1.80% VSS |
-| power | none in the specification; 1.1's goals above | top 205.6 mW with eight lanes at 17.55 mW | top 187.6 mW with eight lanes at 15.42 mW |
-| loop latency | <= 52 ns | 35 ns | 35 ns |
-| samples per cycle | >= 63.9 | 63.933 | 63.933 |
-| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% |
-| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 |
-| elastic buffer write pointer, one clk_smp cycle | every word | assertions in every lane bench run | assertions in every lane bench run |
+| setup at SS, lane / top | >= 0 | +11.6 ps / +77.7 ps | +30.1 ps / +39.2 ps | +34.9 ps / +133.2 ps |
+| hold at SS and FF, lane / top | >= 0 | +11.6 ps / +14.7 ps | +10.0 ps / +9.6 ps | +9.3 ps / +12.3 ps |
+| setup and hold across the hierarchy, flat | >= 0 | +11.4 ps SS, +11.6 ps FF | +29.7 ps SS, +9.6 ps FF | +34.8 ps SS, +11.2 ps FF |
+| lane cells | 27,000 planned, 54,000 locked | 27,823 | 26,718 | 26,718 |
+| top cells (own logic) | 18,000 planned, 36,000 locked | 18,748 | 19,093 | 19,093 |
+| lane die area | <= 9,700 um2 | 9,698 um2 | 9,698 um2 | 9,284 um2 |
+| top die area | <= 170,000 um2 | 160,647 um2 | 160,647 um2 | 156,355 um2 |
+| top aspect ratio | about 3.5:1 (own check: 3.15 to 3.85) | 3.69:1, 769.7 x 208.7 um | 3.69:1, 769.7 x 208.7 um | 3.68:1, 759.0 x 206.0 um |
+| lane utilization | 54% | 53.9% | 51.7% | 53.7% |
+| channels between lanes | <= 12 um | 10.0 um | 10.0 um | 10.4 um |
+| SLVT share of cells | <= 32% | lane 10.1%, top 10.9% | lane 10.4%, top 10.2% | lane 11.9%, top 13.7% |
+| insertion at lane flops, clk_smp | <= 600 ps | 545.4 ps | 564.3 ps | 489.2 ps |
+| insertion at lane flops, divided clocks | <= 710 ps | 560.5 ps | 583.8 ps | 505.7 ps |
+| skew within a domain across the hierarchy | <= 100 ps | clk_smp 81.2, clk_det 75.9, clk_loop 16.8 ps | clk_smp 86.0, clk_det 29.1, clk_loop 17.6 ps | clk_smp 89.9, clk_det 28.8, clk_loop 8.1 ps |
+| skew clk_smp to a divided clock in a lane | <= 80 ps | 7.6 ps | 18.9 ps | 17.1 ps |
+| static IR drop, each level | top 2.0%, lane 1.0% | top 1.27% VDD, 1.53% VSS; lane 0.32% VDD, 0.25% VSS | top 1.26% VDD, 1.54% VSS; lane 0.28% VDD, 0.26% VSS | top 1.445% VDD, 1.310% VSS; lane 0.322% VDD, 0.337% VSS |
+| static IR drop, levels added per rail | <= 3% | 1.58% VDD, 1.79% VSS | 1.54% VDD, 1.80% VSS | 1.77% VDD, 1.65% VSS |
+| power | none in the specification; goals above | top 205.6 mW with eight lanes at 17.55 mW | top 187.6 mW with eight lanes at 15.42 mW | top 184.76 mW with eight lanes at 15.30 mW |
+| loop latency | <= 52 ns | 35 ns | 35 ns | 35 ns |
+| samples per cycle | >= 63.9 | 63.933 | 63.933 | 63.933 |
+| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% |
+| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 |
+| elastic buffer write pointer, one clk_smp cycle | every word | assertions in every lane bench run | assertions in every lane bench run | assertions in every lane bench run |
 
 Power figures rest on the kit's typical-only SRAM models, so they, the
 static drop and the slack of paths at SRAMs are estimates. The insertion
 figures at lane flops add the lane's own tree, measured on its routed
 layout, to the latency at each lane's clock pin on the routed top (`make
 tr_top-clocks`). The static drop is read with the feed points of 16 um
-bumps on the M9 straps. The lane utilization is the own clock report's
-(cells without fill over the core); sign-off's placement check gives 52.2%.
+bumps on the M9 straps. The lane utilization is cells without fill and
+taps over the core, in sign-off's figures and the own checks alike.
 
-Known weaknesses of release 1.1, besides the two misses above:
+Known weaknesses of release 1.2:
 
-- The top's hold buffers (7,654) still take 638 um2 and 2.80 mW (hold census
-  of run r23; 1.0: 1,262 um2, 3.92 mW).
+- The port stages rest on a measured margin: the budget keeps 15 ps for
+  the difference between the placement estimates and the routed top,
+  which came to 6 to 14 ps over five trials; the routed skew (89.9 ps) is
+  checked by the own clock report, not in the flow.
+- The capture stage, balanced by hold, takes the late end of the budget,
+  so the input stage leads the main tree by less than the budget would
+  otherwise allow; the sample inputs still take 1,814 of the 2,793 hold
+  buffers.
+- The lane's hold repair still takes plain buffers (770); only the top's
+  takes the hold buffers.
 - Two top mutants survive as equivalent mutants (M1, M2 in the design review);
   M2 rests on the simulation's clock phases. A mutant that removes only the
   ce or only the we gate of an SRAM wrapper would survive, since neither
   changes an SRAM word; none was drawn.
-- The port stages are set on the placement's estimates, which put the
-  input stage 30 ps closer to the main tree than the routed top does
-  (run r22); the budget keeps that margin, and the routed skew (86.0 ps) is
-  checked by the own clock report, not in the flow.
-- The lane's core is still sized for release 1.0's cells: with the gated
-  entries' hold muxes gone its utilization is 51.7% against the planned
-  54% (the own check holds 50 to 58%).
 - The scan chains' outputs are on the east edge of the top, not the north
   or west; the SRAMs are abstracts in the kit and stay empty cells in the
   top's GDS.
-- Release 1.0's weaknesses that 1.1 mends: the lane's setup (+11.6 ps, now
-  +30.1 ps), the padding of the state SRAM's inputs (its clock is no longer
-  delayed) and the slow scenes' reference registers (now sign-off's).
 
 ## Hand-off
 
@@ -192,7 +194,7 @@ RTL, in about 17 minutes.
 
 builds both levels from the committed files, runs the sign-off command on
 each with `--record`, then every own check and `make views`; it fails if
-any of them fails. It took 113 minutes on 15 cores (run r23). Its parts
+any of them fails. It took 66 minutes on 15 cores (run r26). Its parts
 run alone too: `make tr_lane-finish`, `make tr_top-eco`, `make
 tr_lane-clocks tr_top-clocks`, `make four-state`, `make scan-shift-tr_lane
 scan-shift-tr_top`, `make flat-timing`, `make outline-drop`, `make
