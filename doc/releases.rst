@@ -43,7 +43,9 @@ built and signed off again from a clone of its commit with an empty
      - ``5f32b98`` (tag ``v1.2``)
      - r26 (``make signoff`` on a fresh clone of commit e581bc9, whose
        layouts ``5f32b98`` builds unchanged), r27 (``--release``, in a
-       clone of ``5f32b98``)
+       clone of ``5f32b98``), r28 (``make signoff`` again on a fresh clone
+       of e98cad7, every own check passing with the read-back's listed
+       miss OPEN)
      - derivative outline: the lane's core at 54% of its cells (9,284 um2
        of die, from 9,698), the top laid out again on it (156,355 um2,
        from 160,647); clock trees on SLVT buffers at both levels, the

@@ -431,3 +431,14 @@ something have a record in this folder.
      - 0
      - 4,868 lane, 5,867 top
      - :doc:`r27-release`
+   * - r28
+     - e98cad7
+     - both
+     - ``make signoff`` again from a fresh clone on release 1.2's layouts: SIGNOFF PASS at both levels, every own check passing, the top's read-back reported OPEN as listed
+     - +0.035 lane, +0.133 top
+     - 0
+     - +0.009 lane, +0.012 top
+     - —
+     - 0
+     - 4,868 lane, 5,867 top
+     - :doc:`r28-make-signoff`

@@ -34,7 +34,11 @@ signoff` (a clone does not always carry the tags).
   passed`, every own check passing but the top's hand-off read-back at TT
   and FF, which `signoff/pending` lists); run r27 holds the `--release`
   runs of both levels in a clone of 5f32b98 on that build (`SIGNOFF PASS
-  tr_lane: 28 passed`, `SIGNOFF PASS tr_top: 30 passed`).
+  tr_lane: 28 passed`, `SIGNOFF PASS tr_top: 30 passed`). Run r28 is `make
+  signoff` once more from a fresh clone of commit e98cad7, after the
+  read-back's miss was listed: both levels signed off, every own check
+  passed, the read-back reporting the listed miss OPEN, and the layouts and
+  recorded figures came out byte for byte run r26's.
 
 Release 1.2 is a derivative outline: the lane's core is sized for the cells
 that release 1.1 left it, at the specification's 54%, and the top is laid
