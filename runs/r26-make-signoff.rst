@@ -58,8 +58,8 @@ edges agree; the chains now start on a clk_smp register, and the latch paths
 became the worst. The miss is listed in ``signoff/pending`` under
 ``readback-tr_top``, and the read-back reports it OPEN (commit b8dece4, seen
 FAIL without the row and FAIL on a stale row of the lane). ``make views``
-on this build then gave ``READ-BACK OPEN tr_top``; ``make signoff`` was not
-run again in full.
+on this build then gave ``READ-BACK OPEN tr_top``, and run r28 ran ``make
+signoff`` again in full.
 
 Figures
 -------
