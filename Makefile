@@ -358,7 +358,8 @@ cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF.$(1))
 endef
 
 # $(call readback,LEVEL): a fresh session a corner links the netlist against the views, reads both modes with the
-# parasitics and compares the worst slack with the level's sign-off run
+# parasitics and compares the worst slack with the level's sign-off run. A row readback-LEVEL in signoff/pending
+# covers only the shift-mode setup difference that it lists; any other fault still fails.
 define readback
 $(foreach corner,$(HANDOFF_CORNERS),\
     LEVEL=$(1) CORNER=$(corner) LEFS="$(HANDOFF_LEFS.$(1))" LIBS="$(call HANDOFF_LIBS.$(1),$(corner))" \
@@ -371,8 +372,10 @@ $(foreach corner,$(HANDOFF_CORNERS),\
 cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF.$(1))/logs/readback_$(corner).rpt) > $(HANDOFF.$(1))/logs/readback.rpt
 @grep "^READ-BACK\|^FAULT\|^func\|^shift" $(HANDOFF.$(1))/logs/readback.rpt
 @row=`awk '$$1 == "readback-$(1)" {$$1 = ""; print}' signoff/pending`; \
+    other=`grep "^FAULT" $(HANDOFF.$(1))/logs/readback.rpt | grep -cv "^FAULT shift setup slack differs"`; \
     if [ `grep -c "^READ-BACK PASS" $(HANDOFF.$(1))/logs/readback.rpt` -ne $(words $(HANDOFF_CORNERS)) ]; then \
         if [ -z "$$row" ]; then echo "READ-BACK FAIL $(1)"; exit 1; fi; \
+        if [ "$$other" -ne 0 ]; then echo "READ-BACK FAIL $(1): $$other faults beyond the listed shift setup"; exit 1; fi; \
         echo "READ-BACK OPEN $(1): listed as pending:$$row"; \
     elif [ -n "$$row" ]; then \
         echo "READ-BACK FAIL $(1): every corner passes, but the pending row readback-$(1) still lists a miss"; exit 1; \

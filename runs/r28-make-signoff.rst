@@ -33,3 +33,10 @@ final DEF of both levels is byte for byte run r26's, and ``--record`` left
    MAKE EXIT 0
 
 The figures are run r26's. The read-back's miss stays open as listed.
+
+After this run the pending row was narrowed to the fault that it lists:
+the read-back reports OPEN only where every fault is the shift-mode setup
+difference, and fails on any other. On this run's build ``make
+tr_top-handoff`` gave ``READ-BACK OPEN tr_top`` again, and the same rule on
+a copy of its report with one more fault (func setup) gave ``READ-BACK FAIL
+tr_top: 1 faults beyond the listed shift setup``.
