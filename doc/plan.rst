@@ -794,3 +794,129 @@ Since release 1.2 each chain of the top starts on the main tree's clk_smp
 register furthest west, takes its hclk registers next and a lockup latch
 after them, and ends on a main clk_smp register, so that neither a scan
 input nor ``u_lane0`` meets the hclk tree or a port stage's tree.
+
+Spare cells and revision
+------------------------
+
+Both levels carry spare cells in their base layers, so that a fault found
+after the masks are made can be mended by the metal masks alone. The fix
+that they are sized for is a register field of up to 8 flops with its
+decode and read-back in the top's register slave, or a few gates in a
+lane's status or control logic.
+
+The kinds follow the functions that the routed netlists of release 1.2 use
+most (run r26): scan flops (5,725 in the lane, 6,298 in the top),
+inverters and buffers, AND-OR and OR-AND gates, XOR and XNOR (1,064 in the
+lane), NAND and NOR. The kit has no 2:1 mux, so an AO22 with a spare
+inverter on its select serves as one. Every spare cell has a drive of x1
+at the least and x2 to x4 where the kit offers it, which carries a few
+hundred um of M2 to M4 wire at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Area um2
+     - In a logic group
+     - In a flop group
+   * - DFF
+     - SDFHx2
+     - 0.379
+     - 0
+     - 4
+   * - NAND2
+     - NAND2x2
+     - 0.146
+     - 2
+     - 2
+   * - NOR2
+     - NOR2x2
+     - 0.146
+     - 2
+     - 2
+   * - INV
+     - INVx4
+     - 0.087
+     - 2
+     - 2
+   * - BUF
+     - BUFx4f
+     - 0.117
+     - 1
+     - 1
+   * - AOI21, OAI21
+     - AOI21x1, OAI21x1
+     - 0.117 each
+     - 1 each
+     - 1 each
+   * - AOI22, OAI22
+     - AOI22x1, OAI22x1
+     - 0.146 each
+     - 1 each
+     - 1 each
+   * - MUX2
+     - AO22x2
+     - 0.146
+     - 1
+     - 1
+   * - XOR2, XNOR2
+     - XOR2x2, XNOR2x2
+     - 0.160 each
+     - 1 each
+     - 1 each
+   * - TIELO, TIEHI
+     - TIELOx1, TIEHIx1
+     - 0.044 each
+     - 1 each
+     - 1 each
+
+A logic group is 16 cells in 1.953 um2 and a flop group 20 cells in
+3.470 um2, each in two abutted rows 3.7 or 6.5 um wide. All spare cells
+are LVT, the levels' first threshold, so that a spare cell times like the
+cell that it stands in for. The spare flops are the scan flop that the
+netlists use, so that a later fix can also take one into a chain by metal.
+
+Every input of a group, scan data and scan enable included, is tied to the
+group's TIELO, and every output is left open; the group's TIEHI is open too,
+for a fix that needs a constant 1. The spare flops have no reset pin, as no
+scan flop of the kit has one, so a fix gives a register its synchronous
+reset through a spare gate. Their clock pins sit on a functional clock
+(clk_smp in the lane; hclk beside the register slave and clk_smp elsewhere
+in the top), so that they are clocked, timed and balanced like every other
+register, and a fix needs no clock wire of its own. They stay out of the
+scan chains.
+
+The groups stand on a regular grid. In the lane a 4 by 6 grid of logic
+groups covers the core (grid cells of 18.8 x 20.1 um), and two flop groups
+stand beside the context and loop control, where the release 1.2 layout has
+them (32.5, 109.7 and 51.9, 112.2 um): 26 groups, 424 cells, 53.8 um2,
+1.1% of the lane's 4,868 um2. Every point of the lane's core lies within
+20 um (Manhattan) of a group. At the top a 20 by 2 grid covers the strip
+north of the lanes and a 2 by 3 grid the column west of ``u_lane0``. Four
+flop groups stand beside the register slave (two, on hclk), the core
+registers and the burst scheduler (one each, on clk_smp), where release 1.2
+places those units: 50 groups, 816 cells, 103.8 um2, 1.8% of the top's
+5,867 um2. Every point of the strip lies within 40 um of a group, and at
+least 8 spare flops lie within 40 um of the register slave's centre. The
+channels between lanes hold only tap and fill cells, so they get no group.
+
+A flow step places the groups before the first global placement and fixes
+them, so that every other cell is legalized around them. The flow finds
+them by their name prefix ``SPARE_``, never by their cell. Every spare
+logic and tie cell and every tie net is dont_touch, so that no repair,
+resizing or buffering touches them. The flops carry no dont_touch, because
+the tree builder must reconnect their clock pins, but with their data tied
+and their outputs open no repair has a path through them. The scan
+stitching, the hold census and the clock reports leave them out by the same
+prefix. The floorplan check counts them by kind, holds each to its fixed
+place and its ties, and holds the reach above on the placed and routed
+layouts.
+
+The low byte of the ID register is the revision (0x01, so ID reads
+0x44545201). Each of its 8 bits comes from a pair of tie cells, a TIEHIx1
+and a TIELOx1 in RVT, kept through synthesis and layout as instances of
+``revision_ties`` and abutted side by side, with the bit's net on one of
+them and the other's output open. Moving a bit's net from one cell of its
+pair to the other changes M1 and the vias above it only. The eight pairs
+stand in two rows of four beside the register slave.

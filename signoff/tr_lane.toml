@@ -85,10 +85,10 @@ what = "unread_input"
 names = ["bin_data[44]"]
 reason = "the lane takes a bin's band edge from its place in the block, so the edge tag is not read"
 
-# GOALS OF RELEASE 1.2
-# The lane's outline is sized for release 1.1's cells (run r23: 4,904.09 um2) at the specification's 54%, within
-# half a point, 1.6 tall to 1 wide. Cell area, power and setup stay at least as good as release 1.1's (4,904.09
-# um2, 15.42 mW, +30.1 ps), with setup no worse than 24.1 ps at the least.
+# GOALS OF RELEASE 1.3
+# The lane keeps release 1.2's outline and its 54% within half a point. Its cells may grow by the plan's spare
+# cells alone (Spare cells: 53.8 um2) over release 1.2's 4,868.4 um2, power by 0.3% over its 15.30 mW, and setup
+# stays at 24.1 ps at the least.
 [[goal]]
 figure = "die_area_um2"
 max = 9350
@@ -101,11 +101,11 @@ max = 54.5
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4904.09
+max = 4922.2
 
 [[goal]]
 figure = "power_mw"
-max = 15.4204
+max = 15.35
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -400,21 +400,21 @@ sources.VSS = [
 [routing]
 top_supply_layer = "M9"
 
-# GOALS OF RELEASE 1.2
-# Eight lanes of the 54% outline in a row at release 1.1's channels and strip give back the die area above.
-# Cell area and power stay at or below release 1.1's (run r23: 6,079.26 um2, 187.552 mW), and setup comes back to
-# release 1.0's +77.7 ps.
+# GOALS OF RELEASE 1.3
+# The top keeps release 1.2's die. Its cells may grow by the plan's spare cells and revision ties alone (Spare
+# cells: 103.8 and 0.7 um2) over release 1.2's 5,867.1 um2, power by 0.3% over its 184.76 mW, and setup stays at
+# release 1.0's +77.7 ps at the least.
 [[goal]]
 figure = "die_area_um2"
 max = 157000
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6079.26
+max = 5971.6
 
 [[goal]]
 figure = "power_mw"
-max = 187.552
+max = 185.3
 
 [[goal]]
 figure = "setup_slack_ns"
