@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/asap7/clock_gate.v",
     "rtl/common/asap7/clock_mux.v",
+    "rtl/common/asap7/revision_ties.v",
     "rtl/common/reset_sync.v",
     "rtl/common/sync_2ff.v",
     "rtl/common/sram_32x46.v",

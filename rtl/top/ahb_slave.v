@@ -36,7 +36,14 @@ module ahb_slave (
     input  wire [63:0]  readback_state
 );
 
-    localparam [31:0] ID_VALUE = 32'h44545201;
+    localparam [23:0] ID_PREFIX = 24'h445452;    // revision in the low byte
+
+    // REVISION
+    wire [7:0] revision;
+
+    revision_ties #(.VALUE(8'h01)) u_revision (
+        .revision (revision)
+    );
 
     localparam [2:0] STATE_IDLE      = 3'd0;
     localparam [2:0] STATE_WRITE     = 3'd1;    // zero-wait write, data taken at the end of the cycle
@@ -150,7 +157,7 @@ module ahb_slave (
     end
 
     wire forward = state == STATE_WRITE && held_stage && held_word == word[4:0];
-    wire [31:0] local_read = is_id ? ID_VALUE : (is_stage ? (forward ? ahb_hwdata : stage_read) : 32'd0);
+    wire [31:0] local_read = is_id ? {ID_PREFIX, revision} : (is_stage ? (forward ? ahb_hwdata : stage_read) : 32'd0);
 
     assign stage_coef = stage_words[255:0];
     assign stage_state = stage_words[319:256];
