@@ -17,9 +17,9 @@ all: $(foreach level,$(LEVELS),$(level)-finish) tr_lane-views
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_FLAVORS := LVT RVT SLVT
-# The weak cells' pattern also bars the hold buffers (HB*xp67). The top's hold repair alone takes those back
-# (TOP_HOLD_CELLS in its flow settings), since they give more hold delay per cell, per um2 and per uW of leakage
-# than any buffer.
+# The weak cells' pattern also bars the hold buffers (HB*xp67). Hold repair alone takes those back at both levels
+# (HOLD_CELLS in the flow settings), since they give more hold delay per cell, per um2 and per uW of leakage than
+# any buffer.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 kit_libs = $(foreach vt,$(VT_FLAVORS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
@@ -32,8 +32,8 @@ SRAMS := fakeram_32x46 fakeram_256x128 fakeram_256x64
 kit_wrappers := $(wildcard rtl/common/asap7/*.v)
 common_rtl := $(filter-out $(patsubst rtl/common/asap7/%,rtl/common/%,$(kit_wrappers)),$(wildcard rtl/common/*.v)) \
     $(kit_wrappers)
-# The lane holds no SRAM, so the SRAM wrappers are no input of its stages.
-lane_rtl := $(filter-out rtl/common/sram_%,$(common_rtl))
+# The lane holds no SRAM and no revision, so their wrappers are no input of its stages.
+lane_rtl := $(filter-out rtl/common/sram_% rtl/common/asap7/revision_ties.v,$(common_rtl))
 RTL.tr_lane := $(wildcard rtl/lane/*.v) $(lane_rtl)
 RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(common_rtl)
 BLACKBOXES.tr_lane :=
@@ -43,16 +43,17 @@ MACRO_LIBS.tr_top := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).li
 # The equivalence check compares with the RTL as simulated, with the plain clock select of rtl/common. The clock
 # gate has only the kit's version, as in the benches: against the latch of a behavioural model, the checker paired
 # none of the twelve latches with the gates of the placed lane and left the gated registers undecided after its
-# 1,200 s.
-ref_common := $(wildcard rtl/common/*.v) rtl/common/asap7/clock_gate.v
-REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(filter-out rtl/common/sram_%,$(ref_common))
+# 1,200 s. The revision's tie cells have only the kit's version.
+ref_common := $(wildcard rtl/common/*.v) rtl/common/asap7/clock_gate.v rtl/common/asap7/revision_ties.v
+REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(filter-out rtl/common/sram_% rtl/common/asap7/revision_ties.v,$(ref_common))
 REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(ref_common)
 # Scripts that only report or draw are left out of the stage keys.
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
     flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl flow/scripts/top_clock_report.tcl \
     flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl flow/scripts/handoff_gds.py \
     flow/scripts/readback_views.tcl flow/scripts/hold_census.tcl flow/scripts/hold_census.py \
-    flow/scripts/grt_correlation.tcl flow/scripts/grt_correlation.py flow/scripts/hold_cells.py
+    flow/scripts/grt_correlation.tcl flow/scripts/grt_correlation.py flow/scripts/hold_cells.py \
+    flow/scripts/pending_row.py
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
@@ -371,12 +372,12 @@ $(foreach corner,$(HANDOFF_CORNERS),\
     $(call pnr_script,flow/scripts/readback_views.tcl,$(HANDOFF.$(1))/logs/readback_$(corner).log) &&) true
 cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF.$(1))/logs/readback_$(corner).rpt) > $(HANDOFF.$(1))/logs/readback.rpt
 @grep "^READ-BACK\|^FAULT\|^func\|^shift" $(HANDOFF.$(1))/logs/readback.rpt
-@row=`awk '$$1 == "readback-$(1)" {$$1 = ""; print}' signoff/pending`; \
+@row=`python3 flow/scripts/pending_row.py signoff/pending readback-$(1)`; \
     other=`grep "^FAULT" $(HANDOFF.$(1))/logs/readback.rpt | grep -cv "^FAULT shift setup slack differs"`; \
     if [ `grep -c "^READ-BACK PASS" $(HANDOFF.$(1))/logs/readback.rpt` -ne $(words $(HANDOFF_CORNERS)) ]; then \
         if [ -z "$$row" ]; then echo "READ-BACK FAIL $(1)"; exit 1; fi; \
         if [ "$$other" -ne 0 ]; then echo "READ-BACK FAIL $(1): $$other faults beyond the listed shift setup"; exit 1; fi; \
-        echo "READ-BACK OPEN $(1): listed as pending:$$row"; \
+        echo "READ-BACK OPEN $(1): listed as pending: $$row"; \
     elif [ -n "$$row" ]; then \
         echo "READ-BACK FAIL $(1): every corner passes, but the pending row readback-$(1) still lists a miss"; exit 1; \
     fi

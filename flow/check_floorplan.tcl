@@ -445,9 +445,10 @@ set chain_ports [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bte
 if {[llength $chain_ports] != 8} {
     fail "there are [llength $chain_ports] scan inputs, not 8"
 }
+# Spare flops stay out of the chains.
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    if {[string match "SDFH*" [[$inst getMaster] getName]] && ![string match "SPARE_*" [$inst getName]]} {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -566,6 +567,200 @@ if {$gates_enabled != $gates} {
 puts "scan enables: $enabled scan flops, $gates_enabled of $gates clock gates"
 if {$lane_enables != [llength $block_names]} {
     fail "scan_en reaches $lane_enables of [llength $block_names] lanes"
+}
+
+# SPARE CELLS
+# Spare cells are found by their name prefix, SPARE_Gnn_FUNCTION_n for logic and flops and SPARE_Gnn_TIELO and
+# _TIEHI for a group's ties. Each stands fixed, its inputs on its group's TIELO net but a flop's clock, its
+# output open, and the logic and ties under dont_touch. Together they take at least 1% of the other cells' area,
+# and every point of the rows within SPARE_AREAS lies within SPARE_REACH_UM (Manhattan) of a group.
+set spare_kinds {}
+set spare_groups {}
+set spare_area 0.0
+set other_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {![regexp {^SPARE_(G\d+)_([A-Z0-9]+)} $name -> group kind]} {
+        set other_area [expr {$other_area + $area}]
+        continue
+    }
+    set spare_area [expr {$spare_area + $area}]
+    dict incr spare_kinds $kind
+    set box [$inst getBBox]
+    if {[dict exists $spare_groups $group]} {
+        lassign [dict get $spare_groups $group] x0 y0 x1 y1
+        dict set spare_groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set spare_groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "spare cell $name is [$inst getPlacementStatus], not fixed"
+    }
+    set tie "SPARE_${group}_TIE0"
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {$kind eq "TIELO"} {
+            set wanted $tie
+        } elseif {$kind eq "DFF" && [$mterm getName] eq "CLK"} {
+            if {$net_name eq "" || $net_name eq $tie} {
+                fail "spare flop $name has no clock"
+            }
+            continue
+        } elseif {[$mterm getIoType] eq "INPUT"} {
+            set wanted $tie
+        } else {
+            set wanted ""
+        }
+        if {$net_name ne $wanted} {
+            fail "spare cell $name pin [$mterm getName] is on '$net_name', not '$wanted'"
+        }
+    }
+    if {$kind ne "DFF" && ![$inst isDoNotTouch]} {
+        fail "spare cell $name has no dont_touch"
+    }
+}
+if {[dict size $spare_groups] == 0} {
+    fail "there are no spare cells"
+} else {
+    set share [expr {100.0 * $spare_area / $other_area}]
+    puts [format "spare cells: %d groups, %s, %.1f um2, %.2f%% of the other cells' area" [dict size $spare_groups] \
+        [join [lmap {kind number} [lsort -stride 2 -index 0 $spare_kinds] {string cat "$number $kind"}] ", "] \
+        $spare_area $share]
+    if {$share < 1.0} {
+        fail [format "spare cells take %.2f%% of the other cells' area, under 1%%" $share]
+    }
+    foreach item [concat [setting SPARE_GROUP] [setting SPARE_FLOP_GROUP]] {
+        set kind [lindex [split $item :] 0]
+        if {[regexp {^[A-Z0-9]+$} $kind] && ![dict exists $spare_kinds $kind]} {
+            fail "no spare cell of kind $kind"
+        }
+    }
+
+    # Every point of the rows in the planned areas, sampled every micron, against the nearest group.
+    set reach [setting SPARE_REACH_UM]
+    set boxes [dict values $spare_groups]
+    set worst 0.0
+    set worst_at {}
+    set points 0
+    foreach {ax0 ay0 ax1 ay1 columns grid_rows} [setting SPARE_AREAS] {
+        set ax0 [expr {$ax0 * $dbu}]
+        set ax1 [expr {$ax1 * $dbu}]
+        set ay0 [expr {$ay0 * $dbu}]
+        set ay1 [expr {$ay1 * $dbu}]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y < $ay0 || $y > $ay1} continue
+            set x0 [expr {max([$box xMin], $ax0)}]
+            set x1 [expr {min([$box xMax], $ax1)}]
+            for {set x $x0} {$x <= $x1} {set x [expr {$x + $dbu}]} {
+                incr points
+                set nearest Inf
+                foreach group $boxes {
+                    lassign $group gx0 gy0 gx1 gy1
+                    set distance [expr {max(0, $gx0 - $x, $x - $gx1) + max(0, $gy0 - $y, $y - $gy1)}]
+                    if {$distance < $nearest} {
+                        set nearest $distance
+                        if {$nearest == 0} break
+                    }
+                }
+                if {$nearest > $worst} {
+                    set worst $nearest
+                    set worst_at [list $x $y]
+                }
+            }
+        }
+    }
+    if {$points == 0} {
+        fail "no row lies in SPARE_AREAS"
+    } elseif {$reach eq "" || $worst > $reach * $dbu} {
+        fail [format "a point at %s um is %.1f um from the nearest spare group, over %s um" \
+            [join [lmap value $worst_at {microns $value}] " "] [expr {$worst / $dbu}] $reach]
+    }
+    puts [format "spare reach: %d points of the rows, the furthest %.1f um from a group (at most %s um)" $points \
+        [expr {$worst / $dbu}] $reach]
+
+    # Spare flops within reach of the units named in SPARE_NEAR (prefix count), by the centre of their cells.
+    foreach {prefix wanted} [setting SPARE_NEAR] {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string match "$prefix*" [$inst getName]]} {
+                set box [$inst getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            fail "no cell of $prefix to measure spare flops against"
+            continue
+        }
+        set cx [expr {$sum_x / $count}]
+        set cy [expr {$sum_y / $count}]
+        set near 0
+        foreach inst [$block getInsts] {
+            if {![string match "SPARE_G*_DFF_*" [$inst getName]]} continue
+            set box [$inst getBBox]
+            set distance [expr {max(0, [$box xMin] - $cx, $cx - [$box xMax]) + max(0, [$box yMin] - $cy, $cy - [$box yMax])}]
+            if {$distance <= $reach * $dbu} {
+                incr near
+            }
+        }
+        puts [format "spare flops within %s um of the centre of %s (%s, %s): %d" $reach $prefix [microns $cx] \
+            [microns $cy] $near]
+        if {$near < $wanted} {
+            fail "only $near spare flops within $reach um of $prefix, not $wanted"
+        }
+    }
+}
+
+# REVISION
+# At the top, each bit of the revision comes from a high and a low tie cell abutted in one row and fixed, with the
+# bit's net on one of them and the other's output open.
+if {$level eq "tr_top"} {
+    set revision 0
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set pair {}
+        foreach side {high low} {
+            set inst [$block findInst "u_ahb.u_slave.u_revision.g_bit\\\[$bit\\\].u_$side"]
+            if {$inst eq "NULL"} {
+                fail "revision bit $bit has no $side tie cell"
+                continue
+            }
+            lappend pair $inst
+        }
+        if {[llength $pair] != 2} continue
+        lassign $pair high low
+        if {[$high getPlacementStatus] ni {FIRM LOCKED} || [$low getPlacementStatus] ni {FIRM LOCKED}} {
+            fail "revision bit $bit: tie cells not fixed"
+        }
+        set hbox [$high getBBox]
+        set lbox [$low getBBox]
+        if {[$hbox yMin] != [$lbox yMin] || ([$hbox xMax] != [$lbox xMin] && [$lbox xMax] != [$hbox xMin])} {
+            fail "revision bit $bit: tie cells not side by side"
+        }
+        set used {}
+        foreach inst $pair {
+            set net [[lindex [lmap iterm [$inst getITerms] {
+                expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm}}] 0] getNet]
+            lappend used [expr {$net ne "NULL" && [llength [$net getITerms]] > 1}]
+        }
+        if {$used eq {1 0}} {
+            set revision [expr {$revision | (1 << $bit)}]
+        } elseif {$used ne {0 1}} {
+            fail "revision bit $bit: the high tie drives [lindex $used 0] and the low [lindex $used 1] loads, not one"
+        }
+    }
+    puts [format "revision: 0x%02X" $revision]
 }
 
 if {[llength $failures]} {

@@ -4,7 +4,11 @@
 source [file join [file dirname [info script]] repair_scenes.tcl]
 estimate_parasitics -placement
 
-repair_timing_helper
+source [file join [file dirname [info script]] hold_buffers.tcl]
+repair_timing_helper -setup
+with_hold_cells {
+    repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

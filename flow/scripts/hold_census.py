@@ -6,7 +6,10 @@ import sys
 import textwrap
 from collections import Counter, defaultdict
 
+from pending_row import pending_row
+
 HOLD_NAME = re.compile(r"hold\d+")
+SPARE_PREFIX = "SPARE_"
 BIT_INDEX = re.compile(r"\[\d+\]")
 SYNTH_SUFFIX = re.compile(r"\$_.*$")
 SEVERAL = "(several groups)"
@@ -503,7 +506,7 @@ def power_report(database, clock, traced, power, synthesized, leakage):
 
     holds = database.holds
     order = ["clock network", "registers", "hold buffers", "SRAMs *", "hardened lanes", "combinational logic",
-             "  repair buffers", "fill, decap and tap cells"]
+             "  repair buffers", "spare cells", "fill, decap and tap cells"]
     sums = {group: [0, 0.0, 0.0, 0.0, 0.0] for group in order}
     srams = defaultdict(list)
     lanes = []
@@ -511,7 +514,9 @@ def power_report(database, clock, traced, power, synthesized, leakage):
         master = database.instances[name]
         if master.name != cell:
             raise CensusError(f"{name} is {cell} in the power table and {master.name} in the database")
-        if name in clock:
+        if name.startswith(SPARE_PREFIX):
+            group = "spare cells"
+        elif name in clock:
             group = "clock network"
         elif master.name.startswith("fakeram"):
             group = "SRAMs *"
@@ -643,18 +648,6 @@ def main():
             return 1
         print(f"PASS {message}")
     return 0
-
-
-def pending_row(path, key):
-    """The reason of the open items' row with this key, or None; no list given reads as an empty one."""
-    if path is None:
-        return None
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split(None, 1)
-            if fields and fields[0] == key:
-                return fields[1].strip() if len(fields) > 1 else ""
-    return None
 
 
 if __name__ == "__main__":

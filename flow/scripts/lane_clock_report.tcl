@@ -33,7 +33,7 @@ foreach clock [all_clocks] {
 puts "Divider flops at the root: [join [lsort -unique $dividers] {, }]"
 
 # all_registers -clock also gives the registers of the clocks generated from the one named, so each register
-# is taken by the clock at its pin.
+# is taken by the clock at its pin. Spare flops are left out.
 set clocks {clk_smp clk_det clk_loop}
 set latency [dict create]
 set domain [dict create]
@@ -41,7 +41,7 @@ foreach clock $clocks {
     set values {}
     foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
         set name [get_full_name $pin]
-        if {$name ni $dividers && [get_name [get_property $pin clocks]] eq $clock} {
+        if {$name ni $dividers && [get_name [get_property $pin clocks]] eq $clock && ![string match "SPARE_*" $name]} {
             set arrival [get_property $pin arrival_max_rise]
             dict set latency $name $arrival
             dict set domain $name $clock

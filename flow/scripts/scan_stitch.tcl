@@ -18,7 +18,7 @@ if {$placed < [llength [$block getInsts]] / 2} {
 set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    if {[string match "SDFH*" [[$inst getMaster] getName]] && ![string match "SPARE_*" [$inst getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
     }

@@ -86,7 +86,8 @@ foreach clock {clk_smp clk_det hclk} {
     foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
         set name [get_full_name $pin]
         set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
-        if {$name in $dividers || [get_name [get_property $pin clocks]] ne $clock || [[$inst getMaster] isBlock]} {
+        if {$name in $dividers || [get_name [get_property $pin clocks]] ne $clock || [[$inst getMaster] isBlock]
+                || [string match "SPARE_*" $name]} {
             continue
         }
         lappend values [get_property $pin arrival_max_rise]

@@ -564,9 +564,9 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_cts_trees.odb
 
 # REPAIR
-source $::env(TOP_SCRIPTS)/top_hold_buffers.tcl
+source $::env(TOP_SCRIPTS)/hold_buffers.tcl
 repair_timing_helper -setup
-top_with_hold_cells {
+with_hold_cells {
     repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_ARGS)
 }
 detailed_placement

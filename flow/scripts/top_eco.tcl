@@ -37,8 +37,8 @@ proc top_eco_report {when} {
 # either mode, is mended here in every scene at once, so that no hold cell breaks setup in another.
 top_eco_report "before the ECO"
 remove_fillers
-source $::env(TOP_SCRIPTS)/top_hold_buffers.tcl
-top_with_hold_cells {
+source $::env(TOP_SCRIPTS)/hold_buffers.tcl
+with_hold_cells {
     repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_KEEP) \
         {*}$::env(HOLD_REPAIR_ARGS)
 }

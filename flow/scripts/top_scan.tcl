@@ -34,6 +34,7 @@ set core_flops {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match "SDFH*" [[$inst getMaster] getName]] || [dict exists $second_stages $name]} continue
+    if {[string match "SPARE_*" $name]} continue
     lassign [$inst getLocation] x y
     set weight [expr {[dict exists $second_stages [string map {.stage1 .stage2} $name]] ? 2 : 1}]
     if {[[$inst findITerm CLK] getNet] eq $hclk_net} {
@@ -48,8 +49,8 @@ foreach flop [concat $bus_flops $core_flops] {
 }
 
 # ORDER
-# The hclk flops sit by the AHB-Lite pins in the south-west, so every chain starts there with an equal share of
-# them, taken from west to east. The other flops are dealt out from north to south so that every chain ends up
+# The hclk flops sit by the AHB-Lite pins in the south-west, and every chain takes an equal share of them, west
+# to east, right after the main clk_smp register that it starts on (see below). The other flops are dealt out from north to south so that every chain ends up
 # with the same number of stages, within one. Chain c runs east along the first half of its band and back west
 # along the second, which brings it home to u_lane0.
 proc take {flops weight} {

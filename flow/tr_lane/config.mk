@@ -34,6 +34,7 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/spare_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/check_constraints.tcl
 
@@ -51,6 +52,8 @@ export LANE_LEAF_LATENCY = 230
 export LANE_ROOT_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Hold repair alone takes the kit's hold buffers in RVT besides the buffers, as at the top (Hold buffer cells).
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ROUTING
 # Detailed routing starts only from a global route without overflow that misses setup by 10 ps at most. Repair at
@@ -60,3 +63,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/lane_route_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/lane_route_gate.tcl
 export LANE_ROUTE_SETUP_MISS = 10
 export LANE_ROUTE_SETUP_MARGIN = 10
+
+# SPARE CELLS
+# Groups as the plan gives them (Spare cells): a 4 by 6 grid of logic groups over the core, so that every point of
+# it lies within 20 um of a group, and two groups with four flops each on clk_smp beside the context and loop
+# control, where release 1.2 placed them.
+export SPARE_GROUP = NAND2:2 NOR2:2 INV:2 BUF:1 AOI21:1 OAI21:1 AOI22:1 OAI22:1 MUX2:1 XOR2:1 XNOR2:1
+export SPARE_FLOP_GROUP = DFF:4 $(SPARE_GROUP)
+export SPARE_AREAS = 0.54 0.54 75.87 120.96 4 6
+export SPARE_EXTRA = 32.5 109.7 flop clk_smp 51.9 112.2 flop clk_smp
+export SPARE_REACH_UM = 20

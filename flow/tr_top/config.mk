@@ -59,6 +59,7 @@ export POST_PDN_TCL = $(TOP_SCRIPTS)/top_bumps.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/spare_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/check_constraints.tcl
@@ -106,7 +107,7 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 # Hold repair alone takes the kit's hold buffers in RVT besides the buffers, though the don't-use list bars
 # them: they give the most hold delay per cell, per um2 and per uW of leakage at FF and SS (Hold buffer cells,
 # Findings), and in trial t21 the top's hold buffers fell from 6,678 to 3,209.
-export TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -137,3 +138,17 @@ export ADDITIONAL_GDS = $(PROJECT_DIR)/build/tr_lane/orfs/results/asap7/tr_lane/
 # the tree's repair keeps, and the result is the flow's variant eco.
 export TOP_ECO_HOLD_MARGIN = 15
 export TOP_ECO_RESULTS = $(WORK_HOME)/results/asap7/tr_top/eco
+
+# SPARE CELLS
+# Groups as the plan gives them (Spare cells): a 20 by 2 grid of logic groups over the strip north of the lanes
+# and a 2 by 3 grid west of u_lane0, so that every point of the strip lies within 40 um of a group; four groups of
+# four flops, two on hclk beside the register slave, one on clk_smp beside the core registers and one beside the
+# burst scheduler, where release 1.2 placed them. The revision's tie pairs stand beside the register slave.
+export SPARE_GROUP = NAND2:2 NOR2:2 INV:2 BUF:1 AOI21:1 OAI21:1 AOI22:1 OAI22:1 MUX2:1 XOR2:1 XNOR2:1
+export SPARE_FLOP_GROUP = DFF:4 $(SPARE_GROUP)
+export SPARE_AREAS = 2.16 123.66 756.81 203.85 20 2 2.16 2.16 72.576 123.66 2 3
+export SPARE_EXTRA = 33.2 135.6 flop u_clocks.u_hclk_mux.u_mux/Y 33.2 135.6 flop u_clocks.u_hclk_mux.u_mux/Y \
+    119.0 129.6 flop u_clocks.u_smp_mux.u_mux/Y 167.4 135.4 flop u_clocks.u_smp_mux.u_mux/Y
+export SPARE_REACH_UM = 40
+export SPARE_NEAR = u_ahb.u_slave 8
+export REVISION_TIES = u_ahb.u_slave.u_revision 40.0 140.0
