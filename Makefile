@@ -221,6 +221,20 @@ tr_lane-layout-picture: $(call stamp,tr_lane,finish)
 	    IMAGE=$(BUILD)/tr_lane/tr_lane.routed.png openroad -exit -no_init flow/scripts/save_picture.tcl \
 	    > $(BUILD)/tr_lane/routed_picture.log 2>&1
 
+# The floorplan check must fail on a copy of the routed lane with its corner spare group taken out: the plan's
+# counts and the reach of the core's corner both break.
+.PHONY: spare-fault
+spare-fault: $(call stamp,tr_lane,finish)
+	mkdir -p $(BUILD)/tr_lane/fault
+	ODB=$(RESULTS.tr_lane)/6_final.odb GROUP=SPARE_G00 OUT=$(BUILD)/tr_lane/fault/no_group.odb \
+	    $(call pnr_script,tests/drop_spare_group.tcl,$(BUILD)/tr_lane/fault/drop.log)
+	ODB=$(BUILD)/tr_lane/fault/no_group.odb LEVEL=tr_lane STAGE=routed CONFIG=flow/tr_lane/config.mk \
+	    LIBS="$(call kit_libs,SS)" $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl \
+	    > $(BUILD)/tr_lane/fault/check.log 2>&1; test $$? -ne 0
+	grep -q "^FAIL a point at .* from the nearest spare group" $(BUILD)/tr_lane/fault/check.log
+	grep -q "^FAIL 25 spare groups, the plan has 26" $(BUILD)/tr_lane/fault/check.log
+	@echo "SPARE FAULT CAUGHT: the floorplan check fails the lane without SPARE_G00"
+
 # The top places the lane by its abstract and times it by its views.
 $(call stamp,tr_top,floorplan): | $(call stamp,tr_lane,views)
 
@@ -284,6 +298,13 @@ $(call stamp,tr_top,eco): | $(call stamp,tr_top,finish)
 	ODB=$(TOP_ECO)/6_final.odb DEF=$(BUILD)/tr_top/tr_top.final.def NETLIST=$(BUILD)/tr_top/tr_top.final.v \
 	    $(call pnr_script,flow/scripts/export_layout.tcl,$(BUILD)/tr_top/export_eco.log)
 	$(call mark,tr_top,eco)
+
+# The floorplan check on the top's hand-off layout, spare cells and revision ties included.
+.PHONY: tr_top-check-eco
+tr_top-check-eco: $(call stamp,tr_top,eco)
+	ODB=$(TOP_ECO)/6_final.odb LEVEL=tr_top STAGE=routed CONFIG=flow/tr_top/config.mk \
+	    LIBS="$(call kit_libs,SS)" $(call pnr_script,flow/check_floorplan.tcl,$(BUILD)/tr_top/check_eco.log)
+	@grep "^spare\|^revision\|^FAIL\|CHECK" $(BUILD)/tr_top/check_eco.log
 
 # Clock latencies of the routed top and its lanes, by the lanes' slow view, skew across the hierarchy, the
 # threshold mix and the channels between lanes, held to the specification's targets.
@@ -424,8 +445,8 @@ $(HANDOFF.tr_top)/readback.rpt: $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(
 # From the committed files: both levels to GDS, each level's sign-off run with its record, then the project's own
 # checks and the hand-off views. The lane's run goes on while the top is laid out, and the top's run reads the
 # lane's. Every check runs even where an earlier one failed, and the target fails if any did.
-OWN_CHECKS := tr_lane-check-routed tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop \
-    hold-census views
+OWN_CHECKS := tr_lane-check-routed tr_top-check-eco spare-fault tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane \
+    scan-shift-tr_top flat-timing outline-drop hold-census views
 
 .PHONY: signoff signoff-tr_lane signoff-tr_top
 signoff:
@@ -543,3 +564,5 @@ hold-census: $(foreach level,$(LEVELS),hold-census-$(level))
 
 $(foreach level,$(LEVELS),hold-census-$(level)): hold-census-%:
 	$(call hold_census,$*)
+
+include flow/base_layers.mk

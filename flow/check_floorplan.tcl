@@ -636,11 +636,29 @@ if {[dict size $spare_groups] == 0} {
     if {$share < 1.0} {
         fail [format "spare cells take %.2f%% of the other cells' area, under 1%%" $share]
     }
-    foreach item [concat [setting SPARE_GROUP] [setting SPARE_FLOP_GROUP]] {
-        set kind [lindex [split $item :] 0]
-        if {[regexp {^[A-Z0-9]+$} $kind] && ![dict exists $spare_kinds $kind]} {
-            fail "no spare cell of kind $kind"
+    # The plan's count of each kind: SPARE_GROUPS gives the logic and flop groups, each with its two ties.
+    lassign [setting SPARE_GROUPS] logic_groups flop_groups
+    set planned [dict create TIELO [expr {$logic_groups + $flop_groups}] TIEHI [expr {$logic_groups + $flop_groups}]]
+    foreach {groups items} [list $logic_groups [setting SPARE_GROUP] $flop_groups [setting SPARE_FLOP_GROUP]] {
+        foreach item $items {
+            if {[regexp {^\$\(SPARE_GROUP\)$} $item]} {
+                set item [setting SPARE_GROUP]
+            }
+            foreach part $item {
+                lassign [split $part :] kind number
+                dict incr planned $kind [expr {$groups * $number}]
+            }
         }
+    }
+    foreach kind [lsort -unique [concat [dict keys $planned] [dict keys $spare_kinds]]] {
+        set want [expr {[dict exists $planned $kind] ? [dict get $planned $kind] : 0}]
+        set have [expr {[dict exists $spare_kinds $kind] ? [dict get $spare_kinds $kind] : 0}]
+        if {$want != $have} {
+            fail "$have spare cells of kind $kind, the plan has $want"
+        }
+    }
+    if {[dict size $spare_groups] != $logic_groups + $flop_groups} {
+        fail "[dict size $spare_groups] spare groups, the plan has [expr {$logic_groups + $flop_groups}]"
     }
 
     # Every point of the rows in the planned areas, sampled every micron, against the nearest group.

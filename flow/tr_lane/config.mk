@@ -70,6 +70,7 @@ export LANE_ROUTE_SETUP_MARGIN = 10
 # control, where release 1.2 placed them.
 export SPARE_GROUP = NAND2:2 NOR2:2 INV:2 BUF:1 AOI21:1 OAI21:1 AOI22:1 OAI22:1 MUX2:1 XOR2:1 XNOR2:1
 export SPARE_FLOP_GROUP = DFF:4 $(SPARE_GROUP)
+export SPARE_GROUPS = 24 2
 export SPARE_AREAS = 0.54 0.54 75.87 120.96 4 6
 export SPARE_EXTRA = 32.5 109.7 flop clk_smp 51.9 112.2 flop clk_smp
 export SPARE_REACH_UM = 20

@@ -146,6 +146,7 @@ export TOP_ECO_RESULTS = $(WORK_HOME)/results/asap7/tr_top/eco
 # burst scheduler, where release 1.2 placed them. The revision's tie pairs stand beside the register slave.
 export SPARE_GROUP = NAND2:2 NOR2:2 INV:2 BUF:1 AOI21:1 OAI21:1 AOI22:1 OAI22:1 MUX2:1 XOR2:1 XNOR2:1
 export SPARE_FLOP_GROUP = DFF:4 $(SPARE_GROUP)
+export SPARE_GROUPS = 46 4
 export SPARE_AREAS = 2.16 123.66 756.81 203.85 20 2 2.16 2.16 72.576 123.66 2 3
 export SPARE_EXTRA = 33.2 135.6 flop u_clocks.u_hclk_mux.u_mux/Y 33.2 135.6 flop u_clocks.u_hclk_mux.u_mux/Y \
     119.0 129.6 flop u_clocks.u_smp_mux.u_mux/Y 167.4 135.4 flop u_clocks.u_smp_mux.u_mux/Y
