@@ -101,6 +101,98 @@ shift mode
 (shift is timed from the netlist, the parasitics and the shift
 constraints).
 
+Reconvergence credit in shift mode
+----------------------------------
+
+The worst shift setup path of tr_top runs from the AHB read-data flop ``u_ahb.u_slave.ahb_hrdata[20]`` into the
+lockup latch ``scan_lockup1`` (DLLx2, transparent while scan_clk is low). It is launched on the rise of scan_clk
+and checked at the fall, half a period later. Both clock paths come down the hclk tree, which scan_mode feeds
+from scan_clk, and they part after ``clkbuf_2_0_0__08652_``. The output of that buffer is the common pin. The
+launch passes it as a rise and the capture as a fall.
+
+The hand-off read-back times this path 10.4 ps (TT) and 7.3 ps (FF) worse than sign-off. We timed it again in
+the router's timer, on the hand-off netlist, parasitics and shift constraints of release 1.2 (run r26's build, analysis in run r29), and read
+sign-off's own reports of the same release. Both timers agree on the arrivals at the common pin within 0.5 ps.
+They differ only in the reconvergence credit.
+
+Arrivals and credits
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives the early and late arrival at the common pin, each relative to its own clock edge, the spread
+between them, and the credit that each timer takes on the path. All figures are in ps.
+
+======  ========  ==========  =========  ===========  ==========  =========  ===========  ======  ======
+Corner  Timer     Rise early  Rise late  Rise spread  Fall early  Fall late  Fall spread  Credit  Slack
+======  ========  ==========  =========  ===========  ==========  =========  ===========  ======  ======
+TT      router         279.6      319.7         40.1       300.3      345.4         45.1    29.7  4349.3
+TT      sign-off       279.6      319.9         40.3       300.2      345.5         45.3    40.3  4359.7
+FF      router         217.9      248.7         30.8       228.3      262.7         34.4    23.4  4434.8
+FF      sign-off       217.9      248.8         30.9       228.2      262.9         34.7    30.9  4442.1
+SS      router         385.7      442.6         57.0       432.1      496.5         64.4    40.7  4203.5
+SS      sign-off       385.5      443.1         57.6       432.0      496.6         64.6    57.6  4219.7
+======  ========  ==========  =========  ===========  ==========  =========  ===========  ======  ======
+
+Sign-off credits the whole spread of the rise, which is the smaller of the two. We checked the rule on a path
+with the edges the other way round. At SS the worst shift path runs from ``scan_lockup4``, launched on the fall,
+to ``u_bins.pair_data[40]``, captured on the rise, with ``input181/Y`` as common pin. There sign-off credits
+3.9 ps, the spread of the rise, against 4.1 ps for the fall. Sign-off therefore takes the smaller spread,
+whichever edge it belongs to.
+
+The router credits neither spread. Its credit lies below both and follows the derate alone. We set the early
+and late derates of cells and nets to the values below and read the credit again at TT.
+
+=============  ===========  ===========  ======
+Derates        Rise spread  Fall spread  Credit
+=============  ===========  ===========  ======
+1.00 and 1.00         10.2         12.8     0.2
+0.95 and 1.05         40.1         45.1    29.7
+0.90 and 1.10         70.0         77.3    59.2
+0.80 and 1.20        129.9        141.8   118.2
+=============  ===========  ===========  ======
+
+Without derates the credit almost vanishes, while the rise and the fall still spread by 10.2 and 12.8 ps. That
+remainder comes from the early and late readings of input pin capacitance, which the kit's Liberty gives as a
+range for each edge (0.74 to 1.00 fF at a BUFx4f input), and from the slews that follow from them. Each 0.1 of
+spread between the late and early derate adds 29.5 ps, close to 0.1 times the underated delay of the rise to the
+common pin (294.3 ps early). FF and SS behave alike. Their credits of 23.4 and 40.7 ps compare with 22.9 and
+40.6 ps for 0.1 times the underated early rise. When the router is told to credit only equal edges at the
+common pin (``sta_crpr_mode same_transition``), it credits nothing on this path. Its help does not state the
+rule, so we read it from these runs.
+
+Which credit is right
+~~~~~~~~~~~~~~~~~~~~~
+
+The credit removes the part of the spread that cannot hold for launch and capture at once, because it is one
+physical fact of the shared stages. For two events on the same edge the whole spread is such a fact. The same
+arc switches the same load under the same conditions, so a stage cannot be fast for one and slow for the other.
+
+Here the launch passes the common stages as a rise and the capture as a fall. The two edges switch different
+transistors and are timed by different Liberty arcs, each with its own capacitance range. What they share is
+the place, that is the wires, supply, temperature and local process of every shared stage. The constraints model
+these by one derate that applies to both edges alike. That share can be removed, and it amounts to about 0.1
+times the delay to the common pin. The share of the capacitance ranges cannot, because nothing ties the rise at
+one end of its range to the fall at the same end of its own.
+
+The router's credit is therefore the right one, to within about 1 ps. Sign-off also removes the 10.2 ps of the
+rise spread that comes from the capacitance ranges, which the falling capture does not share. On this path it
+credits 10.6 ps (TT), 7.5 ps (FF) and 16.9 ps (SS) too much. Note that even the derate share assumes that the
+rise and the fall of a stage vary together. Without any credit the path has 4319.7 ps of slack at TT (4411.5 ps
+at FF and 4162.8 ps at SS), which is the strict bound.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+For this path the integrator should use the router's slack from the first table, which the read-back also
+reports at TT and FF. The sign-off verdict does not depend on the difference. Scan shift runs at 100 MHz, and
+the path meets by more than 4.1 ns at every corner, with or without the credit.
+
+The same difference can appear on any path launched and captured on opposite edges of scan_clk with a long
+common path, which in shift mode means the paths into and out of the lockup latches. At SS the lockup path is
+not the worst shift path (4203.5 against 4180.4 ps in the router), so the SS read-back still agrees with
+sign-off (0.8 ps). In functional mode both timers agree within 0.6 ps. The pending read-back row stays open
+with this cause. The views belong to their layout, and the difference lies in the two timers' rules for mixed
+edges.
+
 Outline and placement
 ---------------------
 

@@ -442,3 +442,14 @@ something have a record in this folder.
      - 0
      - 4,868 lane, 5,867 top
      - :doc:`r28-make-signoff`
+   * - r29
+     - 5f32b98
+     - tr_top
+     - analysis of release 1.2's hand-off: the read-back's shift setup difference is the reconvergence credit on a rise-launch, fall-capture path (router 29.7 ps, sign-off 40.3 ps at TT); the router's credit is the right one
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - :doc:`r29-crpr-shift`
