@@ -47,13 +47,14 @@ MACRO_LIBS.tr_top := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).li
 ref_common := $(wildcard rtl/common/*.v) rtl/common/asap7/clock_gate.v rtl/common/asap7/revision_ties.v
 REF_RTL.tr_lane := $(wildcard rtl/lane/*.v) $(filter-out rtl/common/sram_% rtl/common/asap7/revision_ties.v,$(ref_common))
 REF_RTL.tr_top := $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v) $(ref_common)
-# Scripts that only report or draw are left out of the stage keys.
-REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
+# Scripts that only report or draw, and the metal ECO, which works on a copy of a routed level, are left out of
+# the stage keys.
+REPORT_SCRIPTS := flow/scripts/metal_eco.tcl flow/scripts/report_timing.tcl flow/scripts/save_picture.tcl flow/scripts/write_views.tcl \
     flow/scripts/lane_clock_report.tcl flow/scripts/flat_timing.tcl flow/scripts/top_clock_report.tcl \
     flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl flow/scripts/handoff_gds.py \
     flow/scripts/readback_views.tcl flow/scripts/hold_census.tcl flow/scripts/hold_census.py \
     flow/scripts/grt_correlation.tcl flow/scripts/grt_correlation.py flow/scripts/hold_cells.py \
-    flow/scripts/pending_row.py
+    flow/scripts/pending_row.py flow/scripts/spare_table.py
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
@@ -340,6 +341,12 @@ pictures:
 	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_IMAGE_LEFS)" DEF=$(BUILD)/tr_top/tr_top.final.def IMAGE=doc/images/tr_top.png \
 	    IMAGE_WIDTH=700 UNITS="$(TOP_UNITS)" openroad -gui -exit -no_splash flow/scripts/unit_picture.tcl \
 	    > $(BUILD)/tr_top/unit_picture.log 2>&1
+
+# The integration notes' table of spare groups and revision ties, from the routed levels.
+.PHONY: spare-table
+spare-table: $(call stamp,tr_lane,finish) $(call stamp,tr_top,eco)
+	python3 flow/scripts/spare_table.py --level tr_lane=$(BUILD)/tr_lane/tr_lane.final.def \
+	    --level tr_top=$(BUILD)/tr_top/tr_top.final.def > doc/spare_groups.rst
 
 # HAND-OFF VIEWS
 # Both levels for chip integration, from the routed databases that sign-off judged: GDS, abstract, timing views,

@@ -14,5 +14,5 @@ proc repair_timing_helper {args} {
     stock_repair_timing_helper -setup {*}$args
     with_hold_cells {
         stock_repair_timing_helper -hold {*}$args
-    }
+    } [input_port_buffers]
 }

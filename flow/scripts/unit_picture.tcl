@@ -15,4 +15,6 @@ foreach unit $::env(UNITS) {
     select -type Inst -name "${unit}*" -highlight $group
     incr group
 }
+# Spare cells take the selection's colour, which no unit has.
+select -type Inst -name "SPARE_*"
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE)
