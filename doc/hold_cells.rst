@@ -196,4 +196,32 @@ t21 of run r25, against trial t20b with the same flow otherwise). The top's
 hold buffers fell from 6,678 to 3,209, their area from 546 to 266 um2 and
 their leakage at TT from 1,118 to 145 nW. The repair chose HB3xp67 1,681
 times, HB2xp67 672, HB4xp67 406 and HB1xp67 364, and a plain buffer 86
-times. The lane's repairs still take buffers only.
+times.
+
+Release 1.3 gives the lane's hold repair the same four cells. The lane's
+hold buffers drive short nets: on release 1.2's routed lane (run r26) the
+median hold buffer output net holds 0.107 fF of wire and the 90th
+percentile 0.213 fF, against the 0.5 fF assumed above (0.067 and 0.133 fF
+on the lane of release 1.3, run r30). At 0.107 and 0.213 fF the script
+gives the same result, HB4xp67_ASAP7_75t_R first per cell, per um2 and per
+uW at FF and at SS::
+
+   python3 flow/scripts/hold_cells.py --corner FF --corner SS --wire 0.107 \
+       $FLOW_HOME/platforms/asap7/lib/NLDM
+
+   FF: HB4xp67_ASAP7_75t_R, 44.61 ps per cell, 437.1 ps/um2, 1573717 ps/uW
+   SS: HB4xp67_ASAP7_75t_R, 96.22 ps per cell, 942.8 ps/um2, 187290 ps/uW
+
+With ``--wire 0.213`` the figures are 45.50 and 98.27 ps, 445.8 and
+962.9 ps/um2, 1605100 and 191288 ps/uW.
+
+In the first trial (run r30) the repair also resized 215 of the lane's 255
+input port buffers into hold buffers, 98 of them into HB4xp67, which takes
+105 ps at SS where the BUFx2 took 28 ps. That moved 33 ps of setup at the
+bins pins from the top's paths into the lane, and hid those cells from the
+hold census, which counts inserted buffers. The lane's repair now leaves
+the input ports' buffers as they are. Against release 1.2, whose lane took
+770 plain buffers, the lane then takes 462 hold buffers (HB1xp67 262,
+HB2xp67 43, HB3xp67 59, HB4xp67 93 and five plain buffers), 4,882.5 um2 of
+cells with the plan's 53.8 um2 of spare cells (4,828.7 um2 without them,
+against 4,868.4 um2) and 15.293 mW at TT against 15.302 mW (run r30).

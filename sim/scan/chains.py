@@ -16,6 +16,7 @@ PASS_THROUGH = (
     (re.compile(r"^DLL"), "D", 0),
 )
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^SPARE_")
 
 
 class Module:
@@ -352,7 +353,9 @@ def main():
     for name in {key[0] for key in tracer.chains}:
         module = modules[name]
         on_chains = [flop for (owner, _), value in tracer.chains.items() if owner == name for flop in value[2]]
-        everything = [instance for instance, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)]
+        # Spare flops stay out of the chains by design.
+        everything = [instance for instance, (cell, _) in module.instances.items()
+                      if SCAN_FLOP.match(cell) and not SPARE.match(instance)]
         missing = set(everything) - set(on_chains)
         if len(on_chains) != len(set(on_chains)):
             problems.append("%s: a scan flop lies on two chains" % name)
