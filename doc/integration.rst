@@ -527,6 +527,60 @@ before functional use, because the chains leave every register with
 shifted data. Note that the timing views of both levels, the lane's
 included, describe the functional mode only.
 
+Spare cells and revision
+------------------------
+
+From release 1.3 both levels carry spare cells in their base layers, so
+that a fault found after the masks are made can be mended by a change of
+the metal masks alone. The spare cells are LVT, fixed in place, and named
+``SPARE_Gnn_KIND_n`` (``SPARE_Gnn_TIELO`` and ``SPARE_Gnn_TIEHI`` for a
+group's ties), and every input of a group sits on its TIELO's net
+``SPARE_Gnn_TIE0``. A spare flop is the scan flop SDFHx2 with D, SI and SE
+tied and its clock pin on a functional clock. Outputs are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area
+     - reach
+   * - ``tr_lane``
+     - 24 logic groups on a 4 by 6 grid, 2 flop groups on clk_smp beside
+       the context and loop control
+     - 424, of which 8 flops
+     - 53.8 um2
+     - every point of the core within 20 um (Manhattan) of a group
+   * - ``tr_top``
+     - 46 logic groups, on a 20 by 2 grid over the strip north of the lanes
+       and a 2 by 3 grid west of ``u_lane0``; 4 flop groups, two on hclk
+       beside the register slave, one on clk_smp beside the core registers
+       and one beside the burst scheduler
+     - 816, of which 16 flops
+     - 103.8 um2
+     - every point of the strip within 40 um; 8 spare flops within 40 um of
+       the register slave's centre
+
+A logic group holds 2 NAND2x2, 2 NOR2x2, 2 INVx4, a BUFx4f, an AOI21x1, an
+OAI21x1, an AOI22x1, an OAI22x1, an AO22x2 (a 2:1 mux with a spare inverter
+on its select), an XOR2x2 and an XNOR2x2; a flop group has four SDFHx2
+besides. Every group's place is listed in the note Spare groups, which
+``make spare-table`` writes from the routed levels. The channels between
+lanes hold only tap and fill cells and have no group. The floorplan check
+counts the spare cells by kind against the plan, holds each to its fixed
+place, its ties and its dont_touch, and holds the reach above.
+
+The ID register at word 0 reads 0x44545201. Its low byte is the revision,
+and each of its 8 bits comes from a pair of tie cells abutted in a row, a
+TIEHIx1 and a TIELOx1 in RVT (``u_ahb.u_slave.u_revision.g_bit[b].u_high``
+and ``.u_low``), with the bit's net on one of them and the other's output
+open. The eight pairs stand beside the register slave in two rows of four
+(bits 0 to 3 in the lower row), at the places the note Spare groups gives.
+To set a bit to 1 its net moves to the pin H of ``u_high``, and to 0 to the
+pin L of ``u_low``: the change is in M1 and the vias and metal above it,
+and the floorplan check reads the revision back from the pairs.
+
 Supplies and IR drop
 --------------------
 
