@@ -547,8 +547,8 @@ tied and its clock pin on a functional clock. Outputs are open.
      - area
      - reach
    * - ``tr_lane``
-     - 24 logic groups on a 4 by 6 grid, 2 flop groups on clk_smp beside
-       the context and loop control
+     - 24 logic groups on a 4 by 6 grid, 2 flop groups on clk_smp 10 um
+       south of the context and loop control
      - 424, of which 8 flops
      - 53.8 um2
      - every point of the core within 20 um (Manhattan) of a group

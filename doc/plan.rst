@@ -889,8 +889,10 @@ scan chains.
 
 The groups stand on a regular grid. In the lane a 4 by 6 grid of logic
 groups covers the core (grid cells of 18.8 x 20.1 um), and two flop groups
-stand beside the context and loop control, where the release 1.2 layout has
-them (32.5, 109.7 and 51.9, 112.2 um): 26 groups, 424 cells, 53.8 um2,
+stand 10 um south of the context and loop control, which the release 1.2
+layout has at 32.5, 109.7 and 51.9, 112.2 um. Fixed on those units' centres,
+the groups pushed the units away in global placement and took the lane's
+output registers far from their pins (run r30): 26 groups, 424 cells, 53.8 um2,
 1.1% of the lane's 4,868 um2. Every point of the lane's core lies within
 20 um (Manhattan) of a group. At the top a 20 by 2 grid covers the strip
 north of the lanes and a 2 by 3 grid the column west of ``u_lane0``. Four

@@ -66,11 +66,13 @@ export LANE_ROUTE_SETUP_MARGIN = 10
 
 # SPARE CELLS
 # Groups as the plan gives them (Spare cells): a 4 by 6 grid of logic groups over the core, so that every point of
-# it lies within 20 um of a group, and two groups with four flops each on clk_smp beside the context and loop
-# control, where release 1.2 placed them.
+# it lies within 20 um of a group, and two groups with four flops each on clk_smp 10 um south of the context and
+# loop control, where release 1.2 placed them. Fixed on those units' centres, the flop groups pushed the units
+# away in global placement (the context from y = 110 to 36 um, its output registers 77 um from their pins, which
+# cost the top 40 to 130 ps at the lanes' outputs); 10 um south the placement is release 1.2's (run r30).
 export SPARE_GROUP = NAND2:2 NOR2:2 INV:2 BUF:1 AOI21:1 OAI21:1 AOI22:1 OAI22:1 MUX2:1 XOR2:1 XNOR2:1
 export SPARE_FLOP_GROUP = DFF:4 $(SPARE_GROUP)
 export SPARE_GROUPS = 24 2
 export SPARE_AREAS = 0.54 0.54 75.87 120.96 4 6
-export SPARE_EXTRA = 32.5 109.7 flop clk_smp 51.9 112.2 flop clk_smp
+export SPARE_EXTRA = 32.5 99.7 flop clk_smp 51.9 102.2 flop clk_smp
 export SPARE_REACH_UM = 20
