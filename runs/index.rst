@@ -453,3 +453,14 @@ something have a record in this folder.
      - —
      - —
      - :doc:`r29-crpr-shift`
+   * - r30
+     - 5a1d68d to 5614308
+     - both
+     - trials of release 1.3: spare cells and revision ties, the lane's hold repair on the kit's hold buffers with its input port buffers kept, the lane's spare flop groups moved off its units' centres
+     - +0.040 lane, +0.134 top
+     - 0
+     - +0.008 lane, +0.008 top
+     - 0
+     - —
+     - 4,901 lane, 5,818 top
+     - :doc:`r30-spares-trials`
