@@ -329,8 +329,9 @@ tr_top-signoff: tr_top-clocks
 	signoff run signoff/tr_top.toml
 
 # PICTURES
-# The committed layout pictures, one colour a unit, drawn from the routed levels.
-LANE_UNITS := u_farrow. u_buffer. u_window. u_detector. u_rotator. u_loop. u_context. u_clocks.
+# The committed layout pictures, one colour a unit and one for the spare cells, drawn from the routed levels. The
+# viewer has eight highlight colours, so the lane's clock unit (13 cells) is left grey.
+LANE_UNITS := u_farrow. u_buffer. u_window. u_detector. u_rotator. u_loop. u_context.
 TOP_UNITS := u_lane u_samples. u_bins. u_scheduler. u_ahb. u_clocks.
 
 .PHONY: pictures
@@ -388,7 +389,8 @@ endef
 
 # $(call readback,LEVEL): a fresh session a corner links the netlist against the views, reads both modes with the
 # parasitics and compares the worst slack with the level's sign-off run. A row readback-LEVEL in signoff/pending
-# covers only the shift-mode setup difference that it lists; any other fault still fails.
+# covers only the slack differences whose mode and check it names together (such as "shift hold"); any other
+# fault still fails.
 define readback
 $(foreach corner,$(HANDOFF_CORNERS),\
     LEVEL=$(1) CORNER=$(corner) LEFS="$(HANDOFF_LEFS.$(1))" LIBS="$(call HANDOFF_LIBS.$(1),$(corner))" \
@@ -401,10 +403,11 @@ $(foreach corner,$(HANDOFF_CORNERS),\
 cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF.$(1))/logs/readback_$(corner).rpt) > $(HANDOFF.$(1))/logs/readback.rpt
 @grep "^READ-BACK\|^FAULT\|^func\|^shift" $(HANDOFF.$(1))/logs/readback.rpt
 @row=`python3 flow/scripts/pending_row.py signoff/pending readback-$(1)`; \
-    other=`grep "^FAULT" $(HANDOFF.$(1))/logs/readback.rpt | grep -cv "^FAULT shift setup slack differs"`; \
+    other=`grep "^FAULT" $(HANDOFF.$(1))/logs/readback.rpt | while read -r word mode check rest; do \
+        case "$$rest:$$row" in "slack differs"*:*"$$mode $$check"*) ;; *) echo "$$mode $$check";; esac; done | wc -l`; \
     if [ `grep -c "^READ-BACK PASS" $(HANDOFF.$(1))/logs/readback.rpt` -ne $(words $(HANDOFF_CORNERS)) ]; then \
         if [ -z "$$row" ]; then echo "READ-BACK FAIL $(1)"; exit 1; fi; \
-        if [ "$$other" -ne 0 ]; then echo "READ-BACK FAIL $(1): $$other faults beyond the listed shift setup"; exit 1; fi; \
+        if [ "$$other" -ne 0 ]; then echo "READ-BACK FAIL $(1): $$other faults that the pending row does not name"; exit 1; fi; \
         echo "READ-BACK OPEN $(1): listed as pending: $$row"; \
     elif [ -n "$$row" ]; then \
         echo "READ-BACK FAIL $(1): every corner passes, but the pending row readback-$(1) still lists a miss"; exit 1; \

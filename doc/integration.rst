@@ -581,6 +581,32 @@ To set a bit to 1 its net moves to the pin H of ``u_high``, and to 0 to the
 pin L of ``u_low``: the change is in M1 and the vias and metal above it,
 and the floorplan check reads the revision back from the pairs.
 
+Metal-only changes
+------------------
+
+A fix after the masks are made is written as a change list (the note
+Metal-only change lists in ``tests/cases/eco``): new cells by function with
+their connections, pins moved or left open, and the revision. ``make
+tr_lane-metal-eco`` or ``make tr_top-metal-eco`` with ``ECO_CHANGES`` set to
+the list binds each new cell to the nearest free spare cell of its kind,
+reconnects the pins, routes the changed nets again on the routing layers
+alone and writes the level's variant ``metal`` with its GDS, DEF and
+netlist. It then runs the base-layer check against the layout it started
+from. ``make LEVEL-metal-check`` runs the floorplan check on the variant,
+which reads the revision back, and ``make LEVEL-metal-equiv`` proves its
+netlist against a copy of the RTL with the patches of ``ECO_PATCHES``.
+
+The base-layer check (``flow/base_layers.py``, ``make LEVEL-base-layers``
+with ``BASE_REFERENCE`` naming the build before the change) passes only when
+two layouts of a level have every instance with the same master, place and
+orientation, fill, taps and spare cells included, and an empty XOR on
+every GDS layer below M1: well, fin, gate and gate cut, active, the
+n and p selects, SDT, the local-interconnect layers LIG and LISD, the
+contact V0 and the threshold-voltage layers, 32 layers by the kit's layer
+map. M1 and everything above it may change. ``make base-layers-faults``
+shows it failing on a copy with one cell moved and on a copy with one
+master swapped.
+
 Supplies and IR drop
 --------------------
 

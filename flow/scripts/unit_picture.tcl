@@ -15,6 +15,6 @@ foreach unit $::env(UNITS) {
     select -type Inst -name "${unit}*" -highlight $group
     incr group
 }
-# Spare cells take the selection's colour, which no unit has.
-select -type Inst -name "SPARE_*"
+# Spare cells take the next highlight colour, which no unit has.
+select -type Inst -name "SPARE_*" -highlight $group
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE)
