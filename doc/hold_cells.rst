@@ -221,7 +221,8 @@ input port buffers into hold buffers, 98 of them into HB4xp67, which takes
 bins pins from the top's paths into the lane, and hid those cells from the
 hold census, which counts inserted buffers. The lane's repair now leaves
 the input ports' buffers as they are. Against release 1.2, whose lane took
-770 plain buffers, the lane then takes 462 hold buffers (HB1xp67 262,
-HB2xp67 43, HB3xp67 59, HB4xp67 93 and five plain buffers), 4,882.5 um2 of
-cells with the plan's 53.8 um2 of spare cells (4,828.7 um2 without them,
-against 4,868.4 um2) and 15.293 mW at TT against 15.302 mW (run r30).
+770 plain buffers (66.46 um2, 141.3 nW of leakage at TT), the lane of
+release 1.3 takes 523 hold buffers (HB1xp67 256, HB2xp67 58, HB3xp67 75,
+HB4xp67 132 and two plain buffers; 39.37 um2, 24.1 nW), 4,900.7 um2 of
+cells with the plan's 53.8 um2 of spare cells (4,846.9 um2 without them,
+against 4,868.4 um2) and 15.237 mW at TT against 15.302 mW (run r31).

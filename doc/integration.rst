@@ -11,8 +11,8 @@ flat timing, ECOs and checks that look inside the top.
 
 The figures that depend on the layout are kept in one table at the end
 (`Figures as built`_), each with the run that made it. They come from run
-r26, which rebuilt release 1.2's levels from a clean checkout and signed
-them off.
+r31, which rebuilt release 1.3's levels (the layouts of commit 680cdb9)
+from a clean checkout and signed them off.
 The rules and budgets in the other sections are part of the design.
 
 Hand-off views
@@ -93,8 +93,16 @@ read-back at all three corners, on the databases of run r17 and again on
 those of run r23 (release 1.1). On those of run r26 (release 1.2) the
 lane's passed at every corner and the top's at SS; at TT and FF the top's
 shift-mode setup read 10.4 and 7.3 ps below sign-off's, the difference in
-clock reconvergence on the lockup latches' paths, which is listed as open
-with release 1.2.
+clock reconvergence on the lockup latches' paths, which was listed as open
+with release 1.2. On those of run r31 (release 1.3) the lane's pass at
+every corner and the top's at TT and FF. At SS the top's shift-mode hold
+reads 15.8 ps below sign-off's: in shift mode at SS the router's timer takes
+``u_scheduler.state_copy[348]/CLK`` (428.6 ps) as the reference register of
+the port delays and sign-off ``scan_lockup2/CLK`` (449.3 ps), both by the
+constraints' rule of the register nearest the mean clock arrival, so the
+read-back times the input ports' hold against a reference 20.7 ps earlier.
+This is listed as open with release 1.3, and the read-back is the more
+pessimistic of the two.
 
 Not done: a chip-level DRC or LVS with these views, and timing views of the
 shift mode
@@ -189,9 +197,9 @@ the path meets by more than 4.1 ns at every corner, with or without the credit.
 The same difference can appear on any path launched and captured on opposite edges of scan_clk with a long
 common path, which in shift mode means the paths into and out of the lockup latches. At SS the lockup path is
 not the worst shift path (4203.5 against 4180.4 ps in the router), so the SS read-back still agrees with
-sign-off (0.8 ps). In functional mode both timers agree within 0.6 ps. The pending read-back row stays open
-with this cause. The views belong to their layout, and the difference lies in the two timers' rules for mixed
-edges.
+sign-off (0.8 ps). In functional mode both timers agree within 0.6 ps. The views belong to their layout, and
+the difference lies in the two timers' rules for mixed edges. On release 1.3's layouts the lockup latches' paths
+are no longer the worst shift paths, and the read-back agrees with sign-off in shift setup at every corner.
 
 Outline and placement
 ---------------------
@@ -647,13 +655,13 @@ The SRAM models are typical-only, so these figures are estimates:
 Figures as built
 ----------------
 
-Run r26 is one ``make signoff`` from a clean checkout of release 1.2's
-layouts (commit e581bc9). It built and signed off the lane and then the top
-on that lane, and ran flat timing, the scan checks and the read-back.
-Release 1.2 gave the lane a smaller outline (the core at 54% of its cells)
-and laid the top out again on it, so its outline, pins and bumps moved; the
-placement grid of each level stayed. Slack is at SS for setup and at FF for
-hold unless stated.
+Run r31 is one ``make signoff`` from a clean checkout of release 1.3's
+layouts (commit 680cdb9). It built and signed off the lane and then the top
+on that lane, and ran flat timing, the scan checks, the hold census and the
+read-back, which stopped the run on the top's shift-mode hold at SS (see
+the read-back row). Release 1.3 added the spare cells and kept release
+1.2's outlines, pins, bumps and placement grids. Slack is at SS for setup
+and at FF for hold unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -665,96 +673,109 @@ hold unless stated.
    * - outline
      - 76.41 x 121.5 um
      - 758.97 x 206.01 um
-     - r26
+     - r31
    * - north pins, x
      - 4.668 to 71.772 um
      - 77.244 to 752.172 um
-     - r26
+     - r31
    * - middle group of north pins, x
      -
      - 362.220 to 380.268 um
-     - r26
+     - r31
    * - west pins, y
      -
      - 9.996 to 38.412 um
-     - r26
+     - r31
    * - east pins, y
      -
      - 127.644 to 128.988 um
-     - r26
+     - r31
    * - bump centres
      -
      - VDD at x = 29.296 + 50k um (k = 0 to 14), VSS at x = 54.296 + 50k um
        (k = 0 to 13), at y = 25, 75, 125 and 175 um, so 60 VDD and 56 VSS
        bumps, each over two M9 pin shapes
-     - r26
+     - r31
    * - clk_smp at the level's port registers, SS / TT / FF
-     - 258.9 / 191.9 / 154.4 ps
-     - 486.4 / 357.7 / 284.8 ps
-     - r26
+     - 251.2 / 187.2 / 151.6 ps
+     - 446.9 / 330.6 / 265.1 ps
+     - r31
    * - clk_det at the level's port registers, SS / TT / FF
-     - 251.7 / 188.3 / 154.6 ps
-     - 468.0 / 329.4 / 252.3 ps
-     - r26
+     - 249.8 / 186.9 / 153.5 ps
+     - 497.6 / 347.4 / 264.8 ps
+     - r31
    * - clk_loop at the lane's port registers, SS / TT / FF
-     - 266.3 / 193.1 / 152.0 ps
+     - 249.3 / 180.7 / 142.4 ps
      -
-     - r26
+     - r31
    * - hclk at the top's port registers, SS / TT / FF
      -
-     - 922.0 / 671.9 / 531.7 ps
-     - r26
+     - 890.5 / 652.9 / 519.4 ps
+     - r31
    * - scan_clk at the level's port registers in shift, SS
-     - 257.0 ps
-     - 515.0 ps
-     - r26
+     - 253.7 ps
+     - 476.0 ps
+     - r31
    * - lane registers from the top's ``clk_smp`` pin, SS
      -
-     - 489.2 ps clk_smp, 505.7 ps divided clocks
-     - r26
+     - 481.3 ps clk_smp, 489.7 ps divided clocks
+     - r31
    * - clk_smp registers across the hierarchy, first to last, SS
      -
-     - 89.9 ps (the input stage 480.1 to 491.9 ps, the lanes' registers
-       481.9 to 489.2 ps, the main tree up to 537.7 ps, the capture stage
-       545.1 to 570.0 ps)
-     - r26
+     - 84.8 ps (the input stage 430.0 to 441.6 ps, the capture stage 454.5
+       to 470.8 ps, the lanes' registers 473.0 to 481.3 ps, the main tree
+       496.1 to 514.8 ps)
+     - r31
    * - worst slack, setup / hold
-     - +34.9 / +9.3 ps
-     - +133.2 / +12.3 ps
-     - r26
+     - +40.2 / +7.8 ps
+     - +134.1 / +7.9 ps
+     - r31
    * - worst slack across the hierarchy, setup / hold
      -
-     - +34.8 / +11.2 ps
-     - r26
+     - +40.2 / +7.1 ps
+     - r31
    * - read-back against sign-off, largest difference
-     - 2.6 ps
-     - 0.6 ps, but 10.4 ps (TT) and 7.3 ps (FF) in shift-mode setup, where
-       the router's timer credits less clock reconvergence on the lockup
-       latches' paths than sign-off (open, listed)
-     - r26 databases, with sign-off's extraction
+     - 0.2 ps
+     - 0.9 ps, but 15.8 ps below sign-off in shift-mode hold at SS, where
+       the two timers take different reference registers for the port
+       delays (open, listed). Release 1.2's difference in shift-mode setup
+       (`Reconvergence credit in shift mode`_) no longer shows.
+     - r31 databases, with sign-off's extraction
    * - scan chains 0 to 7, stages
      - 716, 715, 716, 716, 715, 716, 715, 716
      - 6515, 6508, 6515, 6515, 6507, 6516, 6507, 6515, of which 787 or 788
        in the top's segment
-     - r26 netlists
+     - r31 netlists
    * - inverting chains
      - 1, 4, 6
      - 0, 2, 3, 4, 6, 7
-     - r26 netlists
+     - r31 netlists
+   * - standard cell area
+     - 4,900.7 um2
+     - 5,817.6 um2, without the lanes and SRAMs
+     - r31
+   * - hold buffers
+     - 523
+     - 2,423, without the lanes' own
+     - r31
+   * - spare cells
+     - 26 groups, 424 cells, 53.8 um2
+     - 50 groups, 816 cells, 103.8 um2
+     - r31
    * - static drop, VDD / VSS
-     - 0.32% / 0.34%
+     - 0.41% / 0.41%
      - 1.45% / 1.31%
-     - r26
+     - r31
    * - static drop of top and lane added, VDD / VSS
      -
-     - 1.77% / 1.65%
-     - r26
+     - 1.85% / 1.72%
+     - r31
    * - power at TT
-     - 15.30 mW, on the lane testbench's latency run
-     - 184.8 mW on the sustained workload, of which the top's logic
-       22.1 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 15.30 mW
-     - r26
+     - 15.24 mW, on the lane testbench's latency run
+     - 184.3 mW on the sustained workload, of which the top's logic
+       22.1 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 15.24 mW
+     - r31
    * - samples per clk_smp cycle on the workload
      -
      - 63.933
-     - r26
+     - r31

@@ -12,14 +12,16 @@ from three context SRAMs at every burst, and has AHB-Lite registers.
 
 ![Routed top with its eight lanes and eleven SRAMs](doc/images/tr_top.png)
 
-The routed top of release 1.2 (run r26, layouts of commit e581bc9): the
+The routed top of release 1.3 (run r31, layouts of commit 680cdb9): the
 eight lanes along the south edge, the context SRAMs in the west column, the
-bin SRAMs in the middle of the north strip, and the top's units each in
-their own colour. The routed lane is in `doc/images/tr_lane.png`.
+bin SRAMs in the middle of the north strip, the top's units each in their
+own colour and the spare groups as small marks in one more colour along
+the strip. The routed lane, with its spare groups in dark blue, is in
+`doc/images/tr_lane.png`.
 
 ## Status
 
-Three releases, each listed with its commit and runs in `doc/releases.rst`,
+Four releases, each listed with its commit and runs in `doc/releases.rst`,
 which also says how to build any of them again from its commit with `make
 signoff` (a clone does not always carry the tags).
 
@@ -27,101 +29,106 @@ signoff` (a clone does not always carry the tags).
   and r18 (`--release`).
 - Release 1.1: commit `fe69dcf` (tag `v1.1`), runs r23 (`make signoff` on
   the layouts of commit `9e44a5e`) and r24 (`--release`).
-- Release 1.2: commit `5f32b98` (tag `v1.2`), which builds the layouts of
-  commit `e581bc9` unchanged, as do the later commits. Run r26 is one
-  `make signoff` from a fresh clone of e581bc9 with an empty `build/`
-  (`SIGNOFF PASS tr_lane: 27 passed`, `SIGNOFF PASS tr_top: 29
-  passed`, every own check passing but the top's hand-off read-back at TT
-  and FF, which `signoff/pending` lists); run r27 holds the `--release`
-  runs of both levels in a clone of 5f32b98 on that build (`SIGNOFF PASS
-  tr_lane: 28 passed`, `SIGNOFF PASS tr_top: 30 passed`). Run r28 is `make
-  signoff` once more from a fresh clone of commit e98cad7, after the
-  read-back's miss was listed: both levels signed off, every own check
-  passed, the read-back reporting the listed miss OPEN, and the layouts and
-  recorded figures came out byte for byte run r26's.
+- Release 1.2: commit `5f32b98` (tag `v1.2`), runs r26 and r28 (`make
+  signoff`) and r27 (`--release`).
+- Release 1.3: RELEASE_LINE
 
-Release 1.2 is a derivative outline: the lane's core is sized for the cells
-that release 1.1 left it, at the specification's 54%, and the top is laid
-out again on the smaller lanes. The top's two misses of 1.1 are closed at
-their causes (runs r25 and r26):
+Release 1.3 lays spare cells and a metal-programmable revision into both
+levels' base layers, so that a fault found after the masks are made can be
+mended by the metal masks alone, and adds the ECO stage that binds such a
+change to the spare cells and the check that a change touched metal only.
+The function is that of release 1.2; the one RTL change puts the ID
+register's revision byte (0x01) on tie pairs.
 
-| figure | 1.0, run r17 | 1.1, run r23 | 1.2, run r26 | 1.2 target | state |
-|---|---|---|---|---|---|
-| lane die area | 9,698 um2 | 9,698 um2 | 9,284 um2 | <= 9,350 um2 | met |
-| top die area | 160,647 um2 | 160,647 um2 | 156,355 um2 | <= 157,000 um2 | met |
-| lane utilization | 53.9% | 51.7% | 53.7% | 54% +- 0.5 | met |
-| top hold buffers, routed | 15,377 (r19) | 7,654 | 2,793 | <= 4,000 | met |
-| lane hold buffers, routed | 842 (r19) | 805 | 770 | <= 842 | met |
-| top cell area | 6,897 um2 | 6,079.3 um2 | 5,867.1 um2 | <= 6,079.3 um2 | met |
-| top power at TT | 205.6 mW | 187.55 mW | 184.76 mW | <= 187.55 mW | met |
-| lane cell area | 5,106 um2 | 4,904.1 um2 | 4,868.4 um2 | <= 4,904.1 um2 | met |
-| lane power at TT | 17.55 mW | 15.42 mW | 15.30 mW | <= 15.42 mW | met |
-| lane setup at SS | +11.6 ps | +30.1 ps | +34.9 ps | >= +24.1 ps | met |
-| top setup at SS | +77.7 ps | +39.2 ps | +133.2 ps | >= +77.7 ps | met |
+| figure | 1.0, run r17 | 1.1, run r23 | 1.2, run r26 | 1.3, run r31 | 1.3 goal | state |
+|---|---|---|---|---|---|---|
+| lane die area | 9,698 um2 | 9,698 um2 | 9,284 um2 | 9,284 um2 | <= 9,350 um2 | met |
+| top die area | 160,647 um2 | 160,647 um2 | 156,355 um2 | 156,355 um2 | <= 157,000 um2 | met |
+| lane utilization | 53.9% | 51.7% | 53.7% | 54.0% | 54% +- 0.5 | met |
+| lane spare cells | none | none | none | 26 groups, 424 cells, 53.8 um2 (1.1%) | >= 1%, every point within 20 um | met, furthest 17.5 um |
+| top spare cells | none | none | none | 50 groups, 816 cells, 103.8 um2 (1.8%) | >= 1%, every point of the strip within 40 um, 8 flops by the register slave | met, furthest 38.0 um, 8 flops |
+| revision on tie pairs | none | none | none | 8 pairs, reads 0x01 | metal alone sets it | met (rehearsed, run r32) |
+| lane hold buffers, routed | 842 (r19) | 805 | 770 | 523 | <= 842 | met |
+| top hold buffers, routed | 15,377 (r19) | 7,654 | 2,793 | 2,423 | <= 4,000 | met |
+| lane cell area | 5,106 um2 | 4,904.1 um2 | 4,868.4 um2 | 4,900.7 um2 | <= 4,922.2 um2 | met |
+| top cell area | 6,897 um2 | 6,079.3 um2 | 5,867.1 um2 | 5,817.6 um2 | <= 5,971.6 um2 | met |
+| lane power at TT | 17.55 mW | 15.42 mW | 15.30 mW | 15.24 mW | <= 15.35 mW | met |
+| top power at TT | 205.6 mW | 187.55 mW | 184.76 mW | 184.27 mW | <= 185.3 mW | met |
+| lane setup at SS | +11.6 ps | +30.1 ps | +34.9 ps | +40.2 ps | >= +24.1 ps | met |
+| top setup at SS | +77.7 ps | +39.2 ps | +133.2 ps | +134.1 ps | >= +77.7 ps | met |
 
 The goals stand in `signoff/tr_lane.toml` and `signoff/tr_top.toml`, written
-before the first layout of this release (commit a5bed44) and not moved
-since; the hold bounds are in `make hold-census`.
+before the first layout run of this release (commit 295292a) and not moved
+since; the cell-area goals are release 1.2's figures plus the plan's spare
+cells and revision ties. The hold bounds are in `make hold-census`.
 
-Open in release 1.2: the hand-off read-back of the top reads its
-shift-mode setup at TT and FF 10.4 and 7.3 ps below sign-off's, against the
-read-back's tolerance of 5 ps. The worst shift path runs from an hclk
-register into a lockup latch, launched on scan_clk's rising edge and
-captured on its falling edge, and the router's timer credits 29.7 ps of
-clock reconvergence on it where sign-off credits 40.3 ps, on the same
-netlist, parasitics and constraints (run r26). `signoff/pending` lists it,
-and the read-back reports it OPEN; every other read-back figure agrees
-within 0.6 ps.
+Open in release 1.3, each listed in `signoff/pending` and reported OPEN by
+its check:
 
-What changed in 1.2:
+- The hand-off read-back of the top reads shift-mode hold at SS 15.8 ps
+  below sign-off's (tolerance 5 ps). In shift mode at SS the router's timer
+  and sign-off take different reference registers for the port delays
+  (u_scheduler.state_copy[348] at 428.6 ps and scan_lockup2 at 449.3 ps),
+  both by the constraints' rule of the register nearest the mean clock
+  arrival, so the read-back is 20.7 ps more pessimistic on the input ports'
+  hold. Every other read-back figure agrees within 0.9 ps. Release 1.2's
+  different read-back miss, a reconvergence credit on the lockup latches'
+  paths, is worked out in run r29 and the integration notes (the router's
+  smaller credit is the right one); release 1.3 no longer shows it.
 
-- The lane's core is 75.33 x 120.42 um (1,395 sites by 446 rows), 1.6 tall
-  to 1 wide, and its die 76.41 x 121.5 um; the 467 north pins keep their
-  order, layer and pitch. The floorplan check holds the routed lane to 54%
-  within half a point (it fails release 1.1's lane at 51.7%).
-- Both levels' clock trees take SLVT buffers. The lane's registers come 287
-  ps after its pin (346 with RVT), and the top's main tree follows them, so
-  every port hop of the top pays its 5% derates on less latency: the sample
-  inputs lacked 37,041 ps of hold at FF before repair, against 62,892 ps in
-  1.1 (run r25).
-- The top's hold repair alone takes the kit's hold buffers HB1xp67 to
-  HB4xp67 in RVT, which give the most hold delay per cell, per um2 and per
-  uW (the note Hold buffer cells); the don't-use list bars them elsewhere.
-- The port stages are set on placement estimates with a budget of 85 ps of
-  the 100: five trials routed 6 to 14 ps wider than estimated, and global
-  routes read the clock trunk 44 to 48 ps slow, so they were tried and
-  dropped (run r25).
-- Each scan chain starts and ends on a main clk_smp register, so no scan
-  input path meets the hclk bound; the flat timing report gives each
-  clock's worst functional path beside its worst path overall.
+What changed in 1.3:
+
+- Spare cells (the plan's Spare cells and revision): logic groups of NAND2,
+  NOR2, INV, BUF, AOI21, OAI21, AOI22, OAI22, an AO22 as 2:1 mux, XOR2 and
+  XNOR2 with their own TIELO and TIEHI on a regular grid, and flop groups of
+  four SDFHx2 on a functional clock beside the likeliest fixes. A flow step
+  places and fixes them before the first global placement, every step
+  leaves them alone by their name prefix, and the floorplan check counts
+  them by kind, holds their ties and fixing and the reach of every point
+  (`make spare-fault` shows it failing without one group). Their places are
+  in `doc/spare_groups.rst` (`make spare-table`).
+- The ID register's low byte comes from 8 pairs of tie cells abutted beside
+  the register slave, with each bit's net on one of them; the floorplan
+  check reads the revision back from the layout.
+- `make LEVEL-metal-eco ECO_CHANGES=LIST` binds a change list to the spare
+  cells, routes the changed nets on the routing layers alone and runs the
+  base-layer check (`flow/base_layers.py`: instances and every GDS layer
+  below M1) against its input. Rehearsed on a scratch build: run r32.
+- The lane's hold repair takes the kit's hold buffers as the top's does
+  (the note Hold buffer cells compares them at the lane's loads), and keeps
+  the input ports' buffers out of it: 523 hold buffers against 770, 39.4
+  um2 against 66.5 um2 of them.
+- The lane's spare flop groups stand 10 um south of the context and loop
+  control: on those units' centres they pushed the units away in global
+  placement and cost the top 55 ps of setup (run r30).
 
 Every target of the specification, release by release:
 
-| target | limit | release 1.0, run r17 | release 1.1, run r23 | release 1.2, run r26 |
-|---|---|---|---|---|
-| setup at SS, lane / top | >= 0 | +11.6 ps / +77.7 ps | +30.1 ps / +39.2 ps | +34.9 ps / +133.2 ps |
-| hold at SS and FF, lane / top | >= 0 | +11.6 ps / +14.7 ps | +10.0 ps / +9.6 ps | +9.3 ps / +12.3 ps |
-| setup and hold across the hierarchy, flat | >= 0 | +11.4 ps SS, +11.6 ps FF | +29.7 ps SS, +9.6 ps FF | +34.8 ps SS, +11.2 ps FF |
-| lane cells | 27,000 planned, 54,000 locked | 27,823 | 26,718 | 26,718 |
-| top cells (own logic) | 18,000 planned, 36,000 locked | 18,748 | 19,093 | 19,093 |
-| lane die area | <= 9,700 um2 | 9,698 um2 | 9,698 um2 | 9,284 um2 |
-| top die area | <= 170,000 um2 | 160,647 um2 | 160,647 um2 | 156,355 um2 |
-| top aspect ratio | about 3.5:1 (own check: 3.15 to 3.85) | 3.69:1, 769.7 x 208.7 um | 3.69:1, 769.7 x 208.7 um | 3.68:1, 759.0 x 206.0 um |
-| lane utilization | 54% | 53.9% | 51.7% | 53.7% |
-| channels between lanes | <= 12 um | 10.0 um | 10.0 um | 10.4 um |
-| SLVT share of cells | <= 32% | lane 10.1%, top 10.9% | lane 10.4%, top 10.2% | lane 11.9%, top 13.7% |
-| insertion at lane flops, clk_smp | <= 600 ps | 545.4 ps | 564.3 ps | 489.2 ps |
-| insertion at lane flops, divided clocks | <= 710 ps | 560.5 ps | 583.8 ps | 505.7 ps |
-| skew within a domain across the hierarchy | <= 100 ps | clk_smp 81.2, clk_det 75.9, clk_loop 16.8 ps | clk_smp 86.0, clk_det 29.1, clk_loop 17.6 ps | clk_smp 89.9, clk_det 28.8, clk_loop 8.1 ps |
-| skew clk_smp to a divided clock in a lane | <= 80 ps | 7.6 ps | 18.9 ps | 17.1 ps |
-| static IR drop, each level | top 2.0%, lane 1.0% | top 1.27% VDD, 1.53% VSS; lane 0.32% VDD, 0.25% VSS | top 1.26% VDD, 1.54% VSS; lane 0.28% VDD, 0.26% VSS | top 1.445% VDD, 1.310% VSS; lane 0.322% VDD, 0.337% VSS |
-| static IR drop, levels added per rail | <= 3% | 1.58% VDD, 1.79% VSS | 1.54% VDD, 1.80% VSS | 1.77% VDD, 1.65% VSS |
-| power | none in the specification; goals above | top 205.6 mW with eight lanes at 17.55 mW | top 187.6 mW with eight lanes at 15.42 mW | top 184.76 mW with eight lanes at 15.30 mW |
-| loop latency | <= 52 ns | 35 ns | 35 ns | 35 ns |
-| samples per cycle | >= 63.9 | 63.933 | 63.933 | 63.933 |
-| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% |
-| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 |
-| elastic buffer write pointer, one clk_smp cycle | every word | assertions in every lane bench run | assertions in every lane bench run | assertions in every lane bench run |
+| target | limit | release 1.0, run r17 | release 1.1, run r23 | release 1.2, run r26 | release 1.3, run r31 |
+|---|---|---|---|---|---|
+| setup at SS, lane / top | >= 0 | +11.6 ps / +77.7 ps | +30.1 ps / +39.2 ps | +34.9 ps / +133.2 ps | +40.2 ps / +134.1 ps |
+| hold at SS and FF, lane / top | >= 0 | +11.6 ps / +14.7 ps | +10.0 ps / +9.6 ps | +9.3 ps / +12.3 ps | +7.8 ps / +7.9 ps |
+| setup and hold across the hierarchy, flat | >= 0 | +11.4 ps SS, +11.6 ps FF | +29.7 ps SS, +9.6 ps FF | +34.8 ps SS, +11.2 ps FF | +40.2 ps SS, +7.1 ps FF |
+| lane cells | 27,000 planned, 54,000 locked | 27,823 | 26,718 | 26,718 | 26,718 |
+| top cells (own logic) | 18,000 planned, 36,000 locked | 18,748 | 19,093 | 19,093 | 19,130 |
+| lane die area | <= 9,700 um2 | 9,698 um2 | 9,698 um2 | 9,284 um2 | 9,284 um2 |
+| top die area | <= 170,000 um2 | 160,647 um2 | 160,647 um2 | 156,355 um2 | 156,355 um2 |
+| top aspect ratio | about 3.5:1 (own check: 3.15 to 3.85) | 3.69:1, 769.7 x 208.7 um | 3.69:1, 769.7 x 208.7 um | 3.68:1, 759.0 x 206.0 um | 3.68:1, 759.0 x 206.0 um |
+| lane utilization | 54% | 53.9% | 51.7% | 53.7% | 54.0% |
+| channels between lanes | <= 12 um | 10.0 um | 10.0 um | 10.4 um | 10.4 um |
+| SLVT share of cells | <= 32% | lane 10.1%, top 10.9% | lane 10.4%, top 10.2% | lane 11.9%, top 13.7% | lane 12.6%, top 10.6% |
+| insertion at lane flops, clk_smp | <= 600 ps | 545.4 ps | 564.3 ps | 489.2 ps | 481.3 ps |
+| insertion at lane flops, divided clocks | <= 710 ps | 560.5 ps | 583.8 ps | 505.7 ps | 489.7 ps |
+| skew within a domain across the hierarchy | <= 100 ps | clk_smp 81.2, clk_det 75.9, clk_loop 16.8 ps | clk_smp 86.0, clk_det 29.1, clk_loop 17.6 ps | clk_smp 89.9, clk_det 28.8, clk_loop 8.1 ps | clk_smp 84.8, clk_det 66.4, clk_loop 9.6 ps |
+| skew clk_smp to a divided clock in a lane | <= 80 ps | 7.6 ps | 18.9 ps | 17.1 ps | 8.9 ps |
+| static IR drop, each level | top 2.0%, lane 1.0% | top 1.27% VDD, 1.53% VSS; lane 0.32% VDD, 0.25% VSS | top 1.26% VDD, 1.54% VSS; lane 0.28% VDD, 0.26% VSS | top 1.445% VDD, 1.310% VSS; lane 0.322% VDD, 0.337% VSS | top 1.448% VDD, 1.308% VSS; lane 0.405% VDD, 0.408% VSS |
+| static IR drop, levels added per rail | <= 3% | 1.58% VDD, 1.79% VSS | 1.54% VDD, 1.80% VSS | 1.77% VDD, 1.65% VSS | 1.85% VDD, 1.72% VSS |
+| power | none in the specification; goals above | top 205.6 mW with eight lanes at 17.55 mW | top 187.6 mW with eight lanes at 15.42 mW | top 184.76 mW with eight lanes at 15.30 mW | top 184.27 mW with eight lanes at 15.24 mW |
+| loop latency | <= 52 ns | 35 ns | 35 ns | 35 ns | 35 ns |
+| samples per cycle | >= 63.9 | 63.933 | 63.933 | 63.933 | 63.933 |
+| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% |
+| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 |
+| elastic buffer write pointer, one clk_smp cycle | every word | assertions in every lane bench run | assertions in every lane bench run | assertions in every lane bench run | assertions in every lane bench run |
 
 Power figures rest on the kit's typical-only SRAM models, so they, the
 static drop and the slack of paths at SRAMs are estimates. The insertion
@@ -129,20 +136,32 @@ figures at lane flops add the lane's own tree, measured on its routed
 layout, to the latency at each lane's clock pin on the routed top (`make
 tr_top-clocks`). The static drop is read with the feed points of 16 um
 bumps on the M9 straps. The lane utilization is cells without fill and
-taps over the core, in sign-off's figures and the own checks alike.
+taps over the core, spare cells counted as cells, in sign-off's figures and
+the own checks alike.
 
-Known weaknesses of release 1.2:
+Known weaknesses of release 1.3:
 
+- Hold is thinner than in 1.2: +7.8 ps in the lane and +7.9 ps at the top
+  alone, +7.1 ps at FF across the hierarchy (1.2: +9.3, +12.3 and +11.2
+  ps). The lane's hold buffers add delay in coarser steps than plain
+  buffers, and the repair keeps a 10 ps margin in the lane.
+- 25 of the lane's input port buffers stand resized to HB1xp67 and
+  HB2xp67 behind a hold buffer that the repair put at their port, where
+  the list of kept port buffers no longer finds them; the census counts
+  inserted hold buffers and does not count these.
+- The top's own equivalence rule (`make tr_top-equiv`, the placed netlist
+  against RTL) ends NOT-EQUIVALENT at the lanes' bin_data pins, on release
+  1.2's build as on 1.3's; it is not one of the checks of `make signoff`
+  and its cause was not found. Sign-off's equivalence of the synthesized
+  top passes, and the lane's own rule passes.
 - The port stages rest on a measured margin: the budget keeps 15 ps for
-  the difference between the placement estimates and the routed top,
-  which came to 6 to 14 ps over five trials; the routed skew (89.9 ps) is
-  checked by the own clock report, not in the flow.
+  the difference between the placement estimates and the routed top; the
+  routed skew (84.8 ps) is checked by the own clock report, not in the
+  flow.
 - The capture stage, balanced by hold, takes the late end of the budget,
   so the input stage leads the main tree by less than the budget would
-  otherwise allow; the sample inputs still take 1,814 of the 2,793 hold
+  otherwise allow; the sample inputs still take most of the top's hold
   buffers.
-- The lane's hold repair still takes plain buffers (770); only the top's
-  takes the hold buffers.
 - Two top mutants survive as equivalent mutants (M1, M2 in the design review);
   M2 rests on the simulation's clock phases. A mutant that removes only the
   ce or only the we gate of an SRAM wrapper would survive, since neither
@@ -198,7 +217,7 @@ RTL, in about 17 minutes.
 
 builds both levels from the committed files, runs the sign-off command on
 each with `--record`, then every own check and `make views`; it fails if
-any of them fails. It took 66 minutes on 15 cores (run r26). Its parts
+any of them fails. It took 46 minutes on 15 cores (run r31). Its parts
 run alone too: `make tr_lane-finish`, `make tr_top-eco`, `make
 tr_lane-clocks tr_top-clocks`, `make four-state`, `make scan-shift-tr_lane
 scan-shift-tr_top`, `make flat-timing`, `make outline-drop`, `make
@@ -207,5 +226,11 @@ above 4,000 at the top and 842 at the lane unless `signoff/pending` lists
 the miss, which it then reports as OPEN) and `make views`. `make
 grt-correlation` compares the top's global routes with the extraction of
 its routed layout. `make pictures` draws the two layout pictures from the routed
-levels. The make file redoes a stage only when the content of its inputs
+levels, and `make spare-table` the note of spare groups. `make spare-fault`
+and `make base-layers-faults` show the floorplan check and the base-layer
+check failing on faulty copies. A metal-only change runs as `make
+tr_lane-metal-eco` or `make tr_top-metal-eco` with `ECO_CHANGES` naming its
+change list (see `tests/cases/eco`), followed by `make LEVEL-metal-check`
+and `make LEVEL-metal-equiv ECO_PATCHES=...`; `make LEVEL-base-layers
+BASE_REFERENCE=BUILD` compares two builds' base layers. The make file redoes a stage only when the content of its inputs
 changes.
