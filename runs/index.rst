@@ -464,3 +464,14 @@ something have a record in this folder.
      - —
      - 4,901 lane, 5,818 top
      - :doc:`r30-spares-trials`
+   * - r31
+     - 680cdb9
+     - both
+     - ``make signoff`` from a fresh clone on release 1.3's layouts: SIGNOFF PASS at both levels, every own check passing but the top's read-back at SS (shift hold 15.8 ps below sign-off), then listed
+     - +0.040 lane, +0.134 top
+     - 0
+     - +0.008 lane, +0.008 top
+     - —
+     - 0
+     - 4,901 lane, 5,818 top
+     - :doc:`r31-make-signoff`
