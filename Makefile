@@ -576,3 +576,5 @@ $(foreach level,$(LEVELS),hold-census-$(level)): hold-census-%:
 	$(call hold_census,$*)
 
 include flow/base_layers.mk
+
+include flow/metal_eco.mk

@@ -576,6 +576,7 @@ if {$lane_enables != [llength $block_names]} {
 # and every point of the rows within SPARE_AREAS lies within SPARE_REACH_UM (Manhattan) of a group.
 set spare_kinds {}
 set spare_groups {}
+set bound_spares {}
 set spare_area 0.0
 set other_area 0.0
 foreach inst [$block getInsts] {
@@ -601,6 +602,25 @@ foreach inst [$block getInsts] {
         fail "spare cell $name is [$inst getPlacementStatus], not fixed"
     }
     set tie "SPARE_${group}_TIE0"
+
+    # A spare whose output drives a load has been bound by a metal change. Only the check of a metal ECO's
+    # layout (ALLOW_BOUND_SPARES) takes it, fixed and unmoved; every other layout keeps all spares free.
+    set bound 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$kind ne "TIELO" && [[$iterm getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL"
+                && [llength [$net getITerms]] > 1} {
+            set bound 1
+        }
+    }
+    if {$bound} {
+        if {[info exists ::env(ALLOW_BOUND_SPARES)]} {
+            lappend bound_spares $name
+        } else {
+            fail "spare cell $name drives a load, so it is no longer free"
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -636,6 +656,7 @@ if {[dict size $spare_groups] == 0} {
     if {$share < 1.0} {
         fail [format "spare cells take %.2f%% of the other cells' area, under 1%%" $share]
     }
+    puts "spare cells bound by metal changes: [llength $bound_spares] [join $bound_spares { }]"
     # The plan's count of each kind: SPARE_GROUPS gives the logic and flop groups, each with its two ties.
     lassign [setting SPARE_GROUPS] logic_groups flop_groups
     set planned [dict create TIELO [expr {$logic_groups + $flop_groups}] TIEHI [expr {$logic_groups + $flop_groups}]]

@@ -1,0 +1,2 @@
+# Revision 0x02: ID reads 0x44545202.
+revision 0x02
