@@ -31,7 +31,9 @@ signoff` (a clone does not always carry the tags).
   the layouts of commit `9e44a5e`) and r24 (`--release`).
 - Release 1.2: commit `5f32b98` (tag `v1.2`), runs r26 and r28 (`make
   signoff`) and r27 (`--release`).
-- Release 1.3: RELEASE_LINE
+- Release 1.3: runs r31 (`make signoff` on the layouts of commit 680cdb9,
+  which every later commit builds unchanged) and r32 (the metal-only ECO
+  rehearsal); its release commit and runs are in `doc/releases.rst`.
 
 Release 1.3 lays spare cells and a metal-programmable revision into both
 levels' base layers, so that a fault found after the masks are made can be
@@ -62,8 +64,7 @@ before the first layout run of this release (commit 295292a) and not moved
 since; the cell-area goals are release 1.2's figures plus the plan's spare
 cells and revision ties. The hold bounds are in `make hold-census`.
 
-Open in release 1.3, each listed in `signoff/pending` and reported OPEN by
-its check:
+Open in release 1.3:
 
 - The hand-off read-back of the top reads shift-mode hold at SS 15.8 ps
   below sign-off's (tolerance 5 ps). In shift mode at SS the router's timer
@@ -74,7 +75,14 @@ its check:
   hold. Every other read-back figure agrees within 0.9 ps. Release 1.2's
   different read-back miss, a reconvergence credit on the lockup latches'
   paths, is worked out in run r29 and the integration notes (the router's
-  smaller credit is the right one); release 1.3 no longer shows it.
+  smaller credit is the right one); release 1.3 no longer shows it. Listed
+  in `signoff/pending`, and the read-back reports it OPEN.
+- The rehearsal's change at the top is not proven equivalent to the RTL
+  with the same change: the project's equivalence rule ends NOT-EQUIVALENT
+  on the top's layout netlist with and without the change, as on release
+  1.2's and 1.3's unchanged builds (about 5,400 points at the lanes'
+  bin_data pins), and its cause was not found. The lane's change is proven
+  (run r32).
 
 What changed in 1.3:
 
@@ -151,9 +159,9 @@ Known weaknesses of release 1.3:
   inserted hold buffers and does not count these.
 - The top's own equivalence rule (`make tr_top-equiv`, the placed netlist
   against RTL) ends NOT-EQUIVALENT at the lanes' bin_data pins, on release
-  1.2's build as on 1.3's; it is not one of the checks of `make signoff`
-  and its cause was not found. Sign-off's equivalence of the synthesized
-  top passes, and the lane's own rule passes.
+  1.2's build as on 1.3's; it is not one of the checks of `make signoff`.
+  Sign-off's equivalence of the synthesized top passes, and the lane's own
+  rule passes.
 - The port stages rest on a measured margin: the budget keeps 15 ps for
   the difference between the placement estimates and the routed top; the
   routed skew (84.8 ps) is checked by the own clock report, not in the
