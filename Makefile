@@ -27,6 +27,10 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 SRAMS := fakeram_32x46 fakeram_256x128 fakeram_256x64
 
+# The top's first lane takes its scan inputs from the scan_in ports in the netlist that is compared with the RTL,
+# as in the RTL (flow/equiv_netlist.tcl).
+EQUIV_WIRING.tr_top := LANE_SCAN_INPUTS=u_lane0
+
 # SOURCES
 # Wrappers that need particular kit cells have their own version for synthesis in rtl/common/asap7.
 kit_wrappers := $(wildcard rtl/common/asap7/*.v)
@@ -170,8 +174,8 @@ $(call stamp,$(1),equiv): | $(call stamp,$(1),place)
 	cp -r $(BUILD)/synth/$(1)/stages $(BUILD)/$(1)/equiv/stages
 	$$(call reference,$(1),$(BUILD)/$(1)/equiv/ref/ref.v,$(REF_RTL.$(1)),$(call kit_libs,SS) $(MACRO_LIBS.$(1)),\
 	    $(BLACKBOXES.$(1)),scan_out)
-	ODB=$(RESULTS.$(1))/3_place.odb NETLIST=$(BUILD)/$(1)/equiv/net/net.v REMOVE_PORTS=scan_out \
-	    $$(call pnr_script,flow/scripts/export_layout.tcl,$(BUILD)/$(1)/equiv/export.log)
+	ODB=$(RESULTS.$(1))/3_place.odb NETLIST=$(BUILD)/$(1)/equiv/net/net.v $(EQUIV_WIRING.$(1)) \
+	    $$(call pnr_script,flow/equiv_netlist.tcl,$(BUILD)/$(1)/equiv/export.log)
 	$$(call equivalence,$(BUILD)/$(1)/equiv,$(1),$(call kit_libs,SS) $(MACRO_LIBS.$(1)),clk_smp,\
 	    scan_en=0 scan_mode=0)
 	$$(call mark,$(1),equiv)
@@ -455,8 +459,8 @@ $(HANDOFF.tr_top)/readback.rpt: $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(
 # From the committed files: both levels to GDS, each level's sign-off run with its record, then the project's own
 # checks and the hand-off views. The lane's run goes on while the top is laid out, and the top's run reads the
 # lane's. Every check runs even where an earlier one failed, and the target fails if any did.
-OWN_CHECKS := tr_lane-check-routed tr_top-check-eco spare-fault tr_lane-clocks tr_top-clocks four-state scan-shift-tr_lane \
-    scan-shift-tr_top flat-timing outline-drop hold-census views
+OWN_CHECKS := tr_lane-check-routed tr_top-check-eco spare-fault tr_lane-equiv tr_top-equiv tr_lane-clocks tr_top-clocks \
+    four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop hold-census views
 
 .PHONY: signoff signoff-tr_lane signoff-tr_top
 signoff:

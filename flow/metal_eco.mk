@@ -73,7 +73,7 @@ tr_lane-metal-equiv tr_top-metal-equiv: %-metal-equiv:
 	mv $(call METAL_EQUIV,$*)/synth/stages $(call METAL_EQUIV,$*)/stages
 	$(call reference,$*,$(call METAL_EQUIV,$*)/ref/ref.v,$(call metal_rtl,$*,$(REF_RTL.$*)),\
 	    $(call kit_libs,SS) $(MACRO_LIBS.$*),$(BLACKBOXES.$*),scan_out)
-	ODB=$(call METAL_RESULTS,$*)/6_final.odb NETLIST=$(call METAL_EQUIV,$*)/net/net.v REMOVE_PORTS=scan_out \
-	    $(call pnr_script,flow/scripts/export_layout.tcl,$(call METAL_EQUIV,$*)/export.log)
+	ODB=$(call METAL_RESULTS,$*)/6_final.odb NETLIST=$(call METAL_EQUIV,$*)/net/net.v $(EQUIV_WIRING.$*) \
+	    $(call pnr_script,flow/equiv_netlist.tcl,$(call METAL_EQUIV,$*)/export.log)
 	$(call equivalence,$(call METAL_EQUIV,$*),$*,$(call kit_libs,SS) $(MACRO_LIBS.$*),clk_smp,\
 	    scan_en=0 scan_mode=0)
