@@ -56,6 +56,22 @@ built and signed off again from a clone of its commit with an empty
        top's hand-off read-back in shift-mode setup at TT and FF, a
        difference in clock reconvergence between the router's timer and
        sign-off
+   * - 1.3
+     - ``2edd97d`` (tag ``v1.3``)
+     - r31 (``make signoff`` on a fresh clone of commit 680cdb9, whose
+       layouts ``2edd97d`` builds unchanged), r32 (metal-only ECO
+       rehearsal on scratch copies of its layouts), r33 (``make signoff`` on
+       a fresh clone of ``2edd97d``), r34 (``--release``, in a clone of
+       ``2edd97d``)
+     - spare cells in both levels' base layers (lane 424 cells, 53.8 um2;
+       top 816 cells, 103.8 um2), placed and fixed before global placement,
+       and the ID register's revision on tie pairs; the metal-only ECO
+       stage and the base-layer check; the lane's hold repair on the kit's
+       hold buffers. Lane: 523 hold buffers (770), 4,900.7 um2 with spares
+       (4,868.4), 15.24 mW (15.30). Top: 2,423 hold buffers (2,793), 5,817.6
+       um2 (5,867.1), 184.27 mW (184.76), setup +134.1 ps. Open: the top's
+       hand-off read-back in shift-mode hold at SS, where the two timers
+       take different reference registers for the port delays
 
 Release 1.1's layouts were built again on a new machine in run r25, from
 commit eec1bde (a later commit that builds them unchanged), and their hold

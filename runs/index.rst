@@ -478,7 +478,7 @@ something have a record in this folder.
    * - r32
      - 5614308 layouts, stage of 7289d86
      - both
-     - metal-only ECO rehearsal on scratch copies of release 1.3 (started before r31): revision 0x02 by its tie pairs, a spare AO22 bound in the lane and in the top; base layers PASS, lane equivalent to the patched RTL, sign-off DRC, LVS and slack PASS on the rehearsed top, the top's equivalence open
+     - metal-only ECO rehearsal on scratch copies of release 1.3 (started before r31): revision 0x02 by its tie pairs, a spare AO22 bound in the lane and in the top; base layers PASS, both levels equivalent to the RTL with the same change and not to the committed RTL, sign-off DRC, LVS and slack PASS on the rehearsed top
      - +0.134 top
      - 0
      - +0.008 top

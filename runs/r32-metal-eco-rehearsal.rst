@@ -65,16 +65,21 @@ Results
        ``revision: 0x02``, FLOORPLAN CHECK PASSED; the same layout without
        ``ALLOW_BOUND_SPARES`` fails (``spare cell SPARE_G48_MUX2_0 drives a
        load, so it is no longer free``)
-   * - top equivalence, both patches
+   * - top equivalence, both patches, first run
      - ``make ... tr_top-metal-equiv ECO_PATCHES="tests/cases/eco/top_revision_02.patch
        tests/cases/eco/top_status_commit.patch"``
-     - NOT-EQUIVALENT (exit 1) at ``u_lane0.scan_in[5]``, 5,417 points
-   * - top equivalence, revision patch alone, on the revision-only layout
-     - ``make ... tr_top-metal-equiv ECO_PATCHES=tests/cases/eco/top_revision_02.patch``
-     - NOT-EQUIVALENT (exit 1), the same 5,417 points
-   * - top equivalence, RTL as committed
-     - ``make ... tr_top-metal-equiv``
-     - NOT-EQUIVALENT (exit 1), the same 5,417 points
+     - NOT-EQUIVALENT (exit 1) at ``u_lane0.scan_in[5]``, 5,417 points; the
+       same with the revision patch alone and with none, as on the unchanged
+       release 1.2 and 1.3 builds
+   * - top equivalence, both patches, the compared netlist's first lane
+       taking its scan inputs from the ports as in the RTL (commit 2edd97d)
+     - ``make tr_top-metal-equiv BUILD=... ECO_PATCHES="tests/cases/eco/top_revision_02.patch
+       tests/cases/eco/top_status_commit.patch"``
+     - EQUIVALENT (exit 0)
+   * - top equivalence, RTL as committed, same rule
+     - ``make tr_top-metal-equiv BUILD=...``
+     - NOT-EQUIVALENT (exit 1): the designs differ at ``ahb_hrdata[0]`` in
+       frame 4, the revision's bit 0 read from the ID register
    * - sign-off on the rehearsed top
      - ``signoff run signoff/tr_top.toml --only drc,lvs,slack -j 4 --out
        <scratch>/out``
@@ -180,14 +185,14 @@ never seen failing, and DRT-1231 was not met.
 Not run or not proven
 ---------------------
 
-* The project's equivalence rule cannot prove the top. Its job fails on
-  ``u_lane0``'s scan inputs and the lanes' ``bin_data`` pins with and without
-  the patches, as it does on the unchanged release 1.2 and 1.3 builds, so it
-  neither proves the top's change nor shows it failing against the committed
-  RTL. The bound-spare method is proven at the lane, where the same rule
-  passes against the patched RTL and fails against the committed one. For the
-  top, the floorplan check reads the revision 0x02 back from the tie pairs,
-  and the equivalence of the top's change stays open.
+* The project's equivalence rule first could not prove the top: the RTL
+  feeds ``u_lane0``'s scan inputs from the scan_in ports and the layout from
+  the end of the top's own segment, and the job failed there and at 5,417
+  points behind it, with and without the patches and on the unchanged
+  builds. The compared netlist now wires those pins as the RTL does
+  (``flow/equiv_netlist.tcl``), and the rehearsed top is EQUIVALENT to the
+  RTL with both patches and NOT-EQUIVALENT to the committed RTL, at the ID
+  register's read data.
 * Only DRC, LVS and timing of sign-off were run on the rehearsed top, and nothing of sign-off on the lane's variant. DRC ran on 320
   of 1,596 windows.
 * No simulation of the rehearsed netlists was run.

@@ -31,9 +31,10 @@ signoff` (a clone does not always carry the tags).
   the layouts of commit `9e44a5e`) and r24 (`--release`).
 - Release 1.2: commit `5f32b98` (tag `v1.2`), runs r26 and r28 (`make
   signoff`) and r27 (`--release`).
-- Release 1.3: runs r31 (`make signoff` on the layouts of commit 680cdb9,
-  which every later commit builds unchanged) and r32 (the metal-only ECO
-  rehearsal); its release commit and runs are in `doc/releases.rst`.
+- Release 1.3: commit `2edd97d` (tag `v1.3`), which builds the layouts of
+  commit 680cdb9 unchanged, as do the later commits. Runs r31 and r33
+  (`make signoff` from fresh clones of 680cdb9 and 2edd97d), r32 (the
+  metal-only ECO rehearsal) and r34 (`--release`).
 
 Release 1.3 lays spare cells and a metal-programmable revision into both
 levels' base layers, so that a fault found after the masks are made can be
@@ -77,12 +78,6 @@ Open in release 1.3:
   paths, is worked out in run r29 and the integration notes (the router's
   smaller credit is the right one); release 1.3 no longer shows it. Listed
   in `signoff/pending`, and the read-back reports it OPEN.
-- The rehearsal's change at the top is not proven equivalent to the RTL
-  with the same change: the project's equivalence rule ends NOT-EQUIVALENT
-  on the top's layout netlist with and without the change, as on release
-  1.2's and 1.3's unchanged builds (about 5,400 points at the lanes'
-  bin_data pins), and its cause was not found. The lane's change is proven
-  (run r32).
 
 What changed in 1.3:
 
@@ -102,6 +97,11 @@ What changed in 1.3:
   cells, routes the changed nets on the routing layers alone and runs the
   base-layer check (`flow/base_layers.py`: instances and every GDS layer
   below M1) against its input. Rehearsed on a scratch build: run r32.
+- The equivalence of the top's layout netlist with its RTL: the compared
+  netlist's first lane takes its scan inputs from the scan_in ports, as in
+  the RTL. Wired from the end of the top's segment, as in the layout, the
+  rule had ended NOT-EQUIVALENT on releases 1.2 and 1.3; now both levels'
+  equivalence is one of the checks of `make signoff`.
 - The lane's hold repair takes the kit's hold buffers as the top's does
   (the note Hold buffer cells compares them at the lane's loads), and keeps
   the input ports' buffers out of it: 523 hold buffers against 770, 39.4
@@ -157,11 +157,6 @@ Known weaknesses of release 1.3:
   HB2xp67 behind a hold buffer that the repair put at their port, where
   the list of kept port buffers no longer finds them; the census counts
   inserted hold buffers and does not count these.
-- The top's own equivalence rule (`make tr_top-equiv`, the placed netlist
-  against RTL) ends NOT-EQUIVALENT at the lanes' bin_data pins, on release
-  1.2's build as on 1.3's; it is not one of the checks of `make signoff`.
-  Sign-off's equivalence of the synthesized top passes, and the lane's own
-  rule passes.
 - The port stages rest on a measured margin: the budget keeps 15 ps for
   the difference between the placement estimates and the routed top; the
   routed skew (84.8 ps) is checked by the own clock report, not in the
