@@ -486,3 +486,14 @@ something have a record in this folder.
      - 0
      - —
      - :doc:`r32-metal-eco-rehearsal`
+   * - r33
+     - 2edd97d
+     - both
+     - ``make signoff`` from a fresh clone of release 1.3's commit: SIGNOFF PASS at both levels, every own check passing, both levels' netlists equivalent to their RTL, the top's read-back OPEN as listed; layouts byte for byte run r31's
+     - +0.040 lane, +0.134 top
+     - 0
+     - +0.008 lane, +0.008 top
+     - —
+     - 0
+     - 4,901 lane, 5,818 top
+     - :doc:`r33-make-signoff`
