@@ -659,9 +659,11 @@ Run r31 is one ``make signoff`` from a clean checkout of release 1.3's
 layouts (commit 680cdb9). It built and signed off the lane and then the top
 on that lane, and ran flat timing, the scan checks, the hold census and the
 read-back, which stopped the run on the top's shift-mode hold at SS (see
-the read-back row). Release 1.3 added the spare cells and kept release
-1.2's outlines, pins, bumps and placement grids. Slack is at SS for setup
-and at FF for hold unless stated.
+the read-back row). Run r33 repeated it from a clean checkout of the
+release commit 2edd97d, with that miss listed, and every check passed; its
+layouts and figures are byte for byte run r31's. Release 1.3 added the
+spare cells and kept release 1.2's outlines, pins, bumps and placement
+grids. Slack is at SS for setup and at FF for hold unless stated.
 
 .. list-table::
    :header-rows: 1
