@@ -192,7 +192,8 @@ adds wait states. While the core is in reset they answer ERROR.
    * - 0x00
      - ``ID``
      - RO
-     - 0x44545201
+     - 0x44545201; bits 7:0 are the revision (0x01), set by metal
+       (integration notes, Spare cells and revision)
    * - 0x04
      - ``CONTROL``
      - WO
