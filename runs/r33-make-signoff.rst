@@ -33,6 +33,13 @@ own checks.
    READ-BACK OPEN tr_top: listed as pending (shift hold at SS, 15.8 ps below sign-off)
    MAKE EXIT 0
 
+A second build of the same commit 2edd97d (``make tr_top-eco`` from another
+clone with an empty ``build/``, 8 threads, 10 minutes) gives the same final
+DEF at both levels, and the base-layer check passes between the two builds
+(``make tr_lane-base-layers tr_top-base-layers BUILD=... BASE_REFERENCE=...``:
+``BASE LAYERS PASS tr_lane: instances and base layers equal (9.0 s)``,
+``BASE LAYERS PASS tr_top: instances and base layers equal (42.1 s)``).
+
 Every figure equals run r31's (the tables there and in the README hold for
 this run too): setup +40.2 / +134.1 ps, hold +7.8 / +7.9 ps, 4,900.7 /
 5,817.6 um2, 15.24 / 184.27 mW for lane and top. The hand-off views of both
