@@ -1,16 +1,17 @@
-# The netlist that the equivalence check compares with the RTL, which has no scan chains. The scan outputs are
-# taken off. At the top, the RTL feeds the first lane's scan inputs from the scan_in ports, where the layout feeds
-# them from the end of the top's own segment: they are wired as in the RTL here. The chains themselves are the
-# scan checks' to judge.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
+# SCAN PORTS
+# The RTL has no scan chains, so its scan outputs are taken off here.
 foreach bterm [$block getBTerms] {
     if {[regexp {^scan_out(\[\d+\])?$} [$bterm getName]]} {
         odb::dbBTerm_destroy $bterm
     }
 }
 
+# LANE SCAN INPUTS
+# At the top the RTL feeds the first lane's scan inputs from the scan_in ports, where the layout feeds them from
+# the end of the top's own segment. They are wired as in the RTL, and the chains are left to the scan checks.
 if {[info exists ::env(LANE_SCAN_INPUTS)]} {
     set lane [$block findInst $::env(LANE_SCAN_INPUTS)]
     if {$lane eq "NULL"} {

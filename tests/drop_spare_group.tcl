@@ -1,6 +1,8 @@
-# A copy of a layout with one spare group taken out, for the floorplan check's fault run.
 read_db $::env(ODB)
 set block [ord::get_db_block]
+
+# DROPPED GROUP
+# The fault run of the floorplan check takes out one spare group, dont_touch lifted.
 set dropped 0
 foreach inst [$block getInsts] {
     if {[string match "$::env(GROUP)_*" [$inst getName]]} {
