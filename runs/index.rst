@@ -497,3 +497,14 @@ something have a record in this folder.
      - 0
      - 4,901 lane, 5,818 top
      - :doc:`r33-make-signoff`
+   * - r34
+     - 2edd97d
+     - both
+     - ``--release`` runs of release 1.3: SIGNOFF PASS tr_lane (28 passed), SIGNOFF PASS tr_top (30 passed)
+     - +0.040 lane, +0.134 top
+     - 0
+     - +0.008 lane, +0.008 top
+     - —
+     - 0
+     - 4,901 lane, 5,818 top
+     - :doc:`r34-release`
