@@ -3,8 +3,9 @@
 BASE_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyp
 BASE_LAYERS_DIR ?= $(CHECKS_DIR)/base_layers
 BASE_LAYERS_THREADS ?= 4
-BASE_GDS.tr_lane := tr_lane/orfs/results/asap7/tr_lane/base/6_final.gds
-BASE_GDS.tr_top := tr_top/orfs/results/asap7/tr_top/eco/6_final.gds
+# The hand-off GDS of each level, relative to a build folder, from the main make file's result folders.
+BASE_GDS.tr_lane := $(patsubst $(BUILD)/%,%,$(RESULTS.tr_lane))/6_final.gds
+BASE_GDS.tr_top := $(patsubst $(BUILD)/%,%,$(TOP_ECO))/6_final.gds
 
 # $(call base_def,BUILD_ROOT,LEVEL) and $(call base_gds,BUILD_ROOT,LEVEL): a level's final layout in a build
 base_def = $(1)/$(2)/$(2).final.def

@@ -8,9 +8,9 @@ METAL_DIR = $(BUILD)/$(1)/metal
 
 # The layout that each level hands off. The top's ECO variant keeps its constraints as 6_1_fill.sdc.
 METAL_INPUT.tr_lane = $(RESULTS.tr_lane)/6_final
-METAL_INPUT.tr_top = $(BUILD)/tr_top/orfs/results/asap7/tr_top/eco/6_final
+METAL_INPUT.tr_top = $(TOP_ECO)/6_final
 METAL_SDC.tr_lane = $(RESULTS.tr_lane)/6_final.sdc
-METAL_SDC.tr_top = $(BUILD)/tr_top/orfs/results/asap7/tr_top/eco/6_1_fill.sdc
+METAL_SDC.tr_top = $(TOP_ECO)/6_1_fill.sdc
 METAL_INPUT_DEF.tr_lane = $(BUILD)/tr_lane/tr_lane.final.def
 METAL_INPUT_DEF.tr_top = $(BUILD)/tr_top/tr_top.final.def
 
