@@ -142,7 +142,8 @@ lane returns on ``div_phase``.
      - divider restart, one cycle
    * - ``rst_n``
      - in
-     - synchronous core reset, active low
+     - synchronous core reset, active low, low for at least eight clk_smp
+       cycles
    * - ``clk_smp``
      - in
      - lane clock
@@ -154,7 +155,8 @@ lane returns on ``div_phase``.
      - eight chains
    * - ``state_data[63:0]``
      - out
-     - loop state returned at a burst end, held until the next burst end
+     - loop state returned at a burst end, held until the next burst end or
+       lane reset
    * - ``state_valid``
      - out
      - one-cycle pulse
@@ -164,7 +166,10 @@ lane returns on ``div_phase``.
    * - ``status[3:0]``
      - out
      - 0 burst active, 1 buffer overflow (sticky), 2 draining, 3 block
-       dropped by the detector (sticky)
+       dropped by the detector (sticky); bit 1 is set within two cycles of
+       the dropped write and bit 3 within 24 cycles of the last bin of the
+       dropped block; bit 2 is high in every drain cycle that skips a word,
+       give or take one cycle at the drain's start and end
    * - ``smp_out_valid``
      - out
      - output word valid
@@ -177,7 +182,8 @@ Registers
 
 Registers are 32-bit words at byte offsets from the slave's base. Only
 32-bit transfers (``ahb_hsize`` = 2) are accepted, others get ERROR.
-Addresses outside the table read as zero and ignore writes. Staging
+Addresses outside the table read as zero and ignore writes. Bits that the
+table does not list read as zero. Staging
 registers and ``ID`` live on hclk and always answer. The others live on
 clk_smp and are reached through a request and acknowledge handshake, which
 adds wait states. While the core is in reset they answer ERROR.
@@ -205,8 +211,8 @@ adds wait states. While the core is in reset they answer ERROR.
    * - 0x0C
      - ``STATUS``
      - RO
-     - 7:0 lane divider phase differs from the top's, 8 aligned, 11:10 top
-       divider phase
+     - 7:0 lane divider phase differs from the top's, 8 aligned (a beat 0
+       has been taken since the core reset), 11:10 top divider phase
    * - 0x10
      - ``BLOCK_COUNT``
      - RO
@@ -242,7 +248,10 @@ Register access details
 The slave decodes ``ahb_haddr[11:2]``, so the map repeats every 4 KiB.
 IDLE and BUSY transfers get a zero-wait OKAY. Reads of write-only
 registers and of holes return zero, and writes to read-only registers, to
-``ID`` and to holes are ignored with OKAY. A staging read right after a
+``ID`` and to holes are ignored with OKAY. Holes answer at once with OKAY,
+in core reset too. Reads of ``CONTROL`` and ``COMMIT`` and writes to
+``STATUS``, ``BLOCK_COUNT`` and ``LANE_STATUS`` are core accesses: they
+take the handshake's wait states and answer ERROR in core reset. A staging read right after a
 write to the same word returns the new value. A core-register read takes
 three wait states and a write four (up to five and six when a synchronizer
 resolves late).
@@ -268,9 +277,9 @@ Where requests meet
        cycle at the head
    * - burst-map entry while a lane queue is nearly full
      - it waits: ``bmap_ready`` is high in cycle n+1 only if, for every
-       lane, the entries queued, the entry in the port register and the
-       entry accepted in cycle n number three or fewer, so a queue never
-       overflows
+       lane, its queued entries, the entry in the port register if it is
+       for that lane, and the entry accepted in cycle n whatever its lane,
+       number three or fewer, so a queue never overflows
    * - a start whose block B has passed, or that reaches the head after
        cycle 16 of block B - 1
      - it waits until the 12-bit counter wraps; the MAC must send entries
@@ -318,7 +327,9 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` asserted
-     - core reset within two clk_smp cycles; queues, contexts in flight,
+     - core reset within two clk_smp cycles; the first cycle of the core
+       reset is the one after the first clk_smp edge that sees ``rst_n``
+       low; queues, contexts in flight,
        data path and ``ERRORS`` cleared; ``TIMEBASE``, staging and SRAM
        contents kept; ``bmap_ready`` and ``smp_out_valid`` low; core
        registers answer ERROR
@@ -327,7 +338,7 @@ Resets
        release (S); every divider count is 0 at S+4; the core reset ends at
        S+20 and the lanes' at S+22; the first burst-map transfer is taken
        in the second cycle after the core reset ends; bins are taken from
-       the first beat after a low cycle seen out of reset
+       the first beat after a low cycle at the pins in cycle S+21 or later
    * - ``hresetn`` alone
      - the slave returns to ready; a request that had crossed may take
        effect; the core runs on its configuration; a commit in flight
@@ -358,7 +369,7 @@ Resets
    * - ``ERRORS`` write-one-to-clear in the cycle a phase difference is seen
      - the difference wins and its bit stays set
    * - lane ``rst_n`` port
-     - context beats, ``burst_start`` and ``burst_end`` are not taken while
+     - clears the data path, both contexts and ``state_data``; context beats, ``burst_start`` and ``burst_end`` are not taken while
        it is low; a transfer in the first cycle with it high is taken
 
 Resets close together

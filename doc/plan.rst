@@ -392,9 +392,9 @@ Edge n is the clk_smp edge that samples the port values of cycle n.
      - mu and slip registered in clk_smp at L+1, applied by the window at
        L+2, first output word at the new phase at L+7
    * - ``burst_start`` registered at S
-     - at S+1 the active context takes the shadow, the window loads offset
-       and mu, status bit 0 rises, and an NCO result handed over at S+1 or
-       S+2 is dropped; the detector flushes at the first clk_det edge after
+     - at S+1 the active context takes the shadow, the start's offset and
+       mu are registered and status bit 0 rises; the window loads them at
+       S+2; an NCO result handed over at S+1 or S+2 is dropped; the detector flushes at the first clk_det edge after
        S+1 and counts only bins taken from S+2; the loop loads phase and
        freq at the first clk_loop edge after S+1
    * - ``burst_end`` registered at E
@@ -508,8 +508,10 @@ Launching the bins from the top's clk_det instead would make two
 flop-divided clocks of one phase meet, and zero-delay simulation would then
 depend on the order in which the simulator takes their edges.
 
-A lane is sent the bins of block n only while it has an active burst whose
-start block is at or before n.
+A lane is sent the bins of block n only if, 48 cycles after the block's
+beat 0 (49 when beat 0's cycle ends on a clk_det edge), the ``burst_start``
+of a burst whose start block is at or before n has reached the lane port
+and that burst's ``burst_end`` has not.
 
 Burst map and contexts
 ----------------------
@@ -527,6 +529,10 @@ entries, processed in order from its head:
 - An end for block E waits for the boundary of block E and pulses
   ``burst_end`` with the first word of block E. The lane returns its loop
   state, and the top writes it back at the ONU's address.
+
+An entry leaves its queue when it is decided, at bc 63 of the block before
+its own. Every end entry follows a start entry of its lane; an end alone is
+outside the interface.
 
 Reading no earlier than block B - 1 keeps a context from going stale while
 the ONU bursts elsewhere. An entry must be sent at least two blocks ahead of
@@ -551,11 +557,11 @@ commit and whose state has not yet been written, so the committed state
 stands. A commit waits for pending write-backs. A context read sees every
 commit and write-back completed before it, and none after it.
 
-``bmap_ready`` is a register. Out of reset it is high in cycle n+1 when,
-for every lane, the entries queued, the entry in the port register and the
-entry accepted in cycle n number three or fewer. The
-ready is therefore not decoded from the entry's lane field, which keeps the
-burst-map ports free of a combinational path.
+``bmap_ready`` is a register that follows the rule in the interface note
+(*Dykhtau-TR interfaces*, section Where requests meet). The entry accepted
+in cycle n counts against every lane, so the ready is not decoded from the
+entry's lane field, which keeps the burst-map ports free of a combinational
+path.
 
 
 Top cycle schedule
@@ -586,14 +592,14 @@ block's number in that cycle.
      - decided at bc 63 of block B - 1, at the lane port with the first
        word of block B (bc 1 at the lane, one register stage after the pins)
    * - write-back
-     - ``state_valid`` at bc 3, written from bc 5 in lane order, all eight
-       by bc 12
+     - ``state_valid`` at bc 3; granted one a cycle from bc 4, the lowest
+       ending lane first, and written one cycle after its grant, all by
+       bc 12
 
 Each burst-map entry acts after one full cycle at its queue head. A start
 reads its context only if it is at the head at bc 16 of block B - 1, so
 that all eight reads finish before the boundary. A lane's ``state_data``
-holds from ``state_valid`` until its next ``burst_end``, and the top reads
-it at write-back time rather than copying it.
+holds from ``state_valid`` until its next ``burst_end`` or lane reset.
 
 
 Clocks, resets and modes
