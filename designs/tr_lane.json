@@ -25,6 +25,7 @@
       "+test=swap",
       "+test=start_sweep",
       "+test=reset",
+      "+test=first_word",
       "+test=drain",
       "+test=faults",
       "+test=scan"

@@ -41,12 +41,13 @@ class Lane:
 
         # SAMPLE PATH
         # It sees the loop's registers and the lane's registered reset as they
-        # stand before this edge.
+        # stand before this edge; its port registers see the rst_n port.
         sample = self.samples.step({
             "smp_in_data": ins["smp_in_data"],
             "smp_in_valid": ins["smp_in_valid"],
             "burst_end": ins["burst_end"],
-            "rst_n": loop_now["lane_rst_n"],
+            "rst_n": ins["rst_n"],
+            "lane_rst_n": loop_now["lane_rst_n"],
             "nco_valid": loop_now["nco_valid"],
             "nco_mu": loop_now["nco_mu"],
             "nco_slip": loop_now["nco_slip"],

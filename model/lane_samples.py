@@ -169,7 +169,7 @@ class SamplePath:
         selected = self.tap_select()
         output = self.farrow_bank(self.farrow_stages[-1])
 
-        if ins.get("rst_n", 1):
+        if ins.get("lane_rst_n", 1):
             take, offset, mu, lack = self.sample_window(ins)
             given = self.sample_buffer(take)
             if take:

@@ -326,9 +326,10 @@ class BurstScheduler:
 
         # BURST MAP ROOM, from the counts before this edge
         room = True
+        taken = 1 if ins["bmap_valid"] and self.bmap_ready else 0    # accepted at this edge, whatever its lane
         for k, lane in enumerate(lanes):
             waiting = 1 if self.map_valid and (self.map_entry >> 20) & 7 == k else 0
-            room = room and len(lane.entries) + waiting + self.bmap_ready <= 3
+            room = room and len(lane.entries) + waiting + taken <= 3
 
         # ARBITRATION
         requests = sum(lane.requested << k for k, lane in enumerate(lanes))

@@ -16,6 +16,7 @@ module tr_lane_tb;
   localparam logic [7:0] OP_BINS = 8'd7;
   localparam logic [7:0] OP_RAMP = 8'd8;
   localparam logic [7:0] OP_SCAN = 8'd9;
+  localparam logic [7:0] OP_COUNT = 8'd10;
   localparam int SCANS = 4;
 
   // PORTS
@@ -84,9 +85,11 @@ module tr_lane_tb;
   int state_count, state_base, state_next;
   int probe_count, probe_base;
   int count_count, count_base;
+  int word_count, word_base, word_next;
 
   logic [63:0] sample_state;
   logic [63:0] noise_state;
+  logic        counting = 1'b0;    // every sample of a word carries its cycle number
 
   // CLOCK
   initial begin
@@ -246,6 +249,7 @@ module tr_lane_tb;
       case (entry[95:88])
         OP_VALID: smp_in_valid = entry[64];
         OP_RESET: rst_n = entry[64];
+        OP_COUNT: counting = entry[64];
         OP_DIV_START: begin
           div_start = 1'b1;
           if (pending_zero >= 0)
@@ -296,6 +300,8 @@ module tr_lane_tb;
     smp_in_data[63:0] = sample_state;
     sample_state = xorshift(sample_state);
     smp_in_data[127:64] = sample_state;
+    if (counting)
+      smp_in_data = {16{t[7:0]}};
 
     drive_bins(t);
   endtask
@@ -417,6 +423,14 @@ module tr_lane_tb;
     end
 
     check_probe(t);
+
+    // whole words
+    if (word_next < word_count && int'(run[word_base + 2 * word_next][127:96]) == t) begin
+      entry = run[word_base + 2 * word_next + 1];
+      if (smp_out_valid !== 1'b1 || smp_out_data !== entry)
+        fail($sformatf("cycle %0d: output word %h with valid %b, expected %h", t, smp_out_data, smp_out_valid, entry));
+      word_next = word_next + 1;
+    end
   endtask
 
   // SUMMARY
@@ -436,6 +450,8 @@ module tr_lane_tb;
       fail($sformatf("%0d of %0d state returns seen", state_next, state_count));
     if (probe_index != probe_count)
       fail($sformatf("%0d of %0d latency probes done", probe_index, probe_count));
+    if (word_next != word_count)
+      fail($sformatf("%0d of %0d output words compared", word_next, word_count));
     $display("%0d cycles, %0d valid output words", cycles, valid_words);
     if (probe_count > 0)
       $display("FIGURE loop_latency_ns %0.1f", longest * period_ns);
@@ -467,7 +483,7 @@ module tr_lane_tb;
     {event_count, event_base, window_count, window_base} = run[2];
     {valid_count, valid_base, status_count, status_base} = run[3];
     {state_count, state_base, probe_count, probe_base} = run[4];
-    {count_count, count_base} = run[5][63:0];
+    {word_count, word_base, count_count, count_base} = run[5];
     div_latency = int'(run[6][127:96]);
     expect_valid = run[6][64];
     expect_status = run[6][35:32];
@@ -475,6 +491,7 @@ module tr_lane_tb;
     valid_next = 0;
     status_next = 0;
     state_next = 0;
+    word_next = 0;
     for (int k = 0; k < 8; k++)
       count_words[k] = 0;
 

@@ -25,6 +25,7 @@ OP_CONTEXT = 6
 OP_BINS = 7
 OP_RAMP = 8
 OP_SCAN = 9
+OP_COUNT = 10
 
 LANE_MAGIC = 0x54524C31
 HEADER_WORDS = 8
@@ -91,6 +92,11 @@ def write_tables(path):
     words = ROT + BASE + [0] * 4 + [value for row in PROFILE for value in row]
     lines += [f"{word:08x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
+
+
+def counted_word(t):
+    """The input word of cycle t while the bench counts: the cycle number in every sample."""
+    return int.from_bytes(bytes([t & 0xFF]) * 16, "little")
 
 
 def signed(value, bits):
@@ -168,6 +174,7 @@ class LaneRun:
         self.first_word = None     # cycle of the first word written after the last reset
         self.watch = False         # keep the window's view of every edge
         self.checks = []           # conditions on the model's run that the scenario is built to meet
+        self.words = []            # cycles whose output word is compared whole
 
     def at(self, cycle, op, arg=0, data=0):
         assert 0 <= cycle < self.cycles, (self.name, cycle)
@@ -178,6 +185,9 @@ class LaneRun:
 
     def reset(self, cycle, value):
         self.at(cycle, OP_RESET, value)
+
+    def count(self, cycle, value=1):
+        self.at(cycle, OP_COUNT, value)
 
     def div_start(self, cycle):
         self.at(cycle, OP_DIV_START)
@@ -274,6 +284,7 @@ class Replay:
         self.block = None
         self.ramp = None
         self.bin_word = 0
+        self.counting = False
         self.written = []     # input words from run.first_word on, in the order the buffer takes them
 
     def open_block(self, t, delay, profile, count, spacing, untagged):
@@ -292,6 +303,8 @@ class Replay:
                 ins["smp_in_valid"] = arg & 1
             elif op == OP_RESET:
                 ins["rst_n"] = arg & 1
+            elif op == OP_COUNT:
+                self.counting = bool(arg & 1)
             elif op == OP_DIV_START:
                 ins["div_start"] = 1
             elif op == OP_BURST_START:
@@ -313,6 +326,8 @@ class Replay:
         low = self.sample
         self.sample = xorshift(self.sample)
         ins["smp_in_data"] = self.sample << 64 | low
+        if self.counting:
+            ins["smp_in_data"] = counted_word(t)
 
         ramp = self.ramp
         if ramp and t == ramp["next"]:
@@ -432,8 +447,11 @@ def expected(run, latency, outs):
     first_valid, valid_rows = changes("smp_out_valid")
     first_status, status_rows = changes("status")
     states = [(t, outs[t]["state_data"]) for t in range(check_from, run.cycles) if outs[t]["state_valid"]]
+    for t in run.words:
+        assert check_from <= t and outs[t]["smp_out_valid"], (run.name, t, "no output word to compare")
+    words = [(t, outs[t]["smp_out_data"]) for t in sorted(run.words)]
     return dict(windows=windows, first_valid=first_valid, valid=valid_rows, first_status=first_status,
-                status=status_rows, states=states)
+                status=status_rows, states=states, words=words)
 
 
 def write_run(run, latency, streams, probes=(), old_words=(), counts=()):
@@ -461,6 +479,11 @@ def write_run(run, latency, streams, probes=(), old_words=(), counts=()):
         count_rows += [line(first, last, excluded_first << 16 | excluded_last, samples), line(0, 0, 0, inputs)]
     n_counts, o_counts = section(count_rows)
     n_counts //= 2
+    word_rows = []
+    for t, value in streams["words"]:
+        word_rows += [line(t), word128(value)]
+    n_words, o_words = section(word_rows)
+    n_words //= 2
 
     sample, noise = seed_of(run.name, "samples"), seed_of(run.name, "noise")
     header = [
@@ -469,7 +492,7 @@ def write_run(run, latency, streams, probes=(), old_words=(), counts=()):
         line(n_events, o_events, n_windows, o_windows),
         line(n_valid, o_valid, n_status, o_status),
         line(n_state, o_state, n_probes, o_probes),
-        line(0, 0, n_counts, o_counts),
+        line(n_words, o_words if n_words else 0, n_counts, o_counts),
         line(latency, streams["first_valid"], streams["first_status"], 0),
         line(),
     ]
@@ -706,6 +729,49 @@ def mid_reset():
     return run
 
 
+def first_word():
+    """rst_n released while words stream, each word carrying its cycle number, and a burst end in the first cycle
+    with rst_n high."""
+    run = LaneRun("first_word", 160)
+    run.reset(0, 0)
+    run.valid(0, 1)
+    run.count(0)
+    run.div_start(4)
+    first = 9
+    run.reset(first, 1)
+    run.check_from = first
+
+    # a reset in mid-stream, with a burst end in its last cycle and another in the first cycle after it
+    stop = 60
+    second = stop + 8
+    run.reset(stop, 0)
+    run.burst_end(second - 1)
+    run.reset(second, 1)
+    run.burst_end(second)
+    for release in (first, second):
+        run.words += range(release + 10, release + 14)
+
+    def first_check(outs, kept, counts):
+        # the first output comes 10 cycles after the release, x0 from the second word taken, mu 0
+        for release, end in ((first, stop), (second, run.cycles)):
+            valid = [t for t in range(release, end) if outs[t]["smp_out_valid"]]
+            assert valid == list(range(release + 10, valid[-1] + 1)), (run.name, release, valid[:3])
+            for t in valid:
+                assert outs[t]["smp_out_data"] == counted_word(t - 9), (run.name, t)
+        # only the end in the first cycle with rst_n high is taken, and its word starts no drain
+        assert [t for t, out in enumerate(outs) if out["state_valid"]] == [second + 1], (run.name, "state return")
+        assert not any(out["status"] & 4 for out in outs), (run.name, "drain")
+
+        # the end tags the word of its own cycle, the first one written after the reset
+        model, replay = lane_model(), Replay(run, latency())
+        for t in range(second + 2):
+            model.step(dict(replay.drive(t)))
+        assert model.samples.entries[0][:2] == (counted_word(second), 1), (run.name, "tag")
+
+    run.checks.append(first_check)
+    return run
+
+
 def drain():
     """Bursts that end with two words or more in the buffer, with the tagged word in every entry in turn, an end
     without a word, slips inside drains, and a phase that chatters across a multiple of four samples."""
@@ -875,6 +941,7 @@ SCENARIOS = {
     "swap": swap,
     "start_sweep": start_sweep,
     "reset": mid_reset,
+    "first_word": first_word,
     "drain": drain,
     "faults": faults,
     "scan": scan,

@@ -686,7 +686,8 @@ def workload(sim):
 
 
 def queued(sim):
-    """Two starts queued on every lane, and every write-back read back over AHB."""
+    """Two starts queued on every lane, and every write-back read back over AHB. Then three entries for one lane
+    taken in three cycles, with none offered after them."""
     run = sim.run
     yield from power_on(sim)
     onus = onu_set(18, first=3, seed="queued")
@@ -715,7 +716,43 @@ def queued(sim):
         read_state(sim, onu.number, sim.now)
     at = run.deadline()
     yield lambda: sim.now >= at
+    yield from three_queued(sim)
     yield from finish(sim)
+
+
+def three_queued(sim):
+    """Three entries for lane 0 taken in three cycles, then none offered until the first start leaves its queue."""
+    run = sim.run
+    onus = [Onu(1, 3, 1.2, 200), Onu(2, 5, 2.6, -300)]
+    ready = program(sim, onus)
+    yield lambda: sim.now >= ready and sim.last.get("bmap_ready") == 1
+    start = sim.block() + 4
+    for word in (entry(1, 0, 1, start), entry(0, 0, 1, start + 1), entry(1, 0, 2, start + 2)):
+        run.at(sim.now, OP_MAP, 0, word)
+    lane_bins(sim, 0, onus[0], start)
+
+    # QUEUES BEFORE EACH EDGE
+    # The entries queued by lane, the lane of the entry in the port register and bmap_ready, in every cycle.
+    scheduler = sim.model.model.scheduler
+
+    def snapshot():
+        port = (scheduler.map_entry >> 20) & 7 if scheduler.map_valid else None
+        return sim.now, [len(lane.entries) for lane in scheduler.lanes], port, sim.last["bmap_ready"]
+
+    seen = [snapshot()]
+    while max(counts[0] for _, counts, _, _ in seen) < 3 or seen[-1][1][0] == 3:
+        yield 1
+        seen.append(snapshot())
+
+    # An entry in the port register now was accepted in the cycle before, whatever its lane.
+    for (_, counts, port, _), (cycle, _, taken, ready) in zip(seen, seen[1:]):
+        room = all(count + (port == k) + (taken is not None) <= 3 for k, count in enumerate(counts))
+        assert ready == room, (run.name, cycle, "bmap_ready against its rule")
+    assert all(ready for _, _, _, ready in seen), (run.name, "bmap_ready fell with three entries queued")
+
+    lane_bins(sim, 0, onus[1], start + 2)
+    run.at(sim.now, OP_MAP, 0, entry(0, 0, 2, start + 5))
+    yield from wait_block(sim, start + 6)
 
 
 def moves(sim):

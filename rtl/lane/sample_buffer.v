@@ -3,7 +3,8 @@ module sample_buffer #(
     parameter EB_DEPTH = 12
 ) (
     input  wire         clk,
-    input  wire         rst_n,
+    input  wire         rst_n,                // port level, gates the port registers
+    input  wire         lane_rst_n,
     input  wire         scan_en,              // opens the entries' clock gates while the chains shift
     input  wire [127:0] smp_in_data,
     input  wire         smp_in_valid,
@@ -95,7 +96,7 @@ module sample_buffer #(
     wire drain_more = (level_next > {{(LEVEL_WIDTH-2){1'b0}}, 2'd1});
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!lane_rst_n) begin
             write_pointer <= {{(EB_DEPTH-1){1'b0}}, 1'b1};
             read_pointer <= {{(EB_DEPTH-1){1'b0}}, 1'b1};
             level <= {LEVEL_WIDTH{1'b0}};
@@ -154,11 +155,11 @@ module sample_buffer #(
     // WRITE POINTER CHECKS
     // The pointer advances in the clk_smp cycle after every accepted word, holds otherwise, and restarts at
     // entry 0 after reset. Its paths carry no multicycle exception.
-    write_pointer_step: assert property (@(posedge clk) rst_n && write_accept |=>
+    write_pointer_step: assert property (@(posedge clk) lane_rst_n && write_accept |=>
         write_pointer == {$past(write_pointer[EB_DEPTH-2:0]), $past(write_pointer[EB_DEPTH-1])});
-    write_pointer_hold: assert property (@(posedge clk) rst_n && !write_accept |=>
+    write_pointer_hold: assert property (@(posedge clk) lane_rst_n && !write_accept |=>
         write_pointer == $past(write_pointer));
-    write_pointer_reset: assert property (@(posedge clk) !rst_n |=>
+    write_pointer_reset: assert property (@(posedge clk) !lane_rst_n |=>
         write_pointer == {{(EB_DEPTH-1){1'b0}}, 1'b1});
 
 endmodule

@@ -180,7 +180,8 @@ module tr_lane #(
         .EB_DEPTH (EB_DEPTH)
     ) u_buffer (
         .clk             (clk_smp),
-        .rst_n           (lane_rst_n),
+        .rst_n           (rst_n),
+        .lane_rst_n      (lane_rst_n),
         .scan_en         (scan_en),
         .smp_in_data     (smp_in_data),
         .smp_in_valid    (smp_in_valid),

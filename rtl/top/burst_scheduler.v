@@ -61,11 +61,12 @@ module burst_scheduler (
     reg [20:0] map_entry;      // {kind, onu, block}
     reg [7:0]  map_push;       // the entry taken in the last cycle, by lane
     reg [7:0]  room;
+    wire       map_take = bmap_valid && bmap_ready;    // an entry accepted in this cycle, for any lane
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1)
-            room[i] = !(queue_fill[4*i+3] || (queue_fill[4*i+2] && (map_push[i] || bmap_ready))
-                        || (queue_fill[4*i+1] && map_push[i] && bmap_ready));
+            room[i] = !(queue_fill[4*i+3] || (queue_fill[4*i+2] && (map_push[i] || map_take))
+                        || (queue_fill[4*i+1] && map_push[i] && map_take));
     end
 
     always @(posedge clk_smp) begin
