@@ -58,7 +58,7 @@ REPORT_SCRIPTS := flow/scripts/metal_eco.tcl flow/scripts/report_timing.tcl flow
     flow/scripts/top_image.tcl flow/scripts/unit_picture.tcl flow/scripts/handoff_gds.py \
     flow/scripts/readback_views.tcl flow/scripts/hold_census.tcl flow/scripts/hold_census.py \
     flow/scripts/grt_correlation.tcl flow/scripts/grt_correlation.py flow/scripts/hold_cells.py \
-    flow/scripts/pending_row.py flow/scripts/spare_table.py
+    flow/scripts/pending_row.py flow/scripts/readback_rule.py flow/scripts/spare_table.py
 FLOW_SCRIPTS.tr_lane := $(filter-out flow/scripts/top_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 FLOW_SCRIPTS.tr_top := $(filter-out flow/scripts/lane_% $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
 
@@ -266,7 +266,7 @@ tr_top-early-synth: $(call stamp,tr_top,synth)
 # The benches, the lane's flow through placement with its floorplan check, the early sign-off runs of both
 # levels and the equivalence of the placed lane with its RTL.
 .PHONY: ci
-ci: bench tr_lane-check tr_lane-early tr_lane-equiv tr_top-early-synth
+ci: bench tr_lane-check tr_lane-early tr_lane-equiv tr_top-early-synth readback-rule-faults
 
 .PHONY: clean
 clean:
@@ -368,7 +368,7 @@ HANDOFF_TOLERANCE_PS := 5
 KIT_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 HANDOFF_SCRIPTS := flow/scripts/export_layout.tcl flow/scripts/write_views.tcl flow/scripts/handoff_gds.py \
-    flow/scripts/readback_views.tcl
+    flow/scripts/readback_views.tcl flow/scripts/readback_rule.py
 
 # What the read-back links each level against, by corner.
 HANDOFF_LEFS.tr_lane := $(KIT_LEFS)
@@ -393,8 +393,8 @@ endef
 
 # $(call readback,LEVEL): a fresh session a corner links the netlist against the views, reads both modes with the
 # parasitics and compares the worst slack with the level's sign-off run. A row readback-LEVEL in signoff/pending
-# covers only the slack differences whose mode and check it names together (such as "shift hold"); any other
-# fault still fails.
+# excuses a slack difference only where it names its corner, mode, check, side and size, as in "SS shift hold
+# 15.8 ps below sign-off", and up to that size; any other fault fails, and so does an excuse that no fault needs.
 define readback
 $(foreach corner,$(HANDOFF_CORNERS),\
     LEVEL=$(1) CORNER=$(corner) LEFS="$(HANDOFF_LEFS.$(1))" LIBS="$(call HANDOFF_LIBS.$(1),$(corner))" \
@@ -406,18 +406,28 @@ $(foreach corner,$(HANDOFF_CORNERS),\
     $(call pnr_script,flow/scripts/readback_views.tcl,$(HANDOFF.$(1))/logs/readback_$(corner).log) &&) true
 cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF.$(1))/logs/readback_$(corner).rpt) > $(HANDOFF.$(1))/logs/readback.rpt
 @grep "^READ-BACK\|^FAULT\|^func\|^shift" $(HANDOFF.$(1))/logs/readback.rpt
-@row=`python3 flow/scripts/pending_row.py signoff/pending readback-$(1)`; \
-    other=`grep "^FAULT" $(HANDOFF.$(1))/logs/readback.rpt | while read -r word mode check rest; do \
-        case "$$rest:$$row" in "slack differs"*:*"$$mode $$check"*) ;; *) echo "$$mode $$check";; esac; done | wc -l`; \
-    if [ `grep -c "^READ-BACK PASS" $(HANDOFF.$(1))/logs/readback.rpt` -ne $(words $(HANDOFF_CORNERS)) ]; then \
-        if [ -z "$$row" ]; then echo "READ-BACK FAIL $(1)"; exit 1; fi; \
-        if [ "$$other" -ne 0 ]; then echo "READ-BACK FAIL $(1): $$other faults that the pending row does not name"; exit 1; fi; \
-        echo "READ-BACK OPEN $(1): listed as pending: $$row"; \
-    elif [ -n "$$row" ]; then \
-        echo "READ-BACK FAIL $(1): every corner passes, but the pending row readback-$(1) still lists a miss"; exit 1; \
-    fi
+@python3 flow/scripts/readback_rule.py $(HANDOFF.$(1))/logs/readback.rpt signoff/pending $(1) $(HANDOFF_CORNERS)
 mv $(HANDOFF.$(1))/logs/readback.rpt $(HANDOFF.$(1))/readback.rpt
 endef
+
+# The read-back rule on written reports: each of these must fail, and a fault that the row covers stays open.
+READBACK_CASES := tests/cases/readback
+READBACK_FAULTS := uncovered:pending larger:pending opposite:pending other:pending stale:pending missing:pending \
+    covered:pending_extra
+
+.PHONY: readback-rule-faults
+readback-rule-faults:
+	@status=0; \
+	$(foreach fault,$(READBACK_FAULTS),\
+	    verdict=`python3 flow/scripts/readback_rule.py $(READBACK_CASES)/$(word 1,$(subst :, ,$(fault))).rpt \
+	        $(READBACK_CASES)/$(word 2,$(subst :, ,$(fault))) tr_top $(HANDOFF_CORNERS) | head -1`; \
+	    case "$$verdict" in ("READ-BACK FAIL tr_top"*) echo "$(fault): caught: $$verdict";; \
+	        (*) echo "$(fault): not caught: $$verdict"; status=1;; esac;) \
+	verdict=`python3 flow/scripts/readback_rule.py $(READBACK_CASES)/covered.rpt $(READBACK_CASES)/pending tr_top \
+	    $(HANDOFF_CORNERS)` || status=1; \
+	case "$$verdict" in "READ-BACK OPEN tr_top"*) echo "covered:pending: open";; \
+	    *) echo "covered:pending: $$verdict"; status=1;; esac; \
+	exit $$status
 
 .PHONY: views tr_lane-handoff tr_top-handoff
 views: tr_lane-handoff tr_top-handoff
@@ -460,7 +470,7 @@ $(HANDOFF.tr_top)/readback.rpt: $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(
 # checks and the hand-off views. The lane's run goes on while the top is laid out, and the top's run reads the
 # lane's. Every check runs even where an earlier one failed, and the target fails if any did.
 OWN_CHECKS := tr_lane-check-routed tr_top-check-eco spare-fault tr_lane-equiv tr_top-equiv tr_lane-clocks tr_top-clocks \
-    four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop hold-census views
+    four-state scan-shift-tr_lane scan-shift-tr_top flat-timing outline-drop hold-census readback-rule-faults views
 
 .PHONY: signoff signoff-tr_lane signoff-tr_top
 signoff:

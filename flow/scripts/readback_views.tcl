@@ -213,7 +213,8 @@ dict for {mode sdc} $sdcs {
         set difference [expr {$slack - $figure}]
         puts $out [format "%-6s %-5s %10.1f %10.1f %+10.1f" $mode $check $slack $figure $difference]
         if {abs($difference) > $::env(TOLERANCE_PS)} {
-            fault "$mode $check slack differs from sign-off by more than $::env(TOLERANCE_PS) ps"
+            fault "$corner $mode $check slack differs from sign-off by [format %+.1f $difference] ps, more than\
+                $::env(TOLERANCE_PS) ps"
         }
     }
 }
