@@ -204,8 +204,8 @@ if {[dict size $second_stages]} {
 
 # SCAN ENABLE TO THE LANES
 # scan_en comes in at the middle of the north edge and reaches the lanes' pins along the row, up to 390 um
-# away, where each lane allows it 400 ps after its own clock. On the same net as the 6,000 top scan flops the
-# lane pins ended deep in the repair's buffer tree and missed by 104 ps (run r08). They get a net of their own,
+# away. The constraints hold scan_en by case analysis in both modes and give it no budget, so only the
+# electrical limits bind these wires. The lane pins get a net of their own, apart from the 6,000 top scan flops,
 # driven by a buffer at the port, which the placement's repair then buffers along the row.
 set se_net [$block findNet scan_en]
 set se_box [[$block findBTerm scan_en] getBBox]
