@@ -57,12 +57,13 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 
 # ROUTING
 # Detailed routing starts only from a global route without overflow that misses setup by 10 ps at most. Repair at
-# global route aims for 10 ps of setup slack. At a margin of 0 its last sizing pass may give the slack of met paths
+# global route aims for 30 ps of setup slack, so that the routed lane keeps its setup goal of +24.1 ps at sign-off,
+# which global route reads about 5 ps low. At a margin of 0 its last sizing pass may give the slack of met paths
 # to area, which took release 1.0's lane from +16.9 to +4.4 ps there.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/lane_route_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/lane_route_gate.tcl
 export LANE_ROUTE_SETUP_MISS = 10
-export LANE_ROUTE_SETUP_MARGIN = 10
+export LANE_ROUTE_SETUP_MARGIN = 30
 
 # SPARE CELLS
 # Groups as the plan gives them (Spare cells): a 4 by 6 grid of logic groups over the core, so that every point of
