@@ -78,6 +78,7 @@ set y [expr {[$core yMax] - 2 * $row_height}]
 $smp_select swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
 place_fixed [list $smp_select] $x $y
 set root_cells [list $smp_select]
+set divider_flops {}
 foreach divider $::top_dividers {
     lassign $divider clock select flop divided_input
     set y [expr {$y - $row_height}]
@@ -116,6 +117,45 @@ foreach divider $::top_dividers {
     lappend cells $driver
     place_fixed $cells $x $y
     lappend root_cells {*}$cells
+    lappend divider_flops $flop
+}
+
+# DIVIDER INPUTS
+# A divider flop is clocked at the root, some 450 ps ahead of the main tree's registers that feed it, so its
+# input cone must be short. Placement timed it with ideal clocks and left it wherever the counter's other loads
+# drew it. The cone's cells and registers are moved beside the root before the tree is built.
+proc top_input_cone {inst depth kept} {
+    set cone {}
+    if {$depth == 0} {
+        return $cone
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        # Drivers of wide nets, such as the scan_mode buffers, stay where their other loads are.
+        set source [$driver getInst]
+        if {$source in $kept || [$source isFixed] || [$source getName] in $cone
+            || [llength [[$iterm getNet] getITerms]] > 8} {
+            continue
+        }
+        lappend cone [$source getName]
+        if {![[$source getMaster] isSequential]} {
+            lappend cone {*}[top_input_cone $source [expr {$depth - 1}] $kept]
+        }
+    }
+    return [lsort -unique $cone]
+}
+set cone_y [expr {$y - 2 * $row_height}]
+foreach flop $divider_flops {
+    foreach name [top_input_cone $flop 4 $root_cells] {
+        [$block findInst $name] setLocation $x $cone_y
+        utl::info FLW 976 "Divider input cell $name moved beside the root."
+    }
 }
 $hclk_select swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
 place_fixed [list $hclk_select] $x [expr {$y - $row_height}]
