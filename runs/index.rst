@@ -508,3 +508,14 @@ something have a record in this folder.
      - 0
      - 4,901 lane, 5,818 top
      - :doc:`r34-release`
+   * - r35
+     - ac2e601 to ff8f8da
+     - both
+     - layout trials of the port mends: the lane under its setup goal with release 1.3's flow (+20.0 ps), kept with repair at global route aiming for 30 ps (+45.7 ps); the top under its goal (+65.0 ps, the divider flop's input cone far from the root), kept with that cone moved beside the root (+126.4 ps); read-back of both levels passing at every corner on the main build
+     - +0.046 lane, +0.126 top
+     - 0
+     - +0.011 lane, +0.014 top
+     - 0
+     - —
+     - 4,903 lane, 5,731 top
+     - :doc:`r35-port-mends-layout`
