@@ -107,7 +107,8 @@ Read-back
 ``make views`` on the main build of t3 and t5, with the trials' sign-off
 reports in place of whole runs, passes at every corner at both levels: the
 top's shift-mode hold at SS reads 24.7 ps against sign-off's 24.3 ps, and
-no figure differs by more than 0.7 ps. Release 1.3's miss there, which came
+the largest difference is 1.3 ps (the top's functional setup and hold at
+SS), 0.7 ps in the lane. Release 1.3's miss there, which came
 from the two timers taking different reference registers for the port
 delays, does not show on these layouts. With the pending row of that miss
 still in place, the rule read ``READ-BACK FAIL tr_top: every corner passes,
