@@ -526,6 +526,10 @@ foreach {sram cell} $::top_sram_leaves {
             set inverted [expr {!$inverted}]
         }
         set net [[$driver findITerm A] getNet]
+        set above [$net getFirstOutput]
+        if {$above eq "NULL" || [[$above getInst] getName] in $::top_tree_cells} {
+            break
+        }
         if {$inverted} {
             continue
         }
