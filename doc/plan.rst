@@ -644,7 +644,9 @@ check, run r22). The tree builder balances the gated branches against the
 rest of the clk_smp tree.
 
 In each level the divider flops and their muxes stand at the clk_smp entry
-ahead of the clk_smp tree, on fast cells fixed at the clock pin. Both
+ahead of the clk_smp tree, on fast cells fixed at the clock pin. A divider
+flop is thus clocked about 450 ps ahead of the registers that feed it, so at
+the top the registers and gates of its input cone are placed beside it. Both
 levels' trees take SLVT buffers (since release 1.2). In the lane the clk_smp
 leaves sit near 285 ps from the lane pin and the divided leaves within 20 ps
 of them (near 340 ps with the RVT buffers of release 1.1). At the top a

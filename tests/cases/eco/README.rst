@@ -43,7 +43,9 @@ ends with two drivers or with loads and no driver, if detailed routing leaves a 
 has moved.
 
 The top's cases name cells of its netlist by their generated names, which hold only for the layout that they
-were written for (release 1.3).
+were written for: release 1.3, commit 2edd97d, where run r32 applied them. On later layouts the same names may
+name other cells, so the top's lists are written again for the layout at hand. The lane's case names a register
+and a port, which keep their names.
 
 Cases
 -----
