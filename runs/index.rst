@@ -519,3 +519,14 @@ something have a record in this folder.
      - —
      - 4,903 lane, 5,731 top
      - :doc:`r35-port-mends-layout`
+   * - r36
+     - ff8f8da
+     - both
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels, every own check passing but the top's clock report (clk_det across the hierarchy 111.1 ps, over 100: bin SRAM leaves climbed onto the root's last delay cell) and the read-back (stale pending row, as designed)
+     - +0.046 lane, +0.126 top
+     - 0
+     - +0.011 lane, +0.014 top
+     - —
+     - 0
+     - 4,903 lane, 5,731 top
+     - :doc:`r36-make-signoff`
