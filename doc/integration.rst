@@ -11,8 +11,10 @@ flat timing, ECOs and checks that look inside the top.
 
 The figures that depend on the layout are kept in one table at the end
 (`Figures as built`_), each with the run that made it. They come from run
-r31, which rebuilt release 1.3's levels (the layouts of commit 680cdb9)
-from a clean checkout and signed them off.
+r37, which built the levels of commit 20c4d62 from a clean checkout and
+signed them off; the middle group of north pins and the bump centres were
+read on run r31's layouts, which have the same outline and were made by the
+same pin and bump scripts.
 The rules and budgets in the other sections are part of the design.
 
 Hand-off views
@@ -101,8 +103,10 @@ reads 15.8 ps below sign-off's: in shift mode at SS the router's timer takes
 the port delays and sign-off ``scan_lockup2/CLK`` (449.3 ps), both by the
 constraints' rule of the register nearest the mean clock arrival, so the
 read-back times the input ports' hold against a reference 20.7 ps earlier.
-This is listed as open with release 1.3, and the read-back is the more
-pessimistic of the two.
+That was listed as open with release 1.3. On those of run r37 both levels
+pass at every corner, and no figure differs from sign-off by more than 1.3
+ps. The reference register is still chosen by each timer for itself, so
+another layout can show such a difference again.
 
 Not done: a chip-level DRC or LVS with these views, and timing views of the
 shift mode
@@ -655,15 +659,12 @@ The SRAM models are typical-only, so these figures are estimates:
 Figures as built
 ----------------
 
-Run r31 is one ``make signoff`` from a clean checkout of release 1.3's
-layouts (commit 680cdb9). It built and signed off the lane and then the top
-on that lane, and ran flat timing, the scan checks, the hold census and the
-read-back, which stopped the run on the top's shift-mode hold at SS (see
-the read-back row). Run r33 repeated it from a clean checkout of the
-release commit 2edd97d, with that miss listed, and every check passed; its
-layouts and figures are byte for byte run r31's. Release 1.3 added the
-spare cells and kept release 1.2's outlines, pins, bumps and placement
-grids. Slack is at SS for setup and at FF for hold unless stated.
+Run r37 is one ``make signoff`` from a clean checkout of commit 20c4d62.
+It built and signed off the lane and then the top on that lane, and ran
+flat timing, the scan checks, the hold census and the read-back, and every
+check passed. The layouts keep release 1.3's outlines, pins, bumps, spare
+groups and placement grids. Slack is at SS for setup and at FF for hold
+unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -675,11 +676,11 @@ grids. Slack is at SS for setup and at FF for hold unless stated.
    * - outline
      - 76.41 x 121.5 um
      - 758.97 x 206.01 um
-     - r31
+     - r37
    * - north pins, x
      - 4.668 to 71.772 um
      - 77.244 to 752.172 um
-     - r31
+     - r37
    * - middle group of north pins, x
      -
      - 362.220 to 380.268 um
@@ -687,11 +688,11 @@ grids. Slack is at SS for setup and at FF for hold unless stated.
    * - west pins, y
      -
      - 9.996 to 38.412 um
-     - r31
+     - r37
    * - east pins, y
      -
      - 127.644 to 128.988 um
-     - r31
+     - r37
    * - bump centres
      -
      - VDD at x = 29.296 + 50k um (k = 0 to 14), VSS at x = 54.296 + 50k um
@@ -699,85 +700,81 @@ grids. Slack is at SS for setup and at FF for hold unless stated.
        bumps, each over two M9 pin shapes
      - r31
    * - clk_smp at the level's port registers, SS / TT / FF
-     - 251.2 / 187.2 / 151.6 ps
-     - 446.9 / 330.6 / 265.1 ps
-     - r31
+     - 251.9 / 187.1 / 150.8 ps
+     - 469.9 / 346.7 / 277.2 ps
+     - r37
    * - clk_det at the level's port registers, SS / TT / FF
-     - 249.8 / 186.9 / 153.5 ps
-     - 497.6 / 347.4 / 264.8 ps
-     - r31
+     - 249.8 / 186.4 / 152.7 ps
+     - 509.6 / 363.8 / 281.6 ps
+     - r37
    * - clk_loop at the lane's port registers, SS / TT / FF
-     - 249.3 / 180.7 / 142.4 ps
+     - 248.6 / 180.2 / 142.0 ps
      -
-     - r31
+     - r37
    * - hclk at the top's port registers, SS / TT / FF
      -
-     - 890.5 / 652.9 / 519.4 ps
-     - r31
+     - 947.2 / 692.7 / 549.5 ps
+     - r37
    * - scan_clk at the level's port registers in shift, SS
-     - 253.7 ps
-     - 476.0 ps
-     - r31
+     - 254.3 ps
+     - 496.6 ps
+     - r37
    * - lane registers from the top's ``clk_smp`` pin, SS
      -
-     - 481.3 ps clk_smp, 489.7 ps divided clocks
-     - r31
+     - 484.1 ps clk_smp, 487.1 ps divided clocks
+     - r37
    * - clk_smp registers across the hierarchy, first to last, SS
      -
-     - 84.8 ps (the input stage 430.0 to 441.6 ps, the capture stage 454.5
-       to 470.8 ps, the lanes' registers 473.0 to 481.3 ps, the main tree
-       496.1 to 514.8 ps)
-     - r31
+     - 75.2 ps (the top's registers, port stages included, 457.7 to 532.8
+       ps, mean 504.5 ps; the lanes' registers 477.2 to 484.1 ps)
+     - r37
    * - worst slack, setup / hold
-     - +40.2 / +7.8 ps
-     - +134.1 / +7.9 ps
-     - r31
+     - +45.7 / +10.8 ps
+     - +132.7 / +12.0 ps
+     - r37
    * - worst slack across the hierarchy, setup / hold
      -
-     - +40.2 / +7.1 ps
-     - r31
+     - +53.3 / +10.8 ps
+     - r37
    * - read-back against sign-off, largest difference
-     - 0.2 ps
-     - 0.9 ps, but 15.8 ps below sign-off in shift-mode hold at SS, where
-       the two timers take different reference registers for the port
-       delays (open, listed). Release 1.2's difference in shift-mode setup
-       (`Reconvergence credit in shift mode`_) no longer shows.
-     - r31 databases, with sign-off's extraction
+     - 0.7 ps
+     - 1.3 ps (functional setup and hold at SS)
+     - r37 databases, with sign-off's extraction
    * - scan chains 0 to 7, stages
      - 716, 715, 716, 716, 715, 716, 715, 716
      - 6515, 6508, 6515, 6515, 6507, 6516, 6507, 6515, of which 787 or 788
        in the top's segment
-     - r31 netlists
+     - r37 netlists
    * - inverting chains
      - 1, 4, 6
      - 0, 2, 3, 4, 6, 7
-     - r31 netlists
+     - r37 netlists
    * - standard cell area
-     - 4,900.7 um2
-     - 5,817.6 um2, without the lanes and SRAMs
-     - r31
+     - 4,903.3 um2
+     - 5,709.2 um2, without the lanes and SRAMs
+     - r37
    * - hold buffers
-     - 523
-     - 2,423, without the lanes' own
-     - r31
+     - 528
+     - 2,210, without the lanes' own
+     - r37
    * - spare cells
      - 26 groups, 424 cells, 53.8 um2
      - 50 groups, 816 cells, 103.8 um2
-     - r31
+     - r37
    * - static drop, VDD / VSS
-     - 0.41% / 0.41%
-     - 1.45% / 1.31%
-     - r31
+     - 0.30% / 0.31%
+     - 1.45% / 1.28%
+     - r37
    * - static drop of top and lane added, VDD / VSS
      -
-     - 1.85% / 1.72%
-     - r31
+     - 1.75% / 1.59%
+     - r37
    * - power at TT
-     - 15.24 mW, on the lane testbench's latency run
-     - 184.3 mW on the sustained workload, of which the top's logic
-       22.1 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 15.24 mW
-     - r31
+     - 15.34 mW, on the lane testbench's latency run
+     - 185.0 mW on the sustained workload, of which the top's logic
+       21.9 mW, the SRAMs 40.3 mW (estimate) and the lanes 8 x 15.34 mW
+     - r37
    * - samples per clk_smp cycle on the workload
      -
      - 63.933
-     - r31
+     - r37

@@ -530,3 +530,14 @@ something have a record in this folder.
      - 0
      - 4,903 lane, 5,731 top
      - :doc:`r36-make-signoff`
+   * - r37
+     - 20c4d62
+     - both
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels, every own check passing, read-back passing at every corner with no pending row
+     - +0.046 lane, +0.133 top
+     - 0
+     - +0.011 lane, +0.012 top
+     - —
+     - 0
+     - 4,903 lane, 5,709 top
+     - :doc:`r37-make-signoff`

@@ -12,7 +12,7 @@ from three context SRAMs at every burst, and has AHB-Lite registers.
 
 ![Routed top with its eight lanes and eleven SRAMs](doc/images/tr_top.png)
 
-The routed top of release 1.3 (run r31, layouts of commit 680cdb9): the
+The routed top of run r37 (layouts of commit 20c4d62): the
 eight lanes along the south edge, the context SRAMs in the west column, the
 bin SRAMs in the middle of the north strip, the top's units each in their
 own colour and the spare groups as small marks in one more colour along
@@ -32,9 +32,36 @@ signoff` (a clone does not always carry the tags).
 - Release 1.2: commit `5f32b98` (tag `v1.2`), runs r26 and r28 (`make
   signoff`) and r27 (`--release`).
 - Release 1.3: commit `2edd97d` (tag `v1.3`), which builds the layouts of
-  commit 680cdb9 unchanged, as do the later commits. Runs r31 and r33
-  (`make signoff` from fresh clones of 680cdb9 and 2edd97d), r32 (the
-  metal-only ECO rehearsal) and r34 (`--release`).
+  commit 680cdb9 unchanged. Runs r31 and r33 (`make signoff` from fresh
+  clones of 680cdb9 and 2edd97d), r32 (the metal-only ECO rehearsal) and
+  r34 (`--release`).
+- Since release 1.3 (no release yet): commit `20c4d62` builds the current
+  layouts, as do the later commits, which change documents and run records
+  only. Run r37 is `make signoff` from a fresh clone of it: SIGNOFF PASS at
+  both levels and every own check passing. Runs r35 (layout trials) and r36
+  (`make signoff` on commit ff8f8da, which the clock report and the stale
+  read-back row failed) led to it. No `--release` run was made.
+
+Since release 1.3 the lane takes the sample word and the `burst_end` of the
+first cycle with `rst_n` high, which it dropped before (interface note,
+Resets), and `bmap_ready` counts only an entry that was offered, so it no
+longer falls every other cycle while a lane holds three entries (interface
+note, Where requests meet). Both are RTL changes, so both levels were laid
+out again rather than patched by metal. With them:
+
+- The hand-off read-back's pending row excuses a difference only at the
+  corner, mode and check that it names, in its direction and up to its
+  figure (`make readback-rule-faults` shows the rule failing on reports
+  that the row does not cover). The current layouts pass the read-back at
+  every corner, so the row is gone.
+- The lane's repair at global route aims for 30 ps of setup, above the
+  lane's goal: at 10 ps the mended lane signed off at +20.0 ps (run r35).
+- At the top the divider flop's input cone is placed beside the clock
+  root, where the flop is clocked about 450 ps ahead of the main tree: left
+  where placement put it, it took the top to +65.0 ps (run r35).
+- An SRAM clock leaf climbing the top's tree for hold no longer steps onto
+  the root's delay chain: it did in run r36 and made clk_det span 111.1 ps
+  across the hierarchy.
 
 Release 1.3 lays spare cells and a metal-programmable revision into both
 levels' base layers, so that a fault found after the masks are made can be
@@ -43,41 +70,36 @@ change to the spare cells and the check that a change touched metal only.
 The function is that of release 1.2; the one RTL change puts the ID
 register's revision byte (0x01) on tie pairs.
 
-| figure | 1.0, run r17 | 1.1, run r23 | 1.2, run r26 | 1.3, run r31 | 1.3 goal | state |
-|---|---|---|---|---|---|---|
-| lane die area | 9,698 um2 | 9,698 um2 | 9,284 um2 | 9,284 um2 | <= 9,350 um2 | met |
-| top die area | 160,647 um2 | 160,647 um2 | 156,355 um2 | 156,355 um2 | <= 157,000 um2 | met |
-| lane utilization | 53.9% | 51.7% | 53.7% | 54.0% | 54% +- 0.5 | met |
-| lane spare cells | none | none | none | 26 groups, 424 cells, 53.8 um2 (1.1%) | >= 1%, every point within 20 um | met, furthest 17.5 um |
-| top spare cells | none | none | none | 50 groups, 816 cells, 103.8 um2 (1.8%) | >= 1%, every point of the strip within 40 um, 8 flops by the register slave | met, furthest 38.0 um, 8 flops |
-| revision on tie pairs | none | none | none | 8 pairs, reads 0x01 | metal alone sets it | met (rehearsed, run r32) |
-| lane hold buffers, routed | 842 (r19) | 805 | 770 | 523 | <= 842 | met |
-| top hold buffers, routed | 15,377 (r19) | 7,654 | 2,793 | 2,423 | <= 4,000 | met |
-| lane cell area | 5,106 um2 | 4,904.1 um2 | 4,868.4 um2 | 4,900.7 um2 | <= 4,922.2 um2 | met |
-| top cell area | 6,897 um2 | 6,079.3 um2 | 5,867.1 um2 | 5,817.6 um2 | <= 5,971.6 um2 | met |
-| lane power at TT | 17.55 mW | 15.42 mW | 15.30 mW | 15.24 mW | <= 15.35 mW | met |
-| top power at TT | 205.6 mW | 187.55 mW | 184.76 mW | 184.27 mW | <= 185.3 mW | met |
-| lane setup at SS | +11.6 ps | +30.1 ps | +34.9 ps | +40.2 ps | >= +24.1 ps | met |
-| top setup at SS | +77.7 ps | +39.2 ps | +133.2 ps | +134.1 ps | >= +77.7 ps | met |
+| figure | 1.0, run r17 | 1.1, run r23 | 1.2, run r26 | 1.3, run r31 | now, run r37 | goal | state now |
+|---|---|---|---|---|---|---|---|
+| lane die area | 9,698 um2 | 9,698 um2 | 9,284 um2 | 9,284 um2 | 9,284 um2 | <= 9,350 um2 | met |
+| top die area | 160,647 um2 | 160,647 um2 | 156,355 um2 | 156,355 um2 | 156,355 um2 | <= 157,000 um2 | met |
+| lane utilization | 53.9% | 51.7% | 53.7% | 54.0% | 54.1% | 54% +- 0.5 | met |
+| lane spare cells | none | none | none | 26 groups, 424 cells, 53.8 um2 (1.1%) | 26 groups, 424 cells, 53.8 um2 (1.1%) | >= 1%, every point within 20 um | met, furthest 17.5 um |
+| top spare cells | none | none | none | 50 groups, 816 cells, 103.8 um2 (1.8%) | 50 groups, 816 cells, 103.8 um2 (1.8%) | >= 1%, every point of the strip within 40 um, 8 flops by the register slave | met, furthest 38.0 um, 8 flops |
+| revision on tie pairs | none | none | none | 8 pairs, reads 0x01 | 8 pairs, reads 0x01 | metal alone sets it | met (rehearsed on 1.3, run r32) |
+| lane hold buffers, routed | 842 (r19) | 805 | 770 | 523 | 528 | <= 842 | met |
+| top hold buffers, routed | 15,377 (r19) | 7,654 | 2,793 | 2,423 | 2,210 | <= 4,000 | met |
+| lane cell area | 5,106 um2 | 4,904.1 um2 | 4,868.4 um2 | 4,900.7 um2 | 4,903.3 um2 | <= 4,922.2 um2 | met |
+| top cell area | 6,897 um2 | 6,079.3 um2 | 5,867.1 um2 | 5,817.6 um2 | 5,709.2 um2 | <= 5,971.6 um2 | met |
+| lane power at TT | 17.55 mW | 15.42 mW | 15.30 mW | 15.24 mW | 15.34 mW | <= 15.35 mW | met |
+| top power at TT | 205.6 mW | 187.55 mW | 184.76 mW | 184.27 mW | 184.96 mW | <= 185.3 mW | met |
+| lane setup at SS | +11.6 ps | +30.1 ps | +34.9 ps | +40.2 ps | +45.7 ps | >= +24.1 ps | met |
+| top setup at SS | +77.7 ps | +39.2 ps | +133.2 ps | +134.1 ps | +132.7 ps | >= +77.7 ps | met |
 
 The goals stand in `signoff/tr_lane.toml` and `signoff/tr_top.toml`, written
-before the first layout run of this release (commit 295292a) and not moved
+before the first layout run of release 1.3 (commit 295292a) and not moved
 since; the cell-area goals are release 1.2's figures plus the plan's spare
-cells and revision ties. The hold bounds are in `make hold-census`.
+cells and revision ties. The hold bounds are in `make hold-census`. The
+power goals are met narrowly: the lane by 0.01 mW, the top by 0.34 mW.
 
-Open in release 1.3:
-
-- The hand-off read-back of the top reads shift-mode hold at SS 15.8 ps
-  below sign-off's (tolerance 5 ps). In shift mode at SS the router's timer
-  and sign-off take different reference registers for the port delays
-  (u_scheduler.state_copy[348] at 428.6 ps and scan_lockup2 at 449.3 ps),
-  both by the constraints' rule of the register nearest the mean clock
-  arrival, so the read-back is 20.7 ps more pessimistic on the input ports'
-  hold. Every other read-back figure agrees within 0.9 ps. Release 1.2's
-  different read-back miss, a reconvergence credit on the lockup latches'
-  paths, is worked out in run r29 and the integration notes (the router's
-  smaller credit is the right one); release 1.3 no longer shows it. Listed
-  in `signoff/pending`, and the read-back reports it OPEN.
+Open now: nothing. `signoff/pending` is empty. Release 1.3's one open item,
+the top's read-back of shift-mode hold at SS 15.8 ps below sign-off's (the
+two timers took reference registers for the port delays 20.7 ps apart), does
+not show on the current layouts: the read-back agrees with sign-off within
+1.3 ps at every corner at both levels (run r37). Release 1.2's read-back
+miss, a reconvergence credit on the lockup latches' paths, is worked out in
+run r29 and the integration notes.
 
 What changed in 1.3:
 
@@ -112,31 +134,31 @@ What changed in 1.3:
 
 Every target of the specification, release by release:
 
-| target | limit | release 1.0, run r17 | release 1.1, run r23 | release 1.2, run r26 | release 1.3, run r31 |
-|---|---|---|---|---|---|
-| setup at SS, lane / top | >= 0 | +11.6 ps / +77.7 ps | +30.1 ps / +39.2 ps | +34.9 ps / +133.2 ps | +40.2 ps / +134.1 ps |
-| hold at SS and FF, lane / top | >= 0 | +11.6 ps / +14.7 ps | +10.0 ps / +9.6 ps | +9.3 ps / +12.3 ps | +7.8 ps / +7.9 ps |
-| setup and hold across the hierarchy, flat | >= 0 | +11.4 ps SS, +11.6 ps FF | +29.7 ps SS, +9.6 ps FF | +34.8 ps SS, +11.2 ps FF | +40.2 ps SS, +7.1 ps FF |
-| lane cells | 27,000 planned, 54,000 locked | 27,823 | 26,718 | 26,718 | 26,718 |
-| top cells (own logic) | 18,000 planned, 36,000 locked | 18,748 | 19,093 | 19,093 | 19,130 |
-| lane die area | <= 9,700 um2 | 9,698 um2 | 9,698 um2 | 9,284 um2 | 9,284 um2 |
-| top die area | <= 170,000 um2 | 160,647 um2 | 160,647 um2 | 156,355 um2 | 156,355 um2 |
-| top aspect ratio | about 3.5:1 (own check: 3.15 to 3.85) | 3.69:1, 769.7 x 208.7 um | 3.69:1, 769.7 x 208.7 um | 3.68:1, 759.0 x 206.0 um | 3.68:1, 759.0 x 206.0 um |
-| lane utilization | 54% | 53.9% | 51.7% | 53.7% | 54.0% |
-| channels between lanes | <= 12 um | 10.0 um | 10.0 um | 10.4 um | 10.4 um |
-| SLVT share of cells | <= 32% | lane 10.1%, top 10.9% | lane 10.4%, top 10.2% | lane 11.9%, top 13.7% | lane 12.6%, top 10.6% |
-| insertion at lane flops, clk_smp | <= 600 ps | 545.4 ps | 564.3 ps | 489.2 ps | 481.3 ps |
-| insertion at lane flops, divided clocks | <= 710 ps | 560.5 ps | 583.8 ps | 505.7 ps | 489.7 ps |
-| skew within a domain across the hierarchy | <= 100 ps | clk_smp 81.2, clk_det 75.9, clk_loop 16.8 ps | clk_smp 86.0, clk_det 29.1, clk_loop 17.6 ps | clk_smp 89.9, clk_det 28.8, clk_loop 8.1 ps | clk_smp 84.8, clk_det 66.4, clk_loop 9.6 ps |
-| skew clk_smp to a divided clock in a lane | <= 80 ps | 7.6 ps | 18.9 ps | 17.1 ps | 8.9 ps |
-| static IR drop, each level | top 2.0%, lane 1.0% | top 1.27% VDD, 1.53% VSS; lane 0.32% VDD, 0.25% VSS | top 1.26% VDD, 1.54% VSS; lane 0.28% VDD, 0.26% VSS | top 1.445% VDD, 1.310% VSS; lane 0.322% VDD, 0.337% VSS | top 1.448% VDD, 1.308% VSS; lane 0.405% VDD, 0.408% VSS |
-| static IR drop, levels added per rail | <= 3% | 1.58% VDD, 1.79% VSS | 1.54% VDD, 1.80% VSS | 1.77% VDD, 1.65% VSS | 1.85% VDD, 1.72% VSS |
-| power | none in the specification; goals above | top 205.6 mW with eight lanes at 17.55 mW | top 187.6 mW with eight lanes at 15.42 mW | top 184.76 mW with eight lanes at 15.30 mW | top 184.27 mW with eight lanes at 15.24 mW |
-| loop latency | <= 52 ns | 35 ns | 35 ns | 35 ns | 35 ns |
-| samples per cycle | >= 63.9 | 63.933 | 63.933 | 63.933 | 63.933 |
-| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% |
-| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 |
-| elastic buffer write pointer, one clk_smp cycle | every word | assertions in every lane bench run | assertions in every lane bench run | assertions in every lane bench run | assertions in every lane bench run |
+| target | limit | release 1.0, run r17 | release 1.1, run r23 | release 1.2, run r26 | release 1.3, run r31 | now, run r37 |
+|---|---|---|---|---|---|---|
+| setup at SS, lane / top | >= 0 | +11.6 ps / +77.7 ps | +30.1 ps / +39.2 ps | +34.9 ps / +133.2 ps | +40.2 ps / +134.1 ps | +45.7 ps / +132.7 ps |
+| hold at SS and FF, lane / top | >= 0 | +11.6 ps / +14.7 ps | +10.0 ps / +9.6 ps | +9.3 ps / +12.3 ps | +7.8 ps / +7.9 ps | +10.8 ps / +12.0 ps |
+| setup and hold across the hierarchy, flat | >= 0 | +11.4 ps SS, +11.6 ps FF | +29.7 ps SS, +9.6 ps FF | +34.8 ps SS, +11.2 ps FF | +40.2 ps SS, +7.1 ps FF | +53.3 ps SS, +10.8 ps FF |
+| lane cells | 27,000 planned, 54,000 locked | 27,823 | 26,718 | 26,718 | 26,718 | 26,667 |
+| top cells (own logic) | 18,000 planned, 36,000 locked | 18,748 | 19,093 | 19,093 | 19,130 | 19,140 |
+| lane die area | <= 9,700 um2 | 9,698 um2 | 9,698 um2 | 9,284 um2 | 9,284 um2 | 9,284 um2 |
+| top die area | <= 170,000 um2 | 160,647 um2 | 160,647 um2 | 156,355 um2 | 156,355 um2 | 156,355 um2 |
+| top aspect ratio | about 3.5:1 (own check: 3.15 to 3.85) | 3.69:1, 769.7 x 208.7 um | 3.69:1, 769.7 x 208.7 um | 3.68:1, 759.0 x 206.0 um | 3.68:1, 759.0 x 206.0 um | 3.68:1, 759.0 x 206.0 um |
+| lane utilization | 54% | 53.9% | 51.7% | 53.7% | 54.0% | 54.1% |
+| channels between lanes | <= 12 um | 10.0 um | 10.0 um | 10.4 um | 10.4 um | 10.4 um |
+| SLVT share of cells | <= 32% | lane 10.1%, top 10.9% | lane 10.4%, top 10.2% | lane 11.9%, top 13.7% | lane 12.6%, top 10.6% | lane 13.0%, top 10.9% |
+| insertion at lane flops, clk_smp | <= 600 ps | 545.4 ps | 564.3 ps | 489.2 ps | 481.3 ps | 484.1 ps |
+| insertion at lane flops, divided clocks | <= 710 ps | 560.5 ps | 583.8 ps | 505.7 ps | 489.7 ps | 487.1 ps |
+| skew within a domain across the hierarchy | <= 100 ps | clk_smp 81.2, clk_det 75.9, clk_loop 16.8 ps | clk_smp 86.0, clk_det 29.1, clk_loop 17.6 ps | clk_smp 89.9, clk_det 28.8, clk_loop 8.1 ps | clk_smp 84.8, clk_det 66.4, clk_loop 9.6 ps | clk_smp 75.2, clk_det 79.2, clk_loop 8.4 ps |
+| skew clk_smp to a divided clock in a lane | <= 80 ps | 7.6 ps | 18.9 ps | 17.1 ps | 8.9 ps | 10.7 ps |
+| static IR drop, each level | top 2.0%, lane 1.0% | top 1.27% VDD, 1.53% VSS; lane 0.32% VDD, 0.25% VSS | top 1.26% VDD, 1.54% VSS; lane 0.28% VDD, 0.26% VSS | top 1.445% VDD, 1.310% VSS; lane 0.322% VDD, 0.337% VSS | top 1.448% VDD, 1.308% VSS; lane 0.405% VDD, 0.408% VSS | top 1.449% VDD, 1.281% VSS; lane 0.296% VDD, 0.313% VSS |
+| static IR drop, levels added per rail | <= 3% | 1.58% VDD, 1.79% VSS | 1.54% VDD, 1.80% VSS | 1.77% VDD, 1.65% VSS | 1.85% VDD, 1.72% VSS | 1.75% VDD, 1.59% VSS |
+| power | none in the specification; goals above | top 205.6 mW with eight lanes at 17.55 mW | top 187.6 mW with eight lanes at 15.42 mW | top 184.76 mW with eight lanes at 15.30 mW | top 184.27 mW with eight lanes at 15.24 mW | top 184.96 mW with eight lanes at 15.34 mW |
+| loop latency | <= 52 ns | 35 ns | 35 ns | 35 ns | 35 ns | 35 ns |
+| samples per cycle | >= 63.9 | 63.933 | 63.933 | 63.933 | 63.933 | 63.933 |
+| coverage, lines and branches | >= 90% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% | lane 99.7/99.3%, top 99.4/98.5% |
+| mutants caught, all and control | 85%, 70% | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 | lane 30/30, 20/20; top 30/30, 18/20 |
+| elastic buffer write pointer, one clk_smp cycle | every word | assertions in every lane bench run | assertions in every lane bench run | assertions in every lane bench run | assertions in every lane bench run | assertions in every lane bench run |
 
 Power figures rest on the kit's typical-only SRAM models, so they, the
 static drop and the slack of paths at SRAMs are estimates. The insertion
@@ -147,24 +169,44 @@ bumps on the M9 straps. The lane utilization is cells without fill and
 taps over the core, spare cells counted as cells, in sign-off's figures and
 the own checks alike.
 
-Known weaknesses of release 1.3:
+Known weaknesses (run r37):
 
-- Hold is thinner than in 1.2: +7.8 ps in the lane and +7.9 ps at the top
-  alone, +7.1 ps at FF across the hierarchy (1.2: +9.3, +12.3 and +11.2
-  ps). The lane's hold buffers add delay in coarser steps than plain
-  buffers, and the repair keeps a 10 ps margin in the lane.
-- 25 of the lane's input port buffers stand resized to HB1xp67 and
-  HB2xp67 behind a hold buffer that the repair put at their port, where
-  the list of kept port buffers no longer finds them; the census counts
-  inserted hold buffers and does not count these.
+- Hold is thin: +10.8 ps in the lane and +12.0 ps at the top alone, +10.8
+  ps at FF across the hierarchy. The lane's hold buffers add delay in
+  coarser steps than plain buffers, and the repair keeps a 10 ps margin in
+  the lane.
+- The lane's bins paths into clk_det carry more hold padding than sign-off
+  needs at FF: on the first layout of the port mends (run r35) the worst
+  of them held 47.7 ps of hold at FF with a 10 ps margin, and their hold
+  buffers cost setup at SS. The lane meets its setup goal because repair
+  at global route aims for 30 ps; the padding itself was not reduced.
+- 62 of the lane's input port buffers (cells named `input*`) stand resized
+  to HB1xp67 and HB2xp67, behind a hold buffer that the repair put at their
+  port, where the list of kept port buffers no longer finds them (25 in
+  release 1.3); the census counts inserted hold buffers and does not count
+  these.
+- Both power goals are met by small margins (0.01 mW in the lane, 0.34 mW
+  at the top), and the lane's setup margin at global route costs some
+  power (15.34 mW against 15.24 mW in release 1.3).
+- The port delays count from the register nearest the mean clock arrival,
+  which each timer finds for itself. In release 1.3 sign-off and the
+  router's timer took registers 20.7 ps apart in shift mode at SS, and the
+  read-back missed by 15.8 ps; the current layouts agree within 1.3 ps, but
+  another layout can show such a difference again, which the read-back then
+  fails until it is listed.
 - The port stages rest on a measured margin: the budget keeps 15 ps for
   the difference between the placement estimates and the routed top; the
-  routed skew (84.8 ps) is checked by the own clock report, not in the
-  flow.
+  routed skew (75.2 ps for clk_smp, 79.2 ps for clk_det) is checked by the
+  own clock report, not in the flow, which is how run r36's 111.1 ps was
+  found.
 - The capture stage, balanced by hold, takes the late end of the budget,
   so the input stage leads the main tree by less than the budget would
   otherwise allow; the sample inputs still take most of the top's hold
   buffers.
+- The lane bench runs at EB_DEPTH 12 only; the first-word case was also
+  seen to pass at depth 4 in a scratch copy, which the project does not
+  keep. The top's bench is at the twelve runs that the design check
+  allows, so its burst-map room case is the last part of the queued case.
 - Two top mutants survive as equivalent mutants (M1, M2 in the design review);
   M2 rests on the simulation's clock phases. A mutant that removes only the
   ce or only the we gate of an SRAM wrapper would survive, since neither
@@ -221,13 +263,15 @@ an empty HOME).
 
 builds both levels from the committed files, runs the sign-off command on
 each with `--record`, then every own check and `make views`; it fails if
-any of them fails. It took 46 minutes on 15 cores (run r31). Its parts
+any of them fails. It took 48 minutes on 15 cores (run r37). Its parts
 run alone too: `make tr_lane-finish`, `make tr_top-eco`, `make
 tr_lane-clocks tr_top-clocks`, `make four-state`, `make scan-shift-tr_lane
 scan-shift-tr_top`, `make flat-timing`, `make outline-drop`, `make
 hold-census` (hold buffers by stage and endpoint, power by group, failing
 above 4,000 at the top and 842 at the lane unless `signoff/pending` lists
-the miss, which it then reports as OPEN) and `make views`. `make
+the miss, which it then reports as OPEN), `make readback-rule-faults` (the
+read-back's pending-row rule on written reports, each of which must fail
+but one) and `make views`. `make
 grt-correlation` compares the top's global routes with the extraction of
 its routed layout. `make pictures` draws the two layout pictures from the routed
 levels, and `make spare-table` the note of spare groups. `make spare-fault`
