@@ -256,8 +256,9 @@ It runs the benches of both levels through the sign-off command with their
 coverage and mutants, the lane's flow through placement with its floorplan
 and constraint checks, the early sign-off runs of both levels (the top's on
 its synthesized netlist) and the equivalence of the placed lane with its
-RTL, in about 9 minutes on 15 cores (a fresh clone of commit d3ca1ad with
-an empty HOME).
+RTL and the read-back rule on its written reports, in about 10 minutes on
+15 cores (9 min 27 s on a fresh clone of commit 3887e8d with an empty
+HOME).
 
     make signoff
 
