@@ -53,7 +53,7 @@ the leaf stood on, not of the net that it climbed onto, so a leaf could
 still step from the tree's first buffer onto the delay chain. The test now
 looks at the net climbed onto.
 
-In the main build with the mended test (commit of the fix), the bin SRAMs'
+In the main build with the mended test (commit 20c4d62), the bin SRAMs'
 leaves climb one stage, onto the first buffer of the tree, and the clock
 report reads clk_det across the hierarchy at 79.2 ps (clk_smp 75.2 ps,
 clk_loop 8.4 ps); sign-off's slack items read the top at +132.7 ps of setup
